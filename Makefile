@@ -142,3 +142,41 @@ doc/images/top_placed.png: $(TOP_PLACED)
 
 clean:
 	rm -rf build/kit build/results build/logs build/reports build/objects build/views build/signoff
+
+# CHECKS OF SCAN AND POWER DOMAINS
+# Each check runs on the routed database once it exists, else on the placed one. Its deliberate faults
+# are refused first, so that the target ends with the verdict on the real database.
+LANE_CHECKED = $(firstword $(wildcard $(LANE_RESULTS)/6_final.odb) $(LANE_RESULTS)/3_6_place_repair_timing.odb)
+TOP_CHECKED = $(firstword $(wildcard $(TOP_RESULTS)/6_final.odb) $(TOP_RESULTS)/3_6_place_repair_timing.odb)
+CHECKS_WORK = build/checks_work
+
+.PHONY: check-scan-lane check-scan-top
+
+check-scan-lane:
+	@echo "check-scan-lane: database $(LANE_CHECKED)"
+	mkdir -p $(CHECKS_WORK)/faults
+	FAULT_ODB=$(LANE_CHECKED) FAULT_OUT=$(CHECKS_WORK)/faults/lane_scan_swap.odb FAULT_CHAIN=0 \
+	    openroad -no_init -exit tests/faults/scan_swap.tcl
+	! scripts/scan/check.sh check-scan-lane $(CHECKS_WORK)/faults/lane_scan_swap.odb $(CHECKS_WORK)/scan/lane_swap \
+	    > $(CHECKS_WORK)/faults/lane_scan_swap.log 2>&1
+	grep "^MISS [0-9]* of [0-9]* scan flops on a chain" $(CHECKS_WORK)/faults/lane_scan_swap.log
+	@echo "check-scan-lane: the swapped chain was refused"
+	scripts/scan/check.sh check-scan-lane $(LANE_CHECKED) $(CHECKS_WORK)/scan/lane
+
+check-scan-top:
+	@echo "check-scan-top: database $(TOP_CHECKED)"
+	mkdir -p $(CHECKS_WORK)/faults
+	FAULT_ODB=$(TOP_CHECKED) FAULT_OUT=$(CHECKS_WORK)/faults/top_scan_swap.odb FAULT_CHAIN=19 \
+	    openroad -no_init -exit tests/faults/scan_swap.tcl
+	! scripts/scan/check.sh check-scan-top $(CHECKS_WORK)/faults/top_scan_swap.odb $(CHECKS_WORK)/scan/top_swap \
+	    > $(CHECKS_WORK)/faults/top_scan_swap.log 2>&1
+	grep "^MISS [0-9]* of [0-9]* scan flops on a chain" $(CHECKS_WORK)/faults/top_scan_swap.log
+	@echo "check-scan-top: the swapped chain was refused"
+	FAULT_ODB=$(TOP_CHECKED) FAULT_OUT=$(CHECKS_WORK)/faults/top_isolation_scan_term.odb \
+	    openroad -no_init -exit tests/faults/isolation_scan_term.tcl
+	! scripts/scan/check.sh check-scan-top $(CHECKS_WORK)/faults/top_isolation_scan_term.odb \
+	    $(CHECKS_WORK)/scan/top_isolation_scan_term > $(CHECKS_WORK)/faults/top_isolation_scan_term.log 2>&1
+	grep "^MISS chain 19: [0-9]* of [0-9]* bits wrong" $(CHECKS_WORK)/faults/top_isolation_scan_term.log
+	grep "^MISS chain 20: [0-9]* of [0-9]* bits wrong" $(CHECKS_WORK)/faults/top_isolation_scan_term.log
+	@echo "check-scan-top: the isolation enable without its scan_mode term was refused"
+	scripts/scan/check.sh check-scan-top $(TOP_CHECKED) $(CHECKS_WORK)/scan/top
