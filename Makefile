@@ -150,7 +150,7 @@ LANE_CHECKED = $(firstword $(wildcard $(LANE_RESULTS)/6_final.odb) $(LANE_RESULT
 TOP_CHECKED = $(firstword $(wildcard $(TOP_RESULTS)/6_final.odb) $(TOP_RESULTS)/3_6_place_repair_timing.odb)
 CHECKS_WORK = build/checks_work
 
-.PHONY: check-scan-lane check-scan-top
+.PHONY: check-scan-lane check-scan-top check-domains
 
 check-scan-lane:
 	@echo "check-scan-lane: database $(LANE_CHECKED)"
@@ -180,3 +180,19 @@ check-scan-top:
 	grep "^MISS chain 20: [0-9]* of [0-9]* bits wrong" $(CHECKS_WORK)/faults/top_isolation_scan_term.log
 	@echo "check-scan-top: the isolation enable without its scan_mode term was refused"
 	scripts/scan/check.sh check-scan-top $(TOP_CHECKED) $(CHECKS_WORK)/scan/top
+
+check-domains:
+	@echo "check-domains: database $(TOP_CHECKED)"
+	mkdir -p $(CHECKS_WORK)/faults
+	for kind in buffer bypass diode; do \
+	    FAULT_ODB=$(TOP_CHECKED) FAULT_OUT=$(CHECKS_WORK)/faults/domain_$$kind.odb FAULT_KIND=$$kind \
+	        openroad -no_init -exit tests/faults/power_domain.tcl || exit 1; \
+	    ! openroad -python -exit scripts/domains/check.py $(CHECKS_WORK)/faults/domain_$$kind.odb \
+	        > $(CHECKS_WORK)/faults/domain_$$kind.log 2>&1 || exit 1; \
+	    grep -F -f $(CHECKS_WORK)/faults/domain_$$kind.odb.expect $(CHECKS_WORK)/faults/domain_$$kind.log || exit 1; \
+	    echo "check-domains: the $$kind fault was refused"; \
+	done
+	openroad -python -exit scripts/domains/check.py $(TOP_CHECKED) > $(CHECKS_WORK)/domains.log 2>&1; \
+	    status=$$?; grep -v "^OpenROAD\|^Features\|^This program\|^Components\|ORD-0039" $(CHECKS_WORK)/domains.log; \
+	    grep -q "^domains: 0 misses" $(CHECKS_WORK)/domains.log && [ $$status -eq 0 ] \
+	    && echo "check-domains PASS" || { echo "check-domains FAIL"; exit 1; }
