@@ -76,6 +76,7 @@ The check fails with four misses::
          core_coef\[0\] reaches place7598 (sg13g2_buf_1 on unconnected)
     MISS the clamp enables pass only VDD cells, 25 are not:
     MISS cells inside the fence are on VDD_EQ and cells outside on VDD, 1364 are not:
+         1364 cells outside the fence have no supply connection
 
 Every VDD_EQ cell stands inside the fence and every cell inside it is on VDD_EQ. The 1,364 buffers that
 placement and its repair added have no supply connection yet, since ORFS connects supplies again only in

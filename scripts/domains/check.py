@@ -231,6 +231,7 @@ def main():
 
     counts = Counter()
     wrong = []
+    floating = Counter()
     for inst in insts:
         if not inst.isPlaced():
             wrong.append(f"{inst.getName()} is not placed")
@@ -240,10 +241,14 @@ def main():
         counts[(own, kind(inst))] += 1
         if where == "across":
             wrong.append(f"{inst.getName()} ({own}) straddles the fence")
+        elif own not in (SWITCHED, ALWAYS_ON):
+            floating[where] += 1
         elif own != (SWITCHED if where == "inside" else ALWAYS_ON):
             wrong.append(f"{inst.getName()} ({inst.getMaster().getName()}) on {own} is {where} the fence")
-    report(not wrong, f"cells inside the fence are on {SWITCHED} and cells outside on {ALWAYS_ON}"
-                      + (f", {len(wrong)} are not:" if wrong else ""), wrong[:20] + (["..."] if len(wrong) > 20 else []))
+    shown = wrong[:100] + ([f"... {len(wrong) - 100} more"] if len(wrong) > 100 else [])
+    shown += [f"{n} cells {where} the fence have no supply connection" for where, n in sorted(floating.items())]
+    report(not wrong and not floating, f"cells inside the fence are on {SWITCHED} and cells outside on {ALWAYS_ON}"
+                                       + (f", {len(wrong) + sum(floating.values())} are not:" if shown else ""), shown)
 
     # TABLE
     print()
