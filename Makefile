@@ -17,7 +17,7 @@ LANE_RESULTS = build/results/ihp-sg13g2/cal_lane/base
 TOP_RESULTS = build/results/ihp-sg13g2/accordion_cal/base
 LANE_VIEWS = build/views/cal_lane
 
-.PHONY: all synth-lane place-lane abstract-lane synth-top place-top floorplan-top early early-lane early-top \
+.PHONY: all synth-lane place-lane cts-lane route-lane final-lane views-lane clock-lane abstract-lane synth-top place-top floorplan-top early early-lane early-top \
         check-floorplan timing-lane timing-top clean ci model convergence check-reset-x check-powercycle-x
 
 all: place-top
@@ -37,7 +37,9 @@ synth-lane: $(SRAM_LIBS)
 # ORFS's macro placer refuses the turned SRAMs (MPL-0006 judges them unturned), so the floorplan step
 # places them and its database stands in for the macro step's. The floorplan is redone whenever a
 # script of the block's flow changes, since ORFS does not track its hooks.
-$(LANE_RESULTS)/2_1_floorplan.odb: $(SRAM_LIBS) $(wildcard flow/cal_lane/* flow/lib/*) constraints/cal_lane.sdc $(LANE_RTL)
+LANE_REPORT_SCRIPTS = flow/cal_lane/views.tcl flow/cal_lane/clock_report.tcl
+$(LANE_RESULTS)/2_1_floorplan.odb: $(SRAM_LIBS) $(filter-out $(LANE_REPORT_SCRIPTS),$(wildcard flow/cal_lane/* flow/lib/*)) \
+                                   constraints/cal_lane.sdc $(LANE_RTL)
 	$(LANE_FLOW) $(LANE_RESULTS)/1_synth.odb
 	$(LANE_FLOW) do-2_1_floorplan
 	cp $(LANE_RESULTS)/2_1_floorplan.odb $(LANE_RESULTS)/2_2_floorplan_macro.odb
@@ -46,6 +48,22 @@ $(LANE_RESULTS)/3_6_place_repair_timing.odb: $(LANE_RESULTS)/2_1_floorplan.odb
 	$(LANE_FLOW) place place_repair_timing
 
 place-lane: $(LANE_RESULTS)/3_6_place_repair_timing.odb
+
+# ORFS's tree step reads 3_place.odb, its copy of the detailed placement, so the repaired placement takes
+# its place first.
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_6_place_repair_timing.odb
+	cp $< $(LANE_RESULTS)/3_place.odb
+	$(LANE_FLOW) cts
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/4_cts.odb
+	$(LANE_FLOW) route
+
+$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
+	$(LANE_FLOW) finish
+
+cts-lane: $(LANE_RESULTS)/4_cts.odb
+route-lane: $(LANE_RESULTS)/5_route.odb
+final-lane: $(LANE_RESULTS)/6_final.odb
 
 # The lane's abstract and one timing view per corner, each corner in a session of its own. Views of a
 # lane without its clock tree carry the unbuffered clock net (some 17 ns) as clock tree path arcs; the
@@ -61,6 +79,34 @@ $(LANE_VIEWS)/cal_lane.lef: $(LANE_RESULTS)/3_6_place_repair_timing.odb
 	for corner in slow fast typ; do \
 	    python3 scripts/ideal_clock_view.py $(LANE_RESULTS)/cal_lane_$$corner.lib $(LANE_VIEWS)/cal_lane_$$corner.lib || exit 1; \
 	done
+
+# The routed lane's abstract and timing views, with its clock tree in the arcs, each corner in a session of
+# its own so that no corner's clock-to-output leaks into another's view.
+LANE_ROUTED_VIEWS = build/views/cal_lane_routed
+LANE_SPEF = $(LANE_RESULTS)/6_final.spef
+CELL_CORNER_slow = slow_1p08V_125C
+CELL_CORNER_fast = fast_1p32V_m40C
+CELL_CORNER_typ = typ_1p20V_25C
+SRAM_CORNER_slow = slow_1p08V_125C
+SRAM_CORNER_fast = fast_1p32V_m55C
+SRAM_CORNER_typ = typ_1p20V_25C
+corner_libs = $(PLATFORM_LIB)/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib $(foreach m,$(SRAMS),build/kit/$(m)_$(SRAM_CORNER_$(1)).lib)
+
+views-lane: $(LANE_ROUTED_VIEWS)/cal_lane.lef
+
+$(LANE_ROUTED_VIEWS)/cal_lane.lef: $(LANE_RESULTS)/6_final.odb flow/cal_lane/views.tcl constraints/cal_lane.sdc
+	mkdir -p $(LANE_ROUTED_VIEWS)
+	$(foreach corner,slow fast typ,VIEW_CORNER=$(corner) VIEW_LIBS="$(call corner_libs,$(corner))" \
+	    VIEW_ODB=$(LANE_RESULTS)/6_final.odb VIEW_SPEF=$(LANE_SPEF) VIEW_DIR=$(LANE_ROUTED_VIEWS) \
+	    openroad -no_init -exit flow/cal_lane/views.tcl > $(LANE_ROUTED_VIEWS)/$(corner).log 2>&1 || exit 1;)
+
+# Clock tree figures of a lane stage at slow and fast: insertion, skew and each SRAM's clock lead.
+LANE_CLOCK_STAGE ?= 6_final
+clock-lane:
+	$(foreach corner,slow fast,CLOCK_LIBS="$(call corner_libs,$(corner))" CLOCK_ODB=$(LANE_RESULTS)/$(LANE_CLOCK_STAGE).odb \
+	    CLOCK_SPEF=$(LANE_RESULTS)/$(LANE_CLOCK_STAGE).spef FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -exit flow/cal_lane/clock_report.tcl > $(LANE_RESULTS)/clock_$(LANE_CLOCK_STAGE)_$(corner).txt || exit 1; \
+	    tail -n 8 $(LANE_RESULTS)/clock_$(LANE_CLOCK_STAGE)_$(corner).txt;)
 
 # TOP
 synth-top: $(SRAM_LIBS) $(LANE_VIEWS)/cal_lane.lef

@@ -52,3 +52,8 @@ export HOLD_SLACK_MARGIN = 0.05
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = flow/cal_lane/fastroute.tcl
+
+# FILL
+# Filler cells only: decap cells placed after detailed routing can break spacing to the wires.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -17,13 +17,16 @@ proc find_macro {master_pattern} {
 }
 
 # SRAMS
-# Both SRAMs are turned a quarter turn and stand against the north edge, the ring at the west side with
-# its pin edge facing east (R90) and the table at the east side with its pin edge facing west (R270).
-# The south end of each lies on a row edge.
+# Both SRAMs are turned a quarter turn, the ring at the west side with its pin edge facing east (R90) and
+# the table at the east side with its pin edge facing west (R270). The south end of each lies on a row
+# edge. Some 60 north pins stand over the table, and the macro blocks Metal2 to Metal4 while its supply
+# vias take much of Metal5, so each SRAM stops six rows short of the north edge to leave their nets a
+# channel west.
 set ring [find_macro RM_IHPSG13_1P_256x64_*]
 set table [find_macro RM_IHPSG13_1P_64x64_*]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set top_row [expr {[$core yMin] + $row_height * (([$core yMax] - [$core yMin]) / $row_height)}]
+set pin_channel [expr {6 * $row_height}]
+set top_row [expr {[$core yMin] + $row_height * (([$core yMax] - [$core yMin]) / $row_height) - $pin_channel}]
 
 $ring setOrient R90
 set south [expr {$top_row - [[$ring getMaster] getWidth]}]
@@ -51,3 +54,10 @@ set box [$table getBBox]
 set edge [expr {[$box xMin] - 20 * $site_width}]
 set edge [expr {[$core xMin] + $site_width * int(floor(double($edge - [$core xMin]) / $site_width))}]
 odb::dbBlockage_create $block $edge [expr {[$box yMin] - $end_clearance}] [$box xMax] [$box yMax]
+
+# PIN CHANNELS
+# No cells between an SRAM and the north edge, so the channel is left to the pins' wires.
+foreach macro [list $ring $table] {
+    set box [$macro getBBox]
+    odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [$core yMax]
+}
