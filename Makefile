@@ -17,7 +17,7 @@ LANE_RESULTS = build/results/ihp-sg13g2/cal_lane/base
 TOP_RESULTS = build/results/ihp-sg13g2/accordion_cal/base
 LANE_VIEWS = build/views/cal_lane
 
-.PHONY: all synth-lane place-lane cts-lane route-lane final-lane views-lane clock-lane abstract-lane synth-top place-top floorplan-top early early-lane early-top \
+.PHONY: all synth-lane place-lane pin-positions-lane cts-lane route-lane final-lane views-lane clock-lane abstract-lane synth-top place-top floorplan-top early early-lane early-top \
         check-floorplan timing-lane timing-top clean ci model convergence check-reset-x check-powercycle-x
 
 all: place-top
@@ -48,6 +48,10 @@ $(LANE_RESULTS)/3_6_place_repair_timing.odb: $(LANE_RESULTS)/2_1_floorplan.odb
 	$(LANE_FLOW) place place_repair_timing
 
 place-lane: $(LANE_RESULTS)/3_6_place_repair_timing.odb
+
+# The lane's pins are frozen at the positions of the abstract that the top is placed with.
+pin-positions-lane:
+	python3 flow/cal_lane/pin_positions.py $(LANE_VIEWS)/cal_lane.lef flow/cal_lane/pin_positions.tcl
 
 # ORFS's tree step reads 3_place.odb, its copy of the detailed placement, so the repaired placement takes
 # its place first.

@@ -31,12 +31,22 @@ export ABC_CLOCK_PERIOD_IN_PS = 7140
 # Outline from the first synthesis: 57% of the lane holds its cells and both SRAMs.
 export DIE_AREA = 0 0 654.72 1013.04
 export CORE_AREA = 0.96 3.78 653.76 1009.26
-export PRE_IO_PLACEMENT_TCL = flow/cal_lane/pins.tcl
+# The top is placed against the lane's abstract, so every signal pin stays where that abstract has it
+# (pins.tcl chose the edges, and the first placement the positions).
+export PRE_IO_PLACEMENT_TCL = flow/cal_lane/pin_positions.tcl
 export IO_PLACER_V = Metal4
 export IO_PLACER_H = Metal3
 export PDN_TCL = flow/cal_lane/pdn.tcl
 export POST_FLOORPLAN_TCL = flow/cal_lane/floorplan.tcl
 export MAKE_TRACKS = flow/lib/tracks.tcl
+
+# TIMING
+# Sign-off found up to 0.3 ns less setup slack, 26% more slew and 5% more load than the flow's last
+# estimate on the routed lane (runs/lane_signoff.rst), so repair keeps these margins.
+export LAYER_PARASITICS_FILE = flow/cal_lane/parasitics.tcl
+export CAP_MARGIN = 30
+export SLEW_MARGIN = 40
+export SETUP_SLACK_MARGIN = 0.4
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
@@ -53,6 +63,7 @@ export HOLD_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = flow/cal_lane/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/cal_lane/global_route.tcl
 
 # FILL
 # Filler cells only: decap cells placed after detailed routing can break spacing to the wires.

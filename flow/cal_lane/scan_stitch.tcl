@@ -53,10 +53,3 @@ for {set chain 0} {$chain < 4} {incr chain} {
     buffer_scan_port scan_out\[$chain\]
 }
 
-# ENABLE TREE
-# Both modes hold scan_en and scan_mode constant, so repair_design leaves their fanout alone. The case
-# analysis is lifted while it builds their trees.
-unset_case_analysis [get_ports {scan_en scan_mode}]
-estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
