@@ -239,7 +239,7 @@ Each phase's output is the sample minus its coefficient times the differentiator
    x[i] = sat16(z[i] - r[i])           equalized sample
    dec  = eq_selected ? x : z
 
-Sample n uses the coefficients as they are in cycle n + 6 and eq_selected as it is in cycle n + 8.
+Sample n uses the coefficients as they are in cycle n + 6 and eq_selected as it is in cycle n + 9.
 The clamps force r to zero while they are enabled, and the bypass delay line carries z with the same number of registers as the equalizer, so both paths have the same latency.
 
 Estimator
@@ -296,7 +296,8 @@ Its reset state is off: output on the bypass, clamps enabled, region in reset.
      - released
 
 In run the equalizer loads the active coefficient entry, which holds from cycle G + 28, and its window starts with the first valid sample captured at or after edge G + 24.
-eq_selected rises in cycle G + 32, so samples captured from edge G + 24 on take the equalized path.
+eq_selected rises in cycle G + 32, so samples captured from edge G + 23 on take the equalized path.
+Sample G + 23 is equalized with the loaded coefficients but is not counted in the window.
 When eq_on is found clear at grid edge G, eq_selected falls in cycle G + 1, the clamps close in cycle G + 2 and the region reset is asserted in cycle G + 3.
 The board may switch VDD_EQ off once STATUS.eq_state reads off.
 
@@ -332,6 +333,8 @@ Latency
      - 2
    * - round, saturate, lane output register
      - 1
+   * - capture register in the strip
+     - 1
    * - equalizer lookahead register
      - 1
    * - differentiator
@@ -341,12 +344,13 @@ Latency
    * - subtract, saturate, clamp, mux into the output register
      - 1
    * - total
-     - 10
+     - 11
 
-A sample captured at edge n is on dec_data in cycle n + 9, and the decimator takes it at edge n + 10.
-The latency is 10 cycles in both functional modes, two under the required 12.
-The bypass holds the same four registers between the lane output and the mux as the equalizer path.
-The spare two cycles are kept for a capture register at the lane outputs if the wire from the lanes to the strip needs one.
+A sample captured at edge n is on dec_data in cycle n + 10, and the decimator takes it at edge n + 11.
+The latency is 11 cycles in both functional modes, one under the required 12.
+The capture register feeds both paths, and the bypass holds the same four registers after it as the equalizer path.
+The multipliers read a copy of the coefficients one cycle old, so the coefficient timing of a sample is the same as without the capture register.
+The estimator takes its own copy of the sample and the correction one cycle after the output path does, and the update timer starts two cycles later than without both registers, so the new coefficients still hold from E + 32.
 
 Calibration loops
 -----------------
@@ -536,7 +540,7 @@ The lane is timed alone against budgets at its pins, counted from the mean clk_a
      - up to 1.5 mm of buffered wire to the capturing register in the strip
 
 Every minimum is 0.0 ns because the lane takes no credit for the top's launch delay in hold.
-The first placement of the top shows that the wires from the four lanes into the differentiator and the wide adds inside the equalizer do not fit one cycle, so the spare latency cycle is the planned place for a capture register at the lane outputs.
+The first placement of the top showed that the wires from the four lanes into the differentiator do not fit one cycle together with its adds, so one of the two spare latency cycles holds a capture register at the lane outputs (Latency).
 
 Placed outline
 ^^^^^^^^^^^^^^

@@ -369,6 +369,22 @@ module accordion_cal (
     .cal_ref_valid(cal_ref_valid)
   );
 
+  // LANE CAPTURE
+  // The lane outputs cross up to 1.5 mm to the strip, so they are captured on
+  // VDD before the equalizer and the bypass line take them.
+  logic [63:0] capture_data;
+  logic        capture_valid;
+
+  always_ff @(posedge pipe_clk or negedge adc_rst_n) begin
+    if (!adc_rst_n) begin
+      capture_data <= '0;
+      capture_valid <= 1'b0;
+    end else begin
+      capture_data <= lane_data;
+      capture_valid <= lane_valid;
+    end
+  end
+
   // EQUALIZER
   logic [63:0] bypass_data;
   logic        bypass_valid;
@@ -386,8 +402,8 @@ module accordion_cal (
   eq_bypass u_eq_bypass (
     .clk       (pipe_clk),
     .rst_n     (adc_rst_n),
-    .lane_data (lane_data),
-    .lane_valid(lane_valid),
+    .lane_data (capture_data),
+    .lane_valid(capture_valid),
     .data      (bypass_data),
     .valid     (bypass_valid)
   );
@@ -395,8 +411,8 @@ module accordion_cal (
   eq_core u_eq_core (
     .clk          (eq_clk),
     .rst_n        (eq_rst_n),
-    .lane_data    (lane_data),
-    .lane_valid   (lane_valid),
+    .lane_data    (capture_data),
+    .lane_valid   (capture_valid),
     .bypass_data  (bypass_data),
     .eq_shift     (eq_shift),
     .eq_adapt     (eq_adapt),

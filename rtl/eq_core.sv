@@ -20,20 +20,25 @@ module eq_core (
 
   // LOOKAHEAD
   // Both registers load every cycle, so across a frame edge they carry what the
-  // lane output registers hold.
+  // capture register at the lane outputs holds. A load also drops the sample that
+  // sits in the capture register in the cycle after it, so the window restarts
+  // with the same capture edge as without that register.
   logic [63:0] ahead;
   logic [31:0] behind;
   logic        valid_ahead;
+  logic        load_late;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ahead <= '0;
       behind <= '0;
       valid_ahead <= 1'b0;
+      load_late <= 1'b0;
     end else begin
       ahead <= lane_data;
       behind <= ahead[63:32];
-      valid_ahead <= lane_valid & ~load;
+      valid_ahead <= lane_valid & ~load & ~load_late;
+      load_late <= load;
     end
   end
 
@@ -79,6 +84,17 @@ module eq_core (
   logic signed [17:0] correction_q [4];
   logic [3:0]         sign_correction;
   logic               valid_correction;
+  logic [63:0]        coef_product;
+
+  // The multipliers take a copy of the coefficients one cycle old, placed beside
+  // them, so that coef_product in cycle n + 7 is coef in cycle n + 6.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_product <= '0;
+    end else begin
+      coef_product <= coef;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -91,10 +107,10 @@ module eq_core (
       valid_product <= 1'b0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        product[p][0] <= $signed(coef[16*p +: 16]) * $signed({1'b0, slope_q[p][5:0]});
-        product[p][1] <= $signed(coef[16*p +: 16]) * $signed({1'b0, slope_q[p][10:6]});
-        product[p][2] <= $signed(coef[16*p +: 16]) * $signed({1'b0, slope_q[p][15:11]});
-        product[p][3] <= $signed(coef[16*p +: 16]) * $signed(slope_q[p][20:16]);
+        product[p][0] <= $signed(coef_product[16*p +: 16]) * $signed({1'b0, slope_q[p][5:0]});
+        product[p][1] <= $signed(coef_product[16*p +: 16]) * $signed({1'b0, slope_q[p][10:6]});
+        product[p][2] <= $signed(coef_product[16*p +: 16]) * $signed({1'b0, slope_q[p][15:11]});
+        product[p][3] <= $signed(coef_product[16*p +: 16]) * $signed(slope_q[p][20:16]);
         sign_product[p] <= slope_q[p][20];
       end
       valid_product <= valid_slope & ~load;
@@ -125,6 +141,12 @@ module eq_core (
   end
 
   // ESTIMATOR SAMPLE
+  // The estimator takes its own copy of the sample and the correction, which
+  // keeps the bypass line in the VDD band off the subtractor's path.
+  logic [63:0]        sample_estimate;
+  logic signed [17:0] correction_estimate [4];
+  logic [3:0]         sign_estimate;
+  logic               valid_estimate;
   logic signed [18:0] difference_q [4];
   logic [3:0]         sign_difference;
   logic               valid_difference;
@@ -135,6 +157,24 @@ module eq_core (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sample_estimate <= '0;
+      for (int p = 0; p < 4; p++) begin
+        correction_estimate[p] <= '0;
+      end
+      sign_estimate <= '0;
+      valid_estimate <= 1'b0;
+    end else begin
+      sample_estimate <= bypass_data;
+      for (int p = 0; p < 4; p++) begin
+        correction_estimate[p] <= correction_q[p];
+      end
+      sign_estimate <= sign_correction;
+      valid_estimate <= valid_correction & ~load;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int p = 0; p < 4; p++) begin
         difference_q[p] <= '0;
       end
@@ -142,10 +182,10 @@ module eq_core (
       valid_difference <= 1'b0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        difference_q[p] <= 19'($signed(bypass_data[16*p +: 16])) - 19'(correction_q[p]);
+        difference_q[p] <= 19'($signed(sample_estimate[16*p +: 16])) - 19'(correction_estimate[p]);
       end
-      sign_difference <= sign_correction;
-      valid_difference <= valid_correction & ~load;
+      sign_difference <= sign_estimate;
+      valid_difference <= valid_estimate & ~load;
     end
   end
 
@@ -309,9 +349,13 @@ module eq_core (
   end
 
   // COEFFICIENT STEP
-  // The deviations settle a few cycles after each block and stay until the next.
+  // The deviations settle a few cycles after each block and stay until the next,
+  // so the step is pipelined freely ahead of the update at E + 32.
   logic signed [25:0] window_total;
   logic signed [24:0] deviation [4];
+  logic signed [26:0] shifted [3];
+  logic signed [27:0] shifted_pair;
+  logic signed [26:0] shifted_last;
   logic signed [26:0] step [4];
   logic [3:0]         step_shift;
   logic [4:0]         update_timer;
@@ -323,22 +367,32 @@ module eq_core (
         deviation[p] <= '0;
         step[p] <= '0;
       end
+      for (int p = 0; p < 3; p++) begin
+        shifted[p] <= '0;
+      end
+      shifted_pair <= '0;
+      shifted_last <= '0;
     end else begin
       window_total <= 26'(window_sum[0]) + 26'(window_sum[1]) + 26'(window_sum[2]) + 26'(window_sum[3]);
       for (int p = 0; p < 4; p++) begin
         deviation[p] <= 25'(window_sum[p]) - 25'(window_total >>> 2);
       end
+      for (int p = 0; p < 3; p++) begin
+        shifted[p] <= 27'(deviation[p] >>> step_shift);
+      end
+      shifted_pair <= 28'(shifted[0]) + 28'(shifted[1]);
+      shifted_last <= shifted[2];
 
       // Phase 3 takes minus the sum of the other steps, so the coefficient mean
       // cannot drift from the rounding of the shifts.
       for (int p = 0; p < 3; p++) begin
-        step[p] <= 27'(deviation[p] >>> step_shift);
+        step[p] <= shifted[p];
       end
-      step[3] <= -(step[0] + step[1] + step[2]);
+      step[3] <= 27'(-(shifted_pair + 28'(shifted_last)));
     end
   end
 
-  // New coefficients hold from E + 32, with E + 13 the cycle after the last window
+  // New coefficients hold from E + 32, with E + 15 the cycle after the last window
   // step. A profile change in cycle G + 1 drops a step that would land at or after
   // the new entry's load at G + 8. The window restarts with that load.
   logic update_now;
@@ -351,62 +405,60 @@ module eq_core (
     end else if (load | (entry_change & (update_timer > 5'd6))) begin
       update_timer <= '0;
     end else if (window_step & window_fresh) begin
-      update_timer <= 5'd19;
+      update_timer <= 5'd17;
     end else if (update_timer != 5'd0) begin
       update_timer <= update_timer - 5'd1;
     end
   end
 
   // The step uses EQ_CONFIG as it was at the capture edge E of the window's last
-  // sample, which is twelve cycles before the timer starts.
-  logic [4:0] config_delay [12];
+  // sample, which is fourteen cycles before the timer starts.
+  logic [4:0] config_delay [14];
   logic       step_adapt;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 12; i++) begin
+      for (int i = 0; i < 14; i++) begin
         config_delay[i] <= 5'h18;
       end
       step_shift <= 4'd8;
       step_adapt <= 1'b1;
     end else begin
       config_delay[0] <= {eq_adapt, eq_shift};
-      for (int i = 1; i < 12; i++) begin
+      for (int i = 1; i < 14; i++) begin
         config_delay[i] <= config_delay[i-1];
       end
       if (window_step & window_fresh) begin
-        step_shift <= config_delay[11][3:0];
-        step_adapt <= config_delay[11][4];
+        step_shift <= config_delay[13][3:0];
+        step_adapt <= config_delay[13][4];
       end
     end
   end
 
   // WORKING COEFFICIENTS
-  // The saturated sum is registered one cycle ahead of its use. It is ready at
-  // update_now because a load clears the timer, so neither coef nor step moved in
-  // the cycle before.
-  logic [63:0] coef_sum;
-  logic [63:0] coef_next;
-
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      logic signed [27:0] sum;
-      sum = 28'($signed(coef[16*p +: 16])) + 28'(step[p]);
-      if (sum > 28'sd32767) begin
-        coef_sum[16*p +: 16] = 16'h7fff;
-      end else if (sum < -28'sd32768) begin
-        coef_sum[16*p +: 16] = 16'h8000;
-      end else begin
-        coef_sum[16*p +: 16] = sum[15:0];
-      end
-    end
-  end
+  // The sum and its saturation take a register each ahead of the update. Both are
+  // ready at update_now because a load clears the timer, so neither coef nor step
+  // moved in the two cycles before.
+  logic signed [27:0] coef_sum [4];
+  logic [63:0]        coef_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int p = 0; p < 4; p++) begin
+        coef_sum[p] <= '0;
+      end
       coef_next <= '0;
     end else begin
-      coef_next <= coef_sum;
+      for (int p = 0; p < 4; p++) begin
+        coef_sum[p] <= 28'($signed(coef[16*p +: 16])) + 28'(step[p]);
+        if (coef_sum[p] > 28'sd32767) begin
+          coef_next[16*p +: 16] <= 16'h7fff;
+        end else if (coef_sum[p] < -28'sd32768) begin
+          coef_next[16*p +: 16] <= 16'h8000;
+        end else begin
+          coef_next[16*p +: 16] <= coef_sum[p][15:0];
+        end
+      end
     end
   end
 

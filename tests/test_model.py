@@ -50,9 +50,10 @@ def pipeline(m):
     stage_p = [None] * 4
     stage_m = [None] * 4
     lane_out = [0] * 4
+    capture = [0] * 4
     history = [[0] * 32 for _ in range(4)]
     input_reg = [(0, 0, False)] * 4
-    valid_pipe = [False] * 10
+    valid_pipe = [False] * 11
     look, prev_look = [0] * 4, [0] * 4
     diff = z_diff = mult1 = mult2 = z1 = z2 = None
     out = [0] * 4
@@ -62,21 +63,22 @@ def pipeline(m):
     for edge in range(1, cycles):
         t = edge - 1
         # output register loads at this edge from cycle t values
-        if valid_pipe[8] and mult2 is not None:
+        if valid_pipe[9] and mult2 is not None:
             selected = m.eq_selected[t]
             out = [max(-32768, min(32767, z2[p] - mult2[p])) if selected else z2[p] for p in range(4)]
         new_mult2 = mult1
         new_z2 = z1
         if diff is not None:
-            new_mult1 = [(coef[t][p] * diff[p] + (1 << 18)) >> 19 for p in range(4)]
+            new_mult1 = [(coef[max(t - 1, 0)][p] * diff[p] + (1 << 18)) >> 19 for p in range(4)]
         else:
             new_mult1 = None
         new_z1 = z_diff
-        following = lane_out
+        following = capture
         stream = prev_look[2:4] + look + following[0:2]
         new_diff = [8 * (stream[p + 3] - stream[p + 1]) - (stream[p + 4] - stream[p]) for p in range(4)]
         new_z_diff = list(look)
-        new_prev_look, new_look = look, list(lane_out)
+        new_prev_look, new_look = look, list(capture)
+        new_capture = list(lane_out)
         new_valid = [valid_edge[edge]] + valid_pipe[:-1]
 
         for k, lane in enumerate(lanes):
@@ -102,9 +104,10 @@ def pipeline(m):
         mult2, z2, mult1, z1 = new_mult2, new_z2, new_mult1, new_z1
         diff, z_diff = new_diff, new_z_diff
         prev_look, look = new_prev_look, new_look
+        capture = new_capture
         valid_pipe = new_valid
         dec[edge] = out
-        dec_valid[edge] = valid_pipe[9]
+        dec_valid[edge] = valid_pipe[10]
     return dec, dec_valid
 
 
@@ -124,14 +127,14 @@ def switching_run():
 
 # TESTS
 
-def test_latency_ten_in_both_modes():
+def test_latency_eleven_in_both_modes():
     m = switching_run()
     assert [frame.grid for frame in m.frames] == [512, 1280, 2048]
     firsts = [frame.first for frame in m.frames]
     shown = np.nonzero(m.dec_valid)[0]
     starts = [int(shown[0])] + [int(b) for a, b in zip(shown[:-1], shown[1:]) if b != a + 1]
-    assert [start - first for start, first in zip(starts, firsts)] == [9, 9, 9]
-    equalized = [bool(m.eq_selected[first + 8]) for first in firsts]
+    assert [start - first for start, first in zip(starts, firsts)] == [10, 10, 10]
+    equalized = [bool(m.eq_selected[first + 9]) for first in firsts]
     assert equalized == [False, True, False]
 
 
@@ -233,8 +236,8 @@ def test_frame_and_chop_timing():
             state = ((state << 1) & 0x7FFF) | (((state >> 14) ^ (state >> 13)) & 1)
         assert list(m.chop[272:372, k]) == bits
         assert (m.chop[372:, k] == bits[-1]).all()
-    assert int(np.nonzero(m.dec_valid)[0][0]) == 281
-    assert not m.dec_valid[381:].any()
+    assert int(np.nonzero(m.dec_valid)[0][0]) == 282
+    assert not m.dec_valid[382:].any()
     assert [access.rdata for access in m.accesses if not access.write] == [0x1, 1]
 
 
