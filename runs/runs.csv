@@ -9,3 +9,7 @@ lane_l8,2026-12-24,9adedcf,placement repair,0.713,0.000,0.002,0.10,,389216,56.9
 top_l8_first,2026-12-24,caac1bc,placement repair,-6.702,-475.854,0.005,0.10,,3189953,53.1
 top_l8,2026-12-24,445bad3 (RTL ddb7e4d),placement repair,-3.847,-266.815,0.004,0.10,,3189953,53.3
 lane_l8_trial_route,2026-12-24,9adedcf,global route (GRT-0116),,,,129,,389216,56.9
+lane_l8_cts,2026-12-24,5ef1b58,clock tree (flow estimate),0.098,0.000,0.026,,,407209,62
+lane_r1,2026-12-24,5ef1b58,sign-off (pins moved),-0.175,-0.289,-0.025,0,0,410187,62
+lane_r2,2026-12-24,before 08901bc,sign-off,-0.157,-0.296,-0.003,0,0,414672,63
+lane_r3,2026-12-24,before 08901bc,sign-off,0.126,0.000,0.007,0,0,415922,63
