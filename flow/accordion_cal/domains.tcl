@@ -69,8 +69,15 @@ proc move_into_region {inst} {
     $inst setLocation $x $y
 }
 
+# A buffer between a VDD_EQ driver and its clamp joins the region too, because the plan allows no VDD
+# cell on that net.
+proc clamp_cell {inst} {
+    return [string match u_eq_clamp/* [$inst getName]]
+}
+
 proc joins_equalizer {inst group} {
     set signals 0
+    set touches 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {[$iterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
@@ -81,12 +88,18 @@ proc joins_equalizer {inst group} {
             return 0
         }
         foreach other [$net getITerms] {
-            if {[$other getInst] ne $inst && ![equalizer_cell [$other getInst] $group]} {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst} {
+                continue
+            }
+            if {[equalizer_cell $neighbour $group]} {
+                set touches 1
+            } elseif {![clamp_cell $neighbour]} {
                 return 0
             }
         }
     }
-    return [expr {$signals > 0}]
+    return [expr {$signals > 0 && $touches}]
 }
 
 # Each adopted cell can make its neighbours eligible, so they are looked at again.

@@ -1,2 +1,23 @@
 source flow/accordion_cal/domains.tcl
 adopt_eq_cells
+
+# RING TIES
+# The ring has some 200 tied pins along its pin edge, and their tie cells crowd the row under its keep-out,
+# where legalization left some off their sites (DPL-0033). They are spread over the eight rows below
+# the keep-out first, each under its own pin.
+set block [ord::get_db_block]
+set ring [[$block findInst u_eq_core/u_ring/u_macro] getBBox]
+set site [[lindex [$block getRows] 0] getSite]
+set left [[$block getCoreArea] xMin]
+set spread 0
+foreach inst [$block getInsts] {
+    if {![string match u_eq_core/u_ring/* [$inst getName]] || ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set x [lindex [$inst getLocation] 0]
+    set x [expr {$left + [$site getWidth] * (($x - $left) / [$site getWidth])}]
+    set y [expr {[$ring yMin] - (4 + $spread % 8) * [$site getHeight]}]
+    $inst setLocation $x $y
+    incr spread
+}
+utl::info FLW 906 "$spread ring tie cells spread under the ring"

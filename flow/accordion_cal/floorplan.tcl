@@ -64,14 +64,14 @@ foreach lane $lanes {
 set strip_bottom [expr {[$core yMin] + $south_margin + $lane_height}]
 
 # TOP STRIP
-# A VDD band about 45 um tall along the north edge holds the clamps, the bypass and the output stage. Below it the
-# VDD_EQ region holds the equalizer and its ring over the east 71% of the strip, which keeps the
-# equalizer's cells near 60%. The coefficient table stands west of it on VDD, above the register port.
+# A VDD band of six rows along the north edge holds the lane capture register, the clamps, the bypass and the
+# output stage. Below it the VDD_EQ region holds the equalizer and its ring over the east 71% of the strip.
+# The equalizer alone fills about 70% of the region, so the band is kept to what its cells need. The coefficient table stands west of it on VDD, above the register port.
 # The region's edges lie on rails of VSS, which both domains share. Six VDD rows run under the region,
 # so that the rails over the channels stay whole and a pair of TopMetal2 straps fits between the lanes
 # and the region.
 set region_bottom [ground_edge [expr {$strip_bottom + 6 * $row_height}]]
-set band_bottom [ground_edge [expr {[$core yMax] - [dbu 45.0]}]]
+set band_bottom [ground_edge [expr {[$core yMax] - 6 * $row_height}]]
 set region_west [site_edge [expr {[$core xMin] + [$core dx] * 29 / 100}]]
 set region_east [site_edge [expr {[$core xMax] - [dbu 10.0]}]]
 

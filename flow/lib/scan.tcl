@@ -110,25 +110,51 @@ proc scan_drive_output {port q_net} {
 }
 
 # Keeps each synchronizer's stages together and in order, so that a first stage feeds only its second.
+# A synchronizer's second stage follows its first stage directly, wherever the snake met it, so that no
+# chain ends on a first stage.
 proc scan_keep_synchronizers {flops} {
-    set ordered {}
-    set placed [dict create]
+    set members [dict create]
     foreach inst $flops {
-        if {[dict exists $placed $inst]} {
-            continue
-        }
-        lappend ordered $inst
-        dict set placed $inst 1
+        dict set members $inst 1
+    }
+    set followers [dict create]
+    foreach inst $flops {
         if {![string match */meta* [$inst getName]]} {
             continue
         }
         foreach load [[scan_q_net $inst] getITerms] {
             set next [$load getInst]
-            if {[[$load getMTerm] getName] eq "D" && $next in $flops && ![dict exists $placed $next]} {
-                lappend ordered $next
-                dict set placed $next 1
+            if {[[$load getMTerm] getName] eq "D" && [dict exists $members $next]} {
+                dict lappend followers $inst $next
             }
         }
+    }
+    set following [dict create]
+    dict for {meta nexts} $followers {
+        foreach next $nexts {
+            dict set following $next 1
+        }
+    }
+
+    set ordered {}
+    set placed [dict create]
+    foreach inst $flops {
+        if {[dict exists $placed $inst] || [dict exists $following $inst]} {
+            continue
+        }
+        lappend ordered $inst
+        dict set placed $inst 1
+        if {[dict exists $followers $inst]} {
+            foreach next [dict get $followers $inst] {
+                if {![dict exists $placed $next]} {
+                    lappend ordered $next
+                    dict set placed $next 1
+                }
+            }
+        }
+    }
+    if {[llength $ordered] != [llength $flops]} {
+        error "scan order lost [expr {[llength $flops] - [llength $ordered]}] flops"
     }
     return $ordered
 }
