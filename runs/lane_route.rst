@@ -122,6 +122,9 @@ Detailed route of lane_r2 took 11 minutes and reached no violations in each of i
 rounds. Fill uses sg13g2_fill_1 to sg13g2_fill_8 only (25,470 cells in lane_r1), with no decap cells.
 The figures of the last run and its sign-off are in runs/lane_signoff.rst.
 
+The picture doc/images/lane_routed.png is written by scripts/layout_picture.tcl from the 6_final.odb of
+lane_r3 and halved in size with ImageMagick (convert -resize 50% -colors 128).
+
 Not checked here: the stricter antenna deck of the kit on the top's GDS (the lane's inputs have no
 diodes of their own, and the abstract carries no antenna values), and density fill, which sign-off
 does not judge.

@@ -62,6 +62,11 @@ Failures and fixes
   The flow estimated 0.56 ns there, because repair_design holds a macro pin to its own limit without
   the slew margin. After global route the flow now gives each driver of an SRAM input above 0.4 ns the
   next drive strength (flow/cal_lane/global_route.tcl).
+- lane_r4, with that step, resized one driver after global route (overflow 0) and reached 0 router
+  violations and 0 antenna violations, but its GDS and sign-off were not run in the time. The layout
+  in build/ (6_final.*) and the routed views are still those of lane_r3. make final-lane also ran the
+  tree step again after route-lane had finished, so the dependency between the repaired placement's
+  copy (3_place.odb) and the ORFS stages must be checked before the next run.
 - record: runs/signoff.csv has no row for the lane yet. It is listed as pending (signoff/pending).
 
 Figures of lane_r3
