@@ -350,7 +350,8 @@ A sample captured at edge n is on dec_data in cycle n + 10, and the decimator ta
 The latency is 11 cycles in both functional modes, one under the required 12.
 The capture register feeds both paths, and the bypass holds the same four registers after it as the equalizer path.
 The multipliers read a copy of the coefficients one cycle old, so the coefficient timing of a sample is the same as without the capture register.
-The estimator takes its own copy of the sample and the correction one cycle after the output path does, and the update timer starts two cycles later than without both registers, so the new coefficients still hold from E + 32.
+The estimator takes its own copy of the sample and the correction one cycle after the output path does, and it forms each block's change against the ring in two 8-bit halves over two cycles.
+The update timer therefore starts three cycles later than without these registers, and the new coefficients still hold from E + 32.
 
 Calibration loops
 -----------------

@@ -269,18 +269,24 @@ module eq_core (
 
   // ESTIMATE RING
   // The ring is written at each block end and the old word of the next block is
-  // read in the cycle after, so the port never sees two requests at once.
+  // read in the cycle after, so the port never sees two requests at once. The
+  // change against the old word is split into two 8-bit halves over the two
+  // cycles after the block end, and the window steps in the cycle after that.
   logic [7:0]  block_number;
   logic        filled;
   logic        ring_enable;
   logic        ring_write;
   logic [63:0] ring_rdata;
   logic [63:0] old_word;
+  logic        change_pending;
   logic        window_step;
   logic        window_fresh;
+  logic [8:0]  change_low [4];
+  logic signed [7:0] change_new [4];
+  logic signed [7:0] change_old [4];
   logic signed [16:0] change [4];
 
-  assign ring_enable = block_end | window_step;
+  assign ring_enable = block_end | change_pending;
   assign ring_write = block_end;
 
   sram_256x64 u_ring (
@@ -304,18 +310,24 @@ module eq_core (
     if (!rst_n) begin
       block_number <= '0;
       filled <= 1'b0;
+      change_pending <= 1'b0;
       window_step <= 1'b0;
       window_fresh <= 1'b0;
       for (int p = 0; p < 4; p++) begin
+        change_low[p] <= '0;
+        change_new[p] <= '0;
+        change_old[p] <= '0;
         change[p] <= '0;
       end
     end else if (load) begin
       block_number <= '0;
       filled <= 1'b0;
+      change_pending <= 1'b0;
       window_step <= 1'b0;
       window_fresh <= 1'b0;
     end else begin
-      window_step <= block_end;
+      change_pending <= block_end;
+      window_step <= change_pending;
       if (block_end) begin
         block_number <= block_number + 8'd1;
         if (block_number == 8'd255) begin
@@ -323,7 +335,14 @@ module eq_core (
         end
         window_fresh <= (block_number == 8'd255);
         for (int p = 0; p < 4; p++) begin
-          change[p] <= 17'($signed(block_word[16*p +: 16])) - (filled ? 17'($signed(old_word[16*p +: 16])) : 17'sd0);
+          change_low[p] <= {1'b0, block_word[16*p +: 8]} - (filled ? {1'b0, old_word[16*p +: 8]} : 9'd0);
+          change_new[p] <= block_word[16*p+8 +: 8];
+          change_old[p] <= filled ? old_word[16*p+8 +: 8] : 8'd0;
+        end
+      end
+      if (change_pending) begin
+        for (int p = 0; p < 4; p++) begin
+          change[p] <= {9'(10'(change_new[p]) - 10'(change_old[p]) - 10'(change_low[p][8])), change_low[p][7:0]};
         end
       end
     end
@@ -392,7 +411,7 @@ module eq_core (
     end
   end
 
-  // New coefficients hold from E + 32, with E + 15 the cycle after the last window
+  // New coefficients hold from E + 32, with E + 16 the cycle after the last window
   // step. A profile change in cycle G + 1 drops a step that would land at or after
   // the new entry's load at G + 8. The window restarts with that load.
   logic update_now;
@@ -405,52 +424,61 @@ module eq_core (
     end else if (load | (entry_change & (update_timer > 5'd6))) begin
       update_timer <= '0;
     end else if (window_step & window_fresh) begin
-      update_timer <= 5'd17;
+      update_timer <= 5'd16;
     end else if (update_timer != 5'd0) begin
       update_timer <= update_timer - 5'd1;
     end
   end
 
   // The step uses EQ_CONFIG as it was at the capture edge E of the window's last
-  // sample, which is fourteen cycles before the timer starts.
-  logic [4:0] config_delay [14];
+  // sample, which is fifteen cycles before the timer starts.
+  logic [4:0] config_delay [15];
   logic       step_adapt;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 14; i++) begin
+      for (int i = 0; i < 15; i++) begin
         config_delay[i] <= 5'h18;
       end
       step_shift <= 4'd8;
       step_adapt <= 1'b1;
     end else begin
       config_delay[0] <= {eq_adapt, eq_shift};
-      for (int i = 1; i < 14; i++) begin
+      for (int i = 1; i < 15; i++) begin
         config_delay[i] <= config_delay[i-1];
       end
       if (window_step & window_fresh) begin
-        step_shift <= config_delay[13][3:0];
-        step_adapt <= config_delay[13][4];
+        step_shift <= config_delay[14][3:0];
+        step_adapt <= config_delay[14][4];
       end
     end
   end
 
   // WORKING COEFFICIENTS
-  // The sum and its saturation take a register each ahead of the update. Both are
-  // ready at update_now because a load clears the timer, so neither coef nor step
-  // moved in the two cycles before.
+  // The sum takes two registers as 14-bit halves, and its saturation a third,
+  // ahead of the update. All are ready at update_now because a load clears the
+  // timer, so neither coef nor step moved in the three cycles before.
+  logic [14:0]        sum_low [4];
+  logic signed [1:0]  coef_top [4];
+  logic signed [12:0] step_top [4];
   logic signed [27:0] coef_sum [4];
   logic [63:0]        coef_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 4; p++) begin
+        sum_low[p] <= '0;
+        coef_top[p] <= '0;
+        step_top[p] <= '0;
         coef_sum[p] <= '0;
       end
       coef_next <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        coef_sum[p] <= 28'($signed(coef[16*p +: 16])) + 28'(step[p]);
+        sum_low[p] <= {1'b0, coef[16*p +: 14]} + {1'b0, step[p][13:0]};
+        coef_top[p] <= coef[16*p+14 +: 2];
+        step_top[p] <= step[p][26:14];
+        coef_sum[p] <= {14'(14'(coef_top[p]) + 14'(step_top[p]) + 14'(sum_low[p][14])), sum_low[p][13:0]};
         if (coef_sum[p] > 28'sd32767) begin
           coef_next[16*p +: 16] <= 16'h7fff;
         end else if (coef_sum[p] < -28'sd32768) begin
