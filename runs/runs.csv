@@ -13,3 +13,7 @@ lane_l8_cts,2026-12-24,5ef1b58,clock tree (flow estimate),0.098,0.000,0.026,,,40
 lane_r1,2026-12-24,5ef1b58,sign-off (pins moved),-0.175,-0.289,-0.025,0,0,410187,62
 lane_r2,2026-12-24,before 08901bc,sign-off,-0.157,-0.296,-0.003,0,0,414672,63
 lane_r3,2026-12-24,before 08901bc,sign-off,0.126,0.000,0.007,0,0,415922,63
+top_l8b,2026-12-24,44e8dfe,detailed placement (DPL-0033),,,,,,,
+top_l8c,2026-12-24,44e8dfe,global placement (scan stitch),,,,,,,
+top_l8d,2026-12-24,cc27777,placement repair,-4.562,-28.736,0.017,,,3210806,
+top_l8e,2026-12-24,a87ed73,placement repair,-0.569,-3.124,-0.018,,,3227455,
