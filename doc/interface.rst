@@ -438,7 +438,7 @@ Control changes reach the datapath only on the control grid.
 A free-running 8-bit counter starts at zero in the first cycle after the synchronized clk_adc reset is released and counts every clk_adc cycle.
 A grid edge is each clk_adc edge after which the counter reads zero, every 256 cycles.
 
-A frame is active from the grid edge that starts it until its last sample has left the pipeline, 11 cycles after that sample's capture edge.
+A frame is active from the grid edge that starts it until its last sample has left the pipeline, 12 cycles after that sample's capture edge.
 CTRL, PROFILE, FRAME_LEN and EQ_CONFIG are copied into the datapath at every grid edge, and FRAME_LEN counts from the frame start.
 At a grid edge with frame_en set, all five table sweeps done and no frame active, a frame starts:
 PROFILE is latched as the active entry, ctl_load pulses to the lanes and the equalizer loads the entry, and the first sample of the frame is the one captured at the 16th clk_adc edge after the grid edge.

@@ -239,7 +239,7 @@ Each phase's output is the sample minus its coefficient times the differentiator
    x[i] = sat16(z[i] - r[i])           equalized sample
    dec  = eq_selected ? x : z
 
-Sample n uses the coefficients as they are in cycle n + 6 and eq_selected as it is in cycle n + 9.
+Sample n uses the coefficients as they are in cycle n + 6 and eq_selected as it is in cycle n + 10.
 The clamps force r to zero while they are enabled, and the bypass delay line carries z with the same number of registers as the equalizer, so both paths have the same latency.
 
 Estimator
@@ -296,8 +296,8 @@ Its reset state is off: output on the bypass, clamps enabled, region in reset.
      - released
 
 In run the equalizer loads the active coefficient entry, which holds from cycle G + 28, and its window starts with the first valid sample captured at or after edge G + 24.
-eq_selected rises in cycle G + 32, so samples captured from edge G + 23 on take the equalized path.
-Sample G + 23 is equalized with the loaded coefficients but is not counted in the window.
+eq_selected rises in cycle G + 32, so samples captured from edge G + 22 on take the equalized path.
+Samples G + 22 and G + 23 are equalized with the loaded coefficients but are not counted in the window.
 When eq_on is found clear at grid edge G, eq_selected falls in cycle G + 1, the clamps close in cycle G + 2 and the region reset is asserted in cycle G + 3.
 The board may switch VDD_EQ off once STATUS.eq_state reads off.
 
@@ -339,19 +339,19 @@ Latency
      - 1
    * - differentiator
      - 1
-   * - coefficient multiply
-     - 2
+   * - coefficient multiply (partial products, pair sums, final sum)
+     - 3
    * - subtract, saturate, clamp, mux into the output register
      - 1
    * - total
-     - 11
+     - 12
 
-A sample captured at edge n is on dec_data in cycle n + 10, and the decimator takes it at edge n + 11.
-The latency is 11 cycles in both functional modes, one under the required 12.
-The capture register feeds both paths, and the bypass holds the same four registers after it as the equalizer path.
+A sample captured at edge n is on dec_data in cycle n + 11, and the decimator takes it at edge n + 12.
+The latency is 12 cycles in both functional modes, the most that the requirement allows.
+The capture register feeds both paths, and the bypass holds the same five registers after it as the equalizer path.
 The multipliers read a copy of the coefficients one cycle old, so the coefficient timing of a sample is the same as without the capture register.
 The estimator takes its own copy of the sample and the correction one cycle after the output path does, and it forms each block's change against the ring in two 8-bit halves over two cycles.
-The update timer therefore starts three cycles later than without these registers, and the new coefficients still hold from E + 32.
+The update timer therefore starts four cycles later than without these registers and the pair sums, and the new coefficients still hold from E + 32.
 
 Calibration loops
 -----------------
@@ -541,14 +541,15 @@ The lane is timed alone against budgets at its pins, counted from the mean clk_a
      - up to 1.5 mm of buffered wire to the capturing register in the strip
 
 Every minimum is 0.0 ns because the lane takes no credit for the top's launch delay in hold.
-The first placement of the top showed that the wires from the four lanes into the differentiator do not fit one cycle together with its adds, so one of the two spare latency cycles holds a capture register at the lane outputs (Latency).
+The first placement of the top showed that the wires from the four lanes into the differentiator do not fit one cycle together with its adds, so one of the two spare latency cycles holds a capture register at the lane outputs, and the other the pair sums of the partial products (Latency).
 
 Placed outline
 ^^^^^^^^^^^^^^
 
-With LAGS = 8 the core is 2736.96 x 1368.36 um (W = 2H) at 53.3% design utilization.
+With LAGS = 8 the first core was 2736.96 x 1368.36 um (W = 2H) at 53.3% design utilization.
+The capture register and the equalizer's pipeline stages raised that to 54.9%, so the core was sized again to 2789.76 x 1394.82 um (52.8%).
 Each lane is 654.72 x 1013.04 um at 56.9%, 20 um apart and 18.9 um above the core's south edge.
-The strip is 336 um tall, and the VDD_EQ region covers its east 71% (about 1933 x 265 um).
+The strip is about 362 um tall, and the VDD_EQ region covers its east 71% below a VDD band of six rows.
 
 Power
 -----

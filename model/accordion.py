@@ -20,9 +20,9 @@ LOAD_HOLD = 8
 CAL_POWER_CYCLE = 16
 CAL_REF_CYCLE = 24
 UPDATE_HOLD = 32
-DEC_DELAY = 10
+DEC_DELAY = 11
 COEF_USE = 6
-SELECT_USE = 9
+SELECT_USE = 10
 
 # EQUALIZER SEQUENCER (cycles after the grid edge)
 EQ_OPEN = 17
@@ -144,13 +144,13 @@ class Freedom:
     access_busy: int = 30        # access start to cfg_ack
     writeback_offset: int = 32   # after E, 32 to 63
     status_offset: int = 32      # PEAK_*, WIN_POWER, LANE_STATUS after E
-    frame_drain: int = 11        # frame_active after the last capture edge
+    frame_drain: int = 12        # frame_active after the last capture edge
     load_read: int = 1           # table read of a frame-start load after G
     commit_reload: int = 2       # working values after a commit
 
 
 NOMINAL = Freedom()
-EARLY = Freedom(access_latency=4, writeback_offset=32, status_offset=1, frame_drain=11, load_read=1,
+EARLY = Freedom(access_latency=4, writeback_offset=32, status_offset=1, frame_drain=12, load_read=1,
                 commit_reload=1)
 LATE = Freedom(access_latency=15, writeback_offset=63, status_offset=64, frame_drain=80, load_read=7,
                commit_reload=4)

@@ -358,7 +358,7 @@ module ctrl_regs (
   end
 
   // FRAME DRAIN
-  // A frame stays active until its last sample has left the pipeline, 11 cycles
+  // A frame stays active until its last sample has left the pipeline, 12 cycles
   // after its capture edge. The clock gates stay open 20 cycles longer for the
   // estimator's block end and lane 0's cal_power.
   logic [4:0] drain;
@@ -374,7 +374,7 @@ module ctrl_regs (
     end
   end
 
-  assign frame_active = sampling | (drain > 5'd19);
+  assign frame_active = sampling | (drain > 5'd18);
   assign frame_over = ~sampling & (drain < 5'd22);
   assign clock_hold = sampling | (drain != 5'd0);
 

@@ -8,25 +8,25 @@ module eq_bypass (
   output logic        valid
 );
 
-  logic [63:0] stage [4];
-  logic [3:0]  stage_valid;
+  logic [63:0] stage [5];
+  logic [4:0]  stage_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 5; i++) begin
         stage[i] <= '0;
       end
       stage_valid <= '0;
     end else begin
       stage[0] <= lane_data;
-      for (int i = 1; i < 4; i++) begin
+      for (int i = 1; i < 5; i++) begin
         stage[i] <= stage[i-1];
       end
-      stage_valid <= {stage_valid[2:0], lane_valid};
+      stage_valid <= {stage_valid[3:0], lane_valid};
     end
   end
 
-  assign data = stage[3];
-  assign valid = stage_valid[3];
+  assign data = stage[4];
+  assign valid = stage_valid[4];
 
 endmodule

@@ -117,6 +117,31 @@ module eq_core (
     end
   end
 
+  // The four partial products are summed in pairs first, so that no cycle holds
+  // more than one 37-bit carry.
+  logic signed [26:0] pair_high [4];
+  logic signed [28:0] pair_low [4];
+  logic [3:0]         sign_pair;
+  logic               valid_pair;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 4; p++) begin
+        pair_high[p] <= '0;
+        pair_low[p] <= '0;
+      end
+      sign_pair <= '0;
+      valid_pair <= 1'b0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        pair_high[p] <= 27'((37'(product[p][3]) <<< 5) + 37'(product[p][2]));
+        pair_low[p] <= 29'((37'(product[p][1]) <<< 6) + 37'(product[p][0]) + 37'sd262144);
+      end
+      sign_pair <= sign_product;
+      valid_pair <= valid_product & ~load;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 4; p++) begin
@@ -126,11 +151,10 @@ module eq_core (
       valid_correction <= 1'b0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        correction_q[p] <= 18'(((37'(product[p][3]) <<< 16) + (37'(product[p][2]) <<< 11)
-                               + (37'(product[p][1]) <<< 6) + 37'(product[p][0]) + 37'sd262144) >>> 19);
+        correction_q[p] <= 18'(((37'(pair_high[p]) <<< 11) + 37'(pair_low[p])) >>> 19);
       end
-      sign_correction <= sign_product;
-      valid_correction <= valid_product & ~load;
+      sign_correction <= sign_pair;
+      valid_correction <= valid_pair & ~load;
     end
   end
 
@@ -411,7 +435,7 @@ module eq_core (
     end
   end
 
-  // New coefficients hold from E + 32, with E + 16 the cycle after the last window
+  // New coefficients hold from E + 32, with E + 17 the cycle after the last window
   // step. A profile change in cycle G + 1 drops a step that would land at or after
   // the new entry's load at G + 8. The window restarts with that load.
   logic update_now;
@@ -424,32 +448,32 @@ module eq_core (
     end else if (load | (entry_change & (update_timer > 5'd6))) begin
       update_timer <= '0;
     end else if (window_step & window_fresh) begin
-      update_timer <= 5'd16;
+      update_timer <= 5'd15;
     end else if (update_timer != 5'd0) begin
       update_timer <= update_timer - 5'd1;
     end
   end
 
   // The step uses EQ_CONFIG as it was at the capture edge E of the window's last
-  // sample, which is fifteen cycles before the timer starts.
-  logic [4:0] config_delay [15];
+  // sample, which is sixteen cycles before the timer starts.
+  logic [4:0] config_delay [16];
   logic       step_adapt;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 15; i++) begin
+      for (int i = 0; i < 16; i++) begin
         config_delay[i] <= 5'h18;
       end
       step_shift <= 4'd8;
       step_adapt <= 1'b1;
     end else begin
       config_delay[0] <= {eq_adapt, eq_shift};
-      for (int i = 1; i < 15; i++) begin
+      for (int i = 1; i < 16; i++) begin
         config_delay[i] <= config_delay[i-1];
       end
       if (window_step & window_fresh) begin
-        step_shift <= config_delay[14][3:0];
-        step_adapt <= config_delay[14][4];
+        step_shift <= config_delay[15][3:0];
+        step_adapt <= config_delay[15][4];
       end
     end
   end

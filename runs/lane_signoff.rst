@@ -140,3 +140,14 @@ Not run or not checked
 - The top's stricter antenna deck on a GDS with the lane in it.
 - Density of the metal fill, which drc does not judge here.
 - The SRAMs' insides, which lvs and drc treat as the kit's black boxes.
+
+lane_r4
+^^^^^^^
+
+The lane was rebuilt with the route-stage upsizing of SRAM input drivers (commit cc27777, the flow of
+08901bc) and signed off again. The verdict is still FAIL on electrical, now 0.616 ns at the same pin::
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_table/u_sram/u_macro/A_DIN[46] 0.6164 ns (at most 0.5952)
+
+Setup at slow is +0.122 ns, and drc, lvs, routing, antenna, grid and ir pass. The pin stands in
+signoff/pending with this figure, and record stays open until a passing run is recorded.

@@ -17,3 +17,6 @@ top_l8b,2026-12-24,44e8dfe,detailed placement (DPL-0033),,,,,,,
 top_l8c,2026-12-24,44e8dfe,global placement (scan stitch),,,,,,,
 top_l8d,2026-12-24,cc27777,placement repair,-4.562,-28.736,0.017,,,3210806,
 top_l8e,2026-12-24,a87ed73,placement repair,-0.569,-3.124,-0.018,,,3227455,
+lane_r4,2026-12-24,cc27777,sign-off,0.122,0.000,,0,,,63
+top_l8f,2026-12-24,a87ed73 + pair sums,placement repair,-0.605,-6.937,0.009,,,,54.9
+top_l8g,2026-12-24,this commit,placement repair,-0.789,-12.998,0.049,,,3243142,52.9

@@ -51,6 +51,16 @@ Runs
      - -0.569
      - -3.1
      - -0.018
+   * - top_l8f
+     - placement repair
+     - -0.605
+     - -6.9
+     - +0.009
+   * - top_l8g
+     - placement repair
+     - -0.789
+     - -13.0
+     - +0.049
 
 In top_l8b about 200 tie cells of the ring's BIST and mask pins crowded the row under the ring's
 keep-out. Skipping the tie fanout repair (top_l8c) left one tie net for all of a module's constants,
@@ -85,3 +95,28 @@ products, with one more register on the bypass line. The placement hold miss (-0
 the repair after the clock tree. Only func was timed in these runs; bypass and shift were not.
 Global placement inflated the region's cells by 28% for routability (GPL-1012) and gave a minimum
 feasible density of 0.78 there, so the region stays the tightest part of the floorplan.
+
+top_l8f and top_l8g
+^^^^^^^^^^^^^^^^^^^
+
+top_l8f took the twelfth latency cycle for pair sums of the partial products, with a fifth register on the
+bypass line, and placed the 65 capture flops in the VDD rows under the region below their loads before
+legalization. correction and slope_q then met, and the misses moved to the multipliers::
+
+    u_eq_core/product         18   -0.605
+    u_out_stage/dec_data       9   -0.080
+    u_eq_core/shifted          4   -0.047
+    u_eq_core/change           2   -0.033
+
+CI's floorplan check then read 54.9% design utilization against the plan's 53% (tolerance 1.5 points),
+since the new registers add some 700 scan flops. The core was sized again to 2789.76 x 1394.82 um
+(52.9%), which also makes the strip 26 um taller. The first placement in that outline (top_l8g) came
+out worse, on the output path and the estimator's copy::
+
+    u_out_stage/dec_data      40   -0.789
+    u_eq_core/difference_q     3   -0.638
+    u_eq_core/product          2   -0.033
+
+Both start at the correction registers in the region and end on VDD across the band, so the next step
+is to place out_stage and the estimator's copies against the region's north edge, as the capture flops
+are against its south edge. The placement target of -0.36 ns is missed by 0.43 ns in the landed outline.

@@ -53,9 +53,9 @@ def pipeline(m):
     capture = [0] * 4
     history = [[0] * 32 for _ in range(4)]
     input_reg = [(0, 0, False)] * 4
-    valid_pipe = [False] * 11
+    valid_pipe = [False] * 12
     look, prev_look = [0] * 4, [0] * 4
-    diff = z_diff = mult1 = mult2 = z1 = z2 = None
+    diff = z_diff = mult1 = mult2 = mult3 = z1 = z2 = z3 = None
     out = [0] * 4
     dec = np.zeros((cycles, 4), np.int64)
     dec_valid = np.zeros(cycles, np.uint8)
@@ -63,9 +63,11 @@ def pipeline(m):
     for edge in range(1, cycles):
         t = edge - 1
         # output register loads at this edge from cycle t values
-        if valid_pipe[9] and mult2 is not None:
+        if valid_pipe[10] and mult3 is not None:
             selected = m.eq_selected[t]
-            out = [max(-32768, min(32767, z2[p] - mult2[p])) if selected else z2[p] for p in range(4)]
+            out = [max(-32768, min(32767, z3[p] - mult3[p])) if selected else z3[p] for p in range(4)]
+        new_mult3 = mult2
+        new_z3 = z2
         new_mult2 = mult1
         new_z2 = z1
         if diff is not None:
@@ -101,13 +103,14 @@ def pipeline(m):
             input_reg[k] = (sample, sign, valid_edge[edge])
             stage_d[k], stage_p[k], stage_m[k] = new_d, new_p, new_m
 
+        mult3, z3 = new_mult3, new_z3
         mult2, z2, mult1, z1 = new_mult2, new_z2, new_mult1, new_z1
         diff, z_diff = new_diff, new_z_diff
         prev_look, look = new_prev_look, new_look
         capture = new_capture
         valid_pipe = new_valid
         dec[edge] = out
-        dec_valid[edge] = valid_pipe[10]
+        dec_valid[edge] = valid_pipe[11]
     return dec, dec_valid
 
 
@@ -127,14 +130,14 @@ def switching_run():
 
 # TESTS
 
-def test_latency_eleven_in_both_modes():
+def test_latency_twelve_in_both_modes():
     m = switching_run()
     assert [frame.grid for frame in m.frames] == [512, 1280, 2048]
     firsts = [frame.first for frame in m.frames]
     shown = np.nonzero(m.dec_valid)[0]
     starts = [int(shown[0])] + [int(b) for a, b in zip(shown[:-1], shown[1:]) if b != a + 1]
-    assert [start - first for start, first in zip(starts, firsts)] == [10, 10, 10]
-    equalized = [bool(m.eq_selected[first + 9]) for first in firsts]
+    assert [start - first for start, first in zip(starts, firsts)] == [11, 11, 11]
+    equalized = [bool(m.eq_selected[first + 10]) for first in firsts]
     assert equalized == [False, True, False]
 
 
@@ -236,8 +239,8 @@ def test_frame_and_chop_timing():
             state = ((state << 1) & 0x7FFF) | (((state >> 14) ^ (state >> 13)) & 1)
         assert list(m.chop[272:372, k]) == bits
         assert (m.chop[372:, k] == bits[-1]).all()
-    assert int(np.nonzero(m.dec_valid)[0][0]) == 282
-    assert not m.dec_valid[382:].any()
+    assert int(np.nonzero(m.dec_valid)[0][0]) == 283
+    assert not m.dec_valid[383:].any()
     assert [access.rdata for access in m.accesses if not access.write] == [0x1, 1]
 
 

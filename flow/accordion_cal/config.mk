@@ -30,10 +30,10 @@ export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7140
 
 # FLOORPLAN
-# Outline from the first synthesis: standard cells of all levels with scan and the ten SRAMs fill 53% of
-# the core, which is twice as wide as it is tall.
-export DIE_AREA = 0 0 2756.16 1383.48
-export CORE_AREA = 9.6 7.56 2746.56 1375.92
+# Outline from the synthesis with the pipelined equalizer: standard cells of all levels with scan and the
+# ten SRAMs fill 53% of the core, which is twice as wide as it is tall (54.9% in the first outline).
+export DIE_AREA = 0 0 2808.96 1409.94
+export CORE_AREA = 9.6 7.56 2799.36 1402.38
 export POST_FLOORPLAN_TCL = flow/accordion_cal/floorplan.tcl
 export PDN_TCL = flow/accordion_cal/pdn.tcl
 export MAKE_TRACKS = flow/lib/tracks.tcl

@@ -21,3 +21,36 @@ foreach inst [$block getInsts] {
     incr spread
 }
 utl::info FLW 906 "$spread ring tie cells spread under the ring"
+
+# CAPTURE REGISTER
+# The lane outputs' capture flops stand in the VDD rows under the region, each below the centre of its
+# loads, so that the differentiator behind them starts at the region's edge (slope_q, -0.38 ns in run
+# top_l8e) while the lanes' north pins lie a few rows below.
+set fence [lindex [[$block findRegion VDD_EQ] getBoundaries] 0]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match capture_* [$inst getName]]} {
+        continue
+    }
+    set xs {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                set box [[$load getInst] getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+    if {![llength $xs]} {
+        continue
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set x [expr {min(max($x, [$fence xMin]), [$fence xMax] - [[$inst getMaster] getWidth])}]
+    set x [expr {$left + [$site getWidth] * (($x - $left) / [$site getWidth])}]
+    $inst setLocation $x [expr {[$fence yMin] - 2 * [$site getHeight]}]
+    incr moved
+}
+utl::info FLW 907 "$moved capture flops placed under the region"

@@ -2,11 +2,11 @@
 
 Accordion-CAL is the background offset, gain and bandwidth-mismatch calibrator behind a 4-way time-interleaved 12-bit radar ADC, built in IHP SG13G2 at 140 MHz.
 Four hardened lane partitions (cal_lane) correct offset and gain and find the chop alignment of each sub-ADC, and the top level (accordion_cal) runs a time-varying equalizer on a switched supply (VDD_EQ) across the interleaved stream.
-The block takes and delivers four 12-bit samples per cycle (560 MS/s) with a fixed latency of 11 cycles, and holds ten SRAM macros.
+The block takes and delivers four 12-bit samples per cycle (560 MS/s) with a fixed latency of 12 cycles, and holds ten SRAM macros.
 
-![Placed top level, run top_l8d](doc/images/top_placed.png)
+![Placed top level, run top_l8g](doc/images/top_placed.png)
 
-The design is **not signed off**. The lane is routed to GDS and its whole sign-off run fails on one SRAM pin's slew and on the missing record; the top is placed, 0.57 ns short of setup at the slow corner, and its clock tree, routing, GDS and sign-off are the next work. Every open item is listed below.
+The design is **not signed off**. The lane is routed to GDS and its whole sign-off run fails on one SRAM pin's slew and on the missing record; the top is placed, 0.79 ns short of setup at the slow corner, and its clock tree, routing, GDS and sign-off are the next work. Every open item is listed below.
 
 ## Targets and results
 
@@ -15,16 +15,16 @@ Sign-off as a whole has been run on the lane only (runs/lane_signoff.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, sustained workload | at least 560 MS/s | 560.22 MS/s | bench `+test=workload`, `signoff run --only bench` at a87ed73 |
-| latency, func and bypass | at most 12 cycles, equal | 11 and 11 | bench `+test=workload` (both modes), same run |
+| throughput, sustained workload | at least 560 MS/s | 560.22 MS/s | bench `+test=workload`, `signoff run --only bench` at the last landing |
+| latency, func and bypass | at most 12 cycles, equal | 12 and 12 | bench `+test=workload` (both modes), same run |
 | lane setup at slow, placed, func | met (issue target: WNS no worse than -0.36 ns) | +0.713 ns, TNS 0 | lane_l8 (placement repair) |
 | lane hold at slow, placed | met | +0.002 ns | lane_l8 |
 | lane after routing, sign-off extraction | setup and hold met | setup +0.126 ns (slow), hold +0.007 ns (fast); overflow 0, router DRC 0, antenna 0, IR 0.047% | lane_r3, runs/lane_signoff.rst |
-| lane whole sign-off | SIGNOFF PASS | **FAIL: electrical (one SRAM input slew, 0.623 against 0.595 ns), record** | lane_r3; the slew fix (lane_r4) is not signed off yet |
-| top setup at slow, placed, func | met (placement target: WNS no worse than -0.36 ns) | **-0.569 ns, TNS -3.1 ns (missed)** | top_l8e (placement repair), runs/top_pipelined.rst |
-| top hold at slow, placed | met | -0.018 ns (before the clock tree and its hold repair) | top_l8e |
-| design utilization | 53% | 53.3% (lane 56.9%) | top_l8, `make check-floorplan` |
-| outline | W = 2H | core 2736.96 x 1368.36 um | top_l8 |
+| lane whole sign-off | SIGNOFF PASS | **FAIL: electrical (one SRAM input slew, 0.616 against 0.595 ns), record open**; 28 checks pass, drc and lvs among them | lane_r4, runs/lane_signoff.rst, signoff/pending |
+| top setup at slow, placed, func | met (placement target: WNS no worse than -0.36 ns) | **-0.789 ns, TNS -13.0 ns (missed)**; best so far -0.569 ns in the previous outline (top_l8e) | top_l8g (placement repair), runs/top_pipelined.rst |
+| top hold at slow, placed | met | +0.049 ns (before the clock tree) | top_l8g |
+| design utilization | 53% | 52.9% (lane 56.9%) | top_l8g, `make check-floorplan` |
+| outline | W = 2H | core 2789.76 x 1394.82 um | top_l8g |
 | lane size nearest 16,000 cells | LAGS 8 to 24 | 16,192 cells at LAGS = 8 | first synthesis, doc/plan.rst (Sizing) |
 | coverage, lines and branches | 90% | passed at both levels | `signoff run --only coverage` |
 | mutants, all and control | 85% of 30, 70% of 20 | top 26/30 (control bar passed); lane 26/30, 17/20 | `signoff run --only mutants` at a87ed73 (top), `make ci` in a fresh clone at cc27777 (lane) |
@@ -34,7 +34,7 @@ Sign-off as a whole has been run on the lane only (runs/lane_signoff.rst).
 | isolation and power domains | every VDD_EQ net into VDD through a clamp | **fail on the placed top of 08:51**: repair buffers on VDD between drivers and clamps (flow fixed in cc27777, not yet rerun), unconnected repair buffers before the final supply step | `make check-domains`, runs/domain_check.rst |
 | top setup with OCV after routing, hold, IR drop (1.1% top), idle power (15%), DRC, LVS | as the specification | not run | the top's clock tree, routing and GDS are not built yet |
 
-Open items, in order of work: top placed timing in the equalizer's partial-product sum and differentiator (runs/top_pipelined.rst; the next fix takes the twelfth latency cycle); the lane's SRAM input slew and its record (signoff/pending); the top's clock tree against the routed lane views, routing, GDS and whole sign-off; the SRAM clock lead, which the lane's tree does not build (ring +0.012 ns, table -0.048 ns at slow, runs/lane_route.rst) while the specification plans one; rerunning the scan and domain checks on the new databases; flat timing, IR maps of both rails from the north taps, idle power and the antenna-domain check on routed databases; RTL freeze.
+Open items, in order of work: top placed timing on the output path and the estimator's copy of the correction, which leave the region across the VDD band (runs/top_pipelined.rst); the lane's SRAM input slew and its record (signoff/pending); the top's clock tree against the routed lane views, routing, GDS and whole sign-off; the SRAM clock lead, which the lane's tree does not build (ring +0.012 ns, table -0.048 ns at slow, runs/lane_route.rst) while the specification plans one; rerunning the scan and domain checks on the new databases; flat timing, IR maps of both rails from the north taps, idle power and the antenna-domain check on routed databases; RTL freeze.
 Mutant survivors that no RTL simulation can see are listed in the run logs: SRAM read enable during writes, clock gates held open, flops whose reset value equals their start, and the scan_mode term of the isolation enable.
 
 ## Documents
