@@ -75,7 +75,11 @@ proc clamp_cell {inst} {
     return [string match u_eq_clamp/* [$inst getName]]
 }
 
+# A clamp gate itself stays on VDD, since it must hold its output while VDD_EQ is off.
 proc joins_equalizer {inst group} {
+    if {[clamp_cell $inst]} {
+        return 0
+    }
     set signals 0
     set touches 0
     foreach iterm [$inst getITerms] {
