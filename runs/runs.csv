@@ -20,3 +20,4 @@ top_l8e,2026-12-24,a87ed73,placement repair,-0.569,-3.124,-0.018,,,3227455,
 lane_r4,2026-12-24,cc27777,sign-off,0.122,0.000,,0,,,63
 top_l8f,2026-12-24,a87ed73 + pair sums,placement repair,-0.605,-6.937,0.009,,,,54.9
 top_l8g,2026-12-24,this commit,placement repair,-0.789,-12.998,0.049,,,3243142,52.9
+top_l8h,2026-12-24,feaa817,placement repair,-0.754,-6.268,0.058,,,,52.9

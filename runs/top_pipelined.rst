@@ -61,6 +61,11 @@ Runs
      - -0.789
      - -13.0
      - +0.049
+   * - top_l8h
+     - placement repair
+     - -0.754
+     - -6.3
+     - +0.058
 
 In top_l8b about 200 tie cells of the ring's BIST and mask pins crowded the row under the ring's
 keep-out. Skipping the tie fanout repair (top_l8c) left one tie net for all of a module's constants,
@@ -120,3 +125,11 @@ out worse, on the output path and the estimator's copy::
 Both start at the correction registers in the region and end on VDD across the band, so the next step
 is to place out_stage and the estimator's copies against the region's north edge, as the capture flops
 are against its south edge. The placement target of -0.36 ns is missed by 0.43 ns in the landed outline.
+
+top_l8h (commit feaa817) repeats top_l8g with the clamp gates kept out of the VDD_EQ group. In top_l8g
+the new adoption rule for buffers before a clamp had also taken the clamps, whose enable comes from
+another clamp cell, and make check-domains found all 140 clamp loads behind VDD_EQ drivers. In top_l8h
+139 of 140 clamps take their VDD_EQ net straight from its driver. The check still fails on one repair
+buffer named u_eq_clamp/wire7789 between u_eq_core/_18073_ and its clamp, and on 1,412 repair buffers
+without a supply connection (25 on the isolation enable's tree), which the final supply step of the
+flow connects; both must be read again on the routed database.

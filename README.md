@@ -4,9 +4,9 @@ Accordion-CAL is the background offset, gain and bandwidth-mismatch calibrator b
 Four hardened lane partitions (cal_lane) correct offset and gain and find the chop alignment of each sub-ADC, and the top level (accordion_cal) runs a time-varying equalizer on a switched supply (VDD_EQ) across the interleaved stream.
 The block takes and delivers four 12-bit samples per cycle (560 MS/s) with a fixed latency of 12 cycles, and holds ten SRAM macros.
 
-![Placed top level, run top_l8g](doc/images/top_placed.png)
+![Placed top level, run top_l8h](doc/images/top_placed.png)
 
-The design is **not signed off**. The lane is routed to GDS and its whole sign-off run fails on one SRAM pin's slew and on the missing record; the top is placed, 0.79 ns short of setup at the slow corner, and its clock tree, routing, GDS and sign-off are the next work. Every open item is listed below.
+The design is **not signed off**. The lane is routed to GDS and its whole sign-off run fails on one SRAM pin's slew and on the missing record; the top is placed, 0.75 ns short of setup at the slow corner, and its clock tree, routing, GDS and sign-off are the next work. Every open item is listed below.
 
 ## Targets and results
 
@@ -21,17 +21,17 @@ Sign-off as a whole has been run on the lane only (runs/lane_signoff.rst).
 | lane hold at slow, placed | met | +0.002 ns | lane_l8 |
 | lane after routing, sign-off extraction | setup and hold met | setup +0.126 ns (slow), hold +0.007 ns (fast); overflow 0, router DRC 0, antenna 0, IR 0.047% | lane_r3, runs/lane_signoff.rst |
 | lane whole sign-off | SIGNOFF PASS | **FAIL: electrical (one SRAM input slew, 0.616 against 0.595 ns), record open**; 28 checks pass, drc and lvs among them | lane_r4, runs/lane_signoff.rst, signoff/pending |
-| top setup at slow, placed, func | met (placement target: WNS no worse than -0.36 ns) | **-0.789 ns, TNS -13.0 ns (missed)**; best so far -0.569 ns in the previous outline (top_l8e) | top_l8g (placement repair), runs/top_pipelined.rst |
-| top hold at slow, placed | met | +0.049 ns (before the clock tree) | top_l8g |
-| design utilization | 53% | 52.9% (lane 56.9%) | top_l8g, `make check-floorplan` |
-| outline | W = 2H | core 2789.76 x 1394.82 um | top_l8g |
+| top setup at slow, placed, func | met (placement target: WNS no worse than -0.36 ns) | **-0.754 ns, TNS -6.3 ns (missed)**; best so far -0.569 ns in the previous outline (top_l8e) | top_l8h (placement repair), runs/top_pipelined.rst |
+| top hold at slow, placed | met | +0.058 ns (before the clock tree) | top_l8h |
+| design utilization | 53% | 52.9% (lane 56.9%) | top_l8h, `make check-floorplan` |
+| outline | W = 2H | core 2789.76 x 1394.82 um | top_l8h |
 | lane size nearest 16,000 cells | LAGS 8 to 24 | 16,192 cells at LAGS = 8 | first synthesis, doc/plan.rst (Sizing) |
 | coverage, lines and branches | 90% | passed at both levels | `signoff run --only coverage` |
 | mutants, all and control | 85% of 30, 70% of 20 | top 26/30 (control bar passed); lane 26/30, 17/20 | `signoff run --only mutants` at a87ed73 (top), `make ci` in a fresh clone at cc27777 (lane) |
 | four-state reset and power cycle | no unknown output; match within 2,000 cycles | pass, pass | `make check-reset-x check-powercycle-x` |
 | early sign-off, both levels | PARTIAL, nothing failed | PARTIAL, nothing failed | `make early` at 618f61f |
-| scan shift through every chain | every chain whole | lane 4 chains pass; top: chains 17 to 20 pass, chain 16 ended a synchronizer's first stage on another flop (stitch fixed in cc27777, not yet rerun) | `make check-scan-lane check-scan-top`, runs/scan_shift.rst |
-| isolation and power domains | every VDD_EQ net into VDD through a clamp | **fail on the placed top of 08:51**: repair buffers on VDD between drivers and clamps (flow fixed in cc27777, not yet rerun), unconnected repair buffers before the final supply step | `make check-domains`, runs/domain_check.rst |
+| scan shift through every chain | every chain whole | lane: 4 chains pass; top: chains 16 to 20 pass on top_l8g (105, 571, 571, 1138, 1139 flops) | `make check-scan-lane check-scan-top`, runs/scan_shift.rst |
+| isolation and power domains | every VDD_EQ net into VDD through a clamp | **fail on top_l8h**: 139 of 140 clamps fed straight from their VDD_EQ driver, one repair buffer (u_eq_clamp/wire7789) between; 1,412 repair buffers not yet connected to a supply before the final step | `make check-domains`, runs/domain_check.rst |
 | top setup with OCV after routing, hold, IR drop (1.1% top), idle power (15%), DRC, LVS | as the specification | not run | the top's clock tree, routing and GDS are not built yet |
 
 Open items, in order of work: top placed timing on the output path and the estimator's copy of the correction, which leave the region across the VDD band (runs/top_pipelined.rst); the lane's SRAM input slew and its record (signoff/pending); the top's clock tree against the routed lane views, routing, GDS and whole sign-off; the SRAM clock lead, which the lane's tree does not build (ring +0.012 ns, table -0.048 ns at slow, runs/lane_route.rst) while the specification plans one; rerunning the scan and domain checks on the new databases; flat timing, IR maps of both rails from the north taps, idle power and the antenna-domain check on routed databases; RTL freeze.
