@@ -7,14 +7,17 @@ PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) WORK_HOME=build \
        NUM_CORES=$(NUM_CORES)
-LANE_FLOW = $(ORFS) DESIGN_CONFIG=flow/cal_lane/config.mk RTL_FILES="$(LANE_RTL)"
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=flow/accordion_cal/config.mk RTL_FILES="$(TOP_RTL)"
+# A variant keeps an experiment's databases apart from the base flow's (build/results/.../VARIANT).
+LANE_VARIANT ?= base
+TOP_VARIANT ?= base
+LANE_FLOW = $(ORFS) DESIGN_CONFIG=flow/cal_lane/config.mk RTL_FILES="$(LANE_RTL)" FLOW_VARIANT=$(LANE_VARIANT)
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=flow/accordion_cal/config.mk RTL_FILES="$(TOP_RTL)" FLOW_VARIANT=$(TOP_VARIANT)
 
 SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 SRAM_LIBS = $(foreach m,$(SRAMS),$(foreach c,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,build/kit/$(m)_$(c).lib))
 
-LANE_RESULTS = build/results/ihp-sg13g2/cal_lane/base
-TOP_RESULTS = build/results/ihp-sg13g2/accordion_cal/base
+LANE_RESULTS = build/results/ihp-sg13g2/cal_lane/$(LANE_VARIANT)
+TOP_RESULTS = build/results/ihp-sg13g2/accordion_cal/$(TOP_VARIANT)
 LANE_VIEWS = build/views/cal_lane
 
 .PHONY: all synth-lane place-lane pin-positions-lane cts-lane route-lane final-lane views-lane clock-lane abstract-lane synth-top place-top floorplan-top early early-lane early-top \
@@ -36,9 +39,14 @@ synth-lane: $(SRAM_LIBS)
 
 # ORFS's macro placer refuses the turned SRAMs (MPL-0006 judges them unturned), so the floorplan step
 # places them and its database stands in for the macro step's. The floorplan is redone whenever a
-# script of the block's flow changes, since ORFS does not track its hooks.
+# script of the block's flow changes, since ORFS does not track its hooks. The hooks of the tree and
+# routing steps send back only their own step.
 LANE_REPORT_SCRIPTS = flow/cal_lane/views.tcl flow/cal_lane/clock_report.tcl
-$(LANE_RESULTS)/2_1_floorplan.odb: $(SRAM_LIBS) $(filter-out $(LANE_REPORT_SCRIPTS),$(wildcard flow/cal_lane/* flow/lib/*)) \
+LANE_CTS_SCRIPTS = flow/cal_lane/clock.tcl flow/cal_lane/clock_lead.tcl
+LANE_ROUTE_SCRIPTS = flow/cal_lane/fastroute.tcl flow/cal_lane/global_route.tcl flow/cal_lane/pre_global_route.tcl \
+                     flow/cal_lane/sram_drivers.tcl flow/cal_lane/detail_route.tcl
+$(LANE_RESULTS)/2_1_floorplan.odb: $(SRAM_LIBS) \
+                                   $(filter-out $(LANE_REPORT_SCRIPTS) $(LANE_CTS_SCRIPTS) $(LANE_ROUTE_SCRIPTS),$(wildcard flow/cal_lane/* flow/lib/*)) \
                                    constraints/cal_lane.sdc $(LANE_RTL)
 	$(LANE_FLOW) $(LANE_RESULTS)/1_synth.odb
 	$(LANE_FLOW) do-2_1_floorplan
@@ -55,11 +63,11 @@ pin-positions-lane:
 
 # ORFS's tree step reads 3_place.odb, its copy of the detailed placement, so the repaired placement takes
 # its place first.
-$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_6_place_repair_timing.odb
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_6_place_repair_timing.odb $(LANE_CTS_SCRIPTS)
 	cp $< $(LANE_RESULTS)/3_place.odb
 	$(LANE_FLOW) cts
 
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/4_cts.odb
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_ROUTE_SCRIPTS)
 	$(LANE_FLOW) route
 
 $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
@@ -86,7 +94,7 @@ $(LANE_VIEWS)/cal_lane.lef: $(LANE_RESULTS)/3_6_place_repair_timing.odb
 
 # The routed lane's abstract and timing views, with its clock tree in the arcs, each corner in a session of
 # its own so that no corner's clock-to-output leaks into another's view.
-LANE_ROUTED_VIEWS = build/views/cal_lane_routed
+LANE_ROUTED_VIEWS ?= build/views/cal_lane_routed
 LANE_SPEF = $(LANE_RESULTS)/6_final.spef
 CELL_CORNER_slow = slow_1p08V_125C
 CELL_CORNER_fast = fast_1p32V_m40C
@@ -102,22 +110,28 @@ $(LANE_ROUTED_VIEWS)/cal_lane.lef: $(LANE_RESULTS)/6_final.odb flow/cal_lane/vie
 	mkdir -p $(LANE_ROUTED_VIEWS)
 	$(foreach corner,slow fast typ,VIEW_CORNER=$(corner) VIEW_LIBS="$(call corner_libs,$(corner))" \
 	    VIEW_ODB=$(LANE_RESULTS)/6_final.odb VIEW_SPEF=$(LANE_SPEF) VIEW_DIR=$(LANE_ROUTED_VIEWS) \
-	    openroad -no_init -exit flow/cal_lane/views.tcl > $(LANE_ROUTED_VIEWS)/$(corner).log 2>&1 || exit 1;)
+	    openroad -threads $(NUM_CORES) -no_init -exit flow/cal_lane/views.tcl > $(LANE_ROUTED_VIEWS)/$(corner).log 2>&1 || exit 1;)
 
 # Clock tree figures of a lane stage at slow and fast: insertion, skew and each SRAM's clock lead.
 LANE_CLOCK_STAGE ?= 6_final
 clock-lane:
 	$(foreach corner,slow fast,CLOCK_LIBS="$(call corner_libs,$(corner))" CLOCK_ODB=$(LANE_RESULTS)/$(LANE_CLOCK_STAGE).odb \
 	    CLOCK_SPEF=$(LANE_RESULTS)/$(LANE_CLOCK_STAGE).spef FLOW_HOME=$(FLOW_HOME) \
-	    openroad -no_init -exit flow/cal_lane/clock_report.tcl > $(LANE_RESULTS)/clock_$(LANE_CLOCK_STAGE)_$(corner).txt || exit 1; \
+	    openroad -threads $(NUM_CORES) -no_init -exit flow/cal_lane/clock_report.tcl > $(LANE_RESULTS)/clock_$(LANE_CLOCK_STAGE)_$(corner).txt || exit 1; \
 	    tail -n 8 $(LANE_RESULTS)/clock_$(LANE_CLOCK_STAGE)_$(corner).txt;)
 
 # TOP
-synth-top: $(SRAM_LIBS) $(LANE_VIEWS)/cal_lane.lef
+# The top reads the lane's frozen abstract: it needs the views to exist, and a later lane run whose pins
+# stay put does not send the top back to synthesis.
+synth-top: $(SRAM_LIBS) | $(LANE_VIEWS)/cal_lane.lef
 	$(TOP_FLOW) synth
 	COUNT_ODB=$(TOP_RESULTS)/1_synth.odb openroad -no_init -exit scripts/count_cells.tcl | tee $(TOP_RESULTS)/cell_count.txt
 
-$(TOP_RESULTS)/2_1_floorplan.odb: $(SRAM_LIBS) $(LANE_VIEWS)/cal_lane.lef $(wildcard flow/accordion_cal/* flow/lib/*) constraints/accordion_cal.sdc $(TOP_RTL)
+TOP_ROUTE_SCRIPTS = flow/accordion_cal/clock.tcl flow/accordion_cal/fastroute.tcl flow/accordion_cal/lane_antennas.tcl \
+                    flow/accordion_cal/global_route.tcl flow/accordion_cal/region_supply.tcl flow/accordion_cal/clock_balance.tcl \
+                    flow/accordion_cal/clock_report.tcl
+$(TOP_RESULTS)/2_1_floorplan.odb: $(SRAM_LIBS) $(filter-out $(TOP_ROUTE_SCRIPTS),$(wildcard flow/accordion_cal/* flow/lib/*)) \
+                                  constraints/accordion_cal.sdc $(TOP_RTL) | $(LANE_VIEWS)/cal_lane.lef
 	$(TOP_FLOW) $(TOP_RESULTS)/1_synth.odb
 	$(TOP_FLOW) do-2_1_floorplan
 	cp $(TOP_RESULTS)/2_1_floorplan.odb $(TOP_RESULTS)/2_2_floorplan_macro.odb
@@ -143,7 +157,7 @@ early-lane: $(LANE_PLACED)
 	signoff run signoff/cal_lane.toml --early $(LANE_PLACED)
 
 early-top: synth-top
-	signoff run signoff/accordion_cal.toml --early $(TOP_EARLY)
+	signoff run signoff/accordion_cal.toml -D lane_views=$(LANE_VIEWS) --early $(TOP_EARLY)
 
 # The check must pass on the flow's databases and fail on a lane whose ring faces away from its logic.
 check-floorplan: $(LANE_PLACED) floorplan-top
@@ -154,6 +168,11 @@ check-floorplan: $(LANE_PLACED) floorplan-top
 	    > build/faults/turned_ring.log 2>&1
 	grep -q "MISS lane ring pin edge faces west" build/faults/turned_ring.log
 	@echo "check-floorplan: the turned ring was refused"
+	FAULT_ODB=$(TOP_FLOORPLAN) FAULT_OUT=build/faults/table_outside.odb openroad -no_init -exit tests/faults/table_outside.tcl
+	! openroad -python -exit scripts/check_floorplan.py --lane $(LANE_PLACED) --top build/faults/table_outside.odb \
+	    > build/faults/table_outside.log 2>&1
+	grep -q "MISS top: u_eq_coef_table/u_sram/u_macro inside the core" build/faults/table_outside.log
+	@echo "check-floorplan: the table outside the core was refused"
 
 # TESTS
 ci:
@@ -246,3 +265,6 @@ check-domains:
 	    status=$$?; grep -v "^OpenROAD\|^Features\|^This program\|^Components\|ORD-0039" $(CHECKS_WORK)/domains.log; \
 	    grep -q "^domains: 0 misses" $(CHECKS_WORK)/domains.log && [ $$status -eq 0 ] \
 	    && echo "check-domains PASS" || { echo "check-domains FAIL"; exit 1; }
+
+# Further stages and checks, one file each.
+-include $(sort $(wildcard mk/*.mk))

@@ -235,12 +235,13 @@ Each phase's output is the sample minus its coefficient times the differentiator
 
 .. code-block:: text
 
-   r[i] = (c_p * d[i] + 2^18) >>> 19   correction, leaves the region through the clamps
-   x[i] = sat16(z[i] - r[i])           equalized sample
+   r[i] = (c_p * d[i] + 2^18) >>> 19   correction
+   x[i] = sat16(z[i] - r[i])           equalized sample, leaves the region through the clamps
    dec  = eq_selected ? x : z
 
 Sample n uses the coefficients as they are in cycle n + 6 and eq_selected as it is in cycle n + 10.
-The clamps force r to zero while they are enabled, and the bypass delay line carries z with the same number of registers as the equalizer, so both paths have the same latency.
+The subtraction z[i] - r[i] is registered in the same cycle as the final sum of the correction, inside the region, and only the saturation, the clamps and the output select follow that register.
+The clamps force x to zero while they are enabled, when eq_selected is always low. The bypass delay line carries z with the same number of registers as the equalizer, so both paths have the same latency.
 
 Estimator
 ^^^^^^^^^
@@ -339,9 +340,9 @@ Latency
      - 1
    * - differentiator
      - 1
-   * - coefficient multiply (partial products, pair sums, final sum)
+   * - coefficient multiply (partial products, pair sums, final sum with the subtraction)
      - 3
-   * - subtract, saturate, clamp, mux into the output register
+   * - saturate, clamp, mux into the output register
      - 1
    * - total
      - 12
@@ -350,7 +351,7 @@ A sample captured at edge n is on dec_data in cycle n + 11, and the decimator ta
 The latency is 12 cycles in both functional modes, the most that the requirement allows.
 The capture register feeds both paths, and the bypass holds the same five registers after it as the equalizer path.
 The multipliers read a copy of the coefficients one cycle old, so the coefficient timing of a sample is the same as without the capture register.
-The estimator takes its own copy of the sample and the correction one cycle after the output path does, and it forms each block's change against the ring in two 8-bit halves over two cycles.
+The estimator reads the difference z - r through two copy registers of its own, so it sees each difference two cycles after the output path does, and it forms each block's change against the ring in two 8-bit halves over two cycles.
 The update timer therefore starts four cycles later than without these registers and the pair sums, and the new coefficients still hold from E + 32.
 
 Calibration loops
@@ -566,5 +567,5 @@ The peak workload is a full-scale random input with all correlators running and 
 
 - Lanes route signals on Metal1 to Metal5 and carry their grid on Metal5 (horizontal) and TopMetal1 (vertical), with pins on TopMetal1. The turned SRAMs' Metal4 supply pins then run east to west and are reached from TopMetal1 straps.
 - The top routes signals on Metal1 to Metal5 and uses both TopMetals for power. TopMetal2 straps cross the lanes and join the lanes' TopMetal1 pins, and TopMetal1 trunks run north to south in the channels and margins.
-- VDD enters at six taps and VDD_EQ at four, on TopMetal2 along the north edge, with a VSS tap beside each. The top's IR analysis is fed only at these taps.
+- VDD enters at six taps and VDD_EQ at four, with a VSS tap beside each. Each tap is a 10 um pin on the northmost TopMetal2 strap of its net, within 50 um of the north edge (VSS at y = 1398 um, VDD at 1386 um, VDD_EQ at 1361 um, the last being the region's northmost strap). The grids themselves carry no pins, so the top's IR analysis is fed only at these taps.
 - No antenna diode powered by VDD_EQ may sit on a net driven from VDD, because its diode to the dead rail would pull the net down with the rail off. Antenna repair in the region uses layer changes or diodes placed in VDD rows.

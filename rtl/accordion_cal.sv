@@ -387,13 +387,14 @@ module accordion_cal (
 
   // EQUALIZER
   logic [63:0] bypass_data;
+  logic [63:0] bypass_ahead;
   logic        bypass_valid;
-  logic [71:0] core_correction;
+  logic [63:0] core_equalized;
   logic        core_writeback_req;
   logic [63:0] core_coef;
   logic        core_busy;
   logic [1:0]  core_scan;
-  logic [71:0] correction;
+  logic [63:0] equalized;
   logic [63:0] writeback_coef;
   logic        load_strobe;
   logic [63:0] load_coef;
@@ -405,6 +406,7 @@ module accordion_cal (
     .lane_data (capture_data),
     .lane_valid(capture_valid),
     .data      (bypass_data),
+    .data_ahead(bypass_ahead),
     .valid     (bypass_valid)
   );
 
@@ -413,14 +415,14 @@ module accordion_cal (
     .rst_n        (eq_rst_n),
     .lane_data    (capture_data),
     .lane_valid   (capture_valid),
-    .bypass_data  (bypass_data),
+    .bypass_ahead (bypass_ahead),
     .eq_shift     (eq_shift),
     .eq_adapt     (eq_adapt),
     .entry_change (entry_change),
     .load         (load_strobe),
     .load_coef    (load_coef),
     .writeback_ack(writeback_ack),
-    .correction   (core_correction),
+    .equalized    (core_equalized),
     .writeback_req(core_writeback_req),
     .coef         (core_coef),
     .busy         (core_busy),
@@ -429,12 +431,12 @@ module accordion_cal (
 
   eq_clamp u_eq_clamp (
     .pass            (~eq_isolate),
-    .correction_in   (core_correction),
+    .equalized_in    (core_equalized),
     .writeback_req_in(core_writeback_req),
     .coef_in         (core_coef),
     .busy_in         (core_busy),
     .chain_in        (core_scan),
-    .correction      (correction),
+    .equalized       (equalized),
     .writeback_req   (writeback_req),
     .coef            (writeback_coef),
     .busy            (eq_busy),
@@ -466,7 +468,7 @@ module accordion_cal (
     .rst_n       (adc_rst_n),
     .bypass_data (bypass_data),
     .bypass_valid(bypass_valid),
-    .correction  (correction),
+    .equalized   (equalized),
     .eq_selected (eq_selected),
     .dec_data    (dec_data),
     .dec_valid   (dec_valid)

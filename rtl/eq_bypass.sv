@@ -5,6 +5,7 @@ module eq_bypass (
   input  logic [63:0] lane_data,
   input  logic        lane_valid,
   output logic [63:0] data,
+  output logic [63:0] data_ahead,
   output logic        valid
 );
 
@@ -27,6 +28,7 @@ module eq_bypass (
   end
 
   assign data = stage[4];
+  assign data_ahead = stage[3];
   assign valid = stage_valid[4];
 
 endmodule

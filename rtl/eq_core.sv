@@ -4,14 +4,14 @@ module eq_core (
   input  logic        rst_n,
   input  logic [63:0] lane_data,
   input  logic        lane_valid,
-  input  logic [63:0] bypass_data,
+  input  logic [63:0] bypass_ahead,
   input  logic [3:0]  eq_shift,
   input  logic        eq_adapt,
   input  logic        entry_change,
   input  logic        load,
   input  logic [63:0] load_coef,
   input  logic        writeback_ack,
-  output logic [71:0] correction,
+  output logic [63:0] equalized,
   output logic        writeback_req,
   output logic [63:0] coef,
   output logic        busy,
@@ -81,7 +81,7 @@ module eq_core (
   logic signed [22:0] product [4][4];
   logic [3:0]         sign_product;
   logic               valid_product;
-  logic signed [17:0] correction_q [4];
+  logic signed [18:0] difference_out [4];
   logic [3:0]         sign_correction;
   logic               valid_correction;
   logic [63:0]        coef_product;
@@ -142,16 +142,28 @@ module eq_core (
     end
   end
 
+  // SUBTRACT AND SATURATE
+  // The bypass sample is subtracted in the cycle that forms the correction, inside
+  // the region, so that only the saturation and the clamp stand between this
+  // register and the output register.
+  logic signed [17:0] correction [4];
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      correction[p] = 18'(((37'(pair_high[p]) <<< 11) + 37'(pair_low[p])) >>> 19);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 4; p++) begin
-        correction_q[p] <= '0;
+        difference_out[p] <= '0;
       end
       sign_correction <= '0;
       valid_correction <= 1'b0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        correction_q[p] <= 18'(((37'(pair_high[p]) <<< 11) + 37'(pair_low[p])) >>> 19);
+        difference_out[p] <= 19'($signed(bypass_ahead[16*p +: 16])) - 19'(correction[p]);
       end
       sign_correction <= sign_pair;
       valid_correction <= valid_pair & ~load;
@@ -160,15 +172,20 @@ module eq_core (
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      correction[18*p +: 18] = correction_q[p];
+      if (difference_out[p] > 19'sd32767) begin
+        equalized[16*p +: 16] = 16'h7fff;
+      end else if (difference_out[p] < -19'sd32768) begin
+        equalized[16*p +: 16] = 16'h8000;
+      end else begin
+        equalized[16*p +: 16] = difference_out[p][15:0];
+      end
     end
   end
 
   // ESTIMATOR SAMPLE
-  // The estimator takes its own copy of the sample and the correction, which
-  // keeps the bypass line in the VDD band off the subtractor's path.
-  logic [63:0]        sample_estimate;
-  logic signed [17:0] correction_estimate [4];
+  // The estimator reads the difference two cycles later, as the update timing
+  // expects, from copies of its own that keep it off the output path.
+  logic signed [18:0] difference_estimate [4];
   logic [3:0]         sign_estimate;
   logic               valid_estimate;
   logic signed [18:0] difference_q [4];
@@ -181,16 +198,14 @@ module eq_core (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_estimate <= '0;
       for (int p = 0; p < 4; p++) begin
-        correction_estimate[p] <= '0;
+        difference_estimate[p] <= '0;
       end
       sign_estimate <= '0;
       valid_estimate <= 1'b0;
     end else begin
-      sample_estimate <= bypass_data;
       for (int p = 0; p < 4; p++) begin
-        correction_estimate[p] <= correction_q[p];
+        difference_estimate[p] <= difference_out[p];
       end
       sign_estimate <= sign_correction;
       valid_estimate <= valid_correction & ~load;
@@ -206,7 +221,7 @@ module eq_core (
       valid_difference <= 1'b0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        difference_q[p] <= 19'($signed(sample_estimate[16*p +: 16])) - 19'(correction_estimate[p]);
+        difference_q[p] <= difference_estimate[p];
       end
       sign_difference <= sign_estimate;
       valid_difference <= valid_estimate & ~load;

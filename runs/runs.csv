@@ -21,3 +21,5 @@ lane_r4,2026-12-24,cc27777,sign-off,0.122,0.000,,0,,,63
 top_l8f,2026-12-24,a87ed73 + pair sums,placement repair,-0.605,-6.937,0.009,,,,54.9
 top_l8g,2026-12-24,this commit,placement repair,-0.789,-12.998,0.049,,,3243142,52.9
 top_l8h,2026-12-24,feaa817,placement repair,-0.754,-6.268,0.058,,,,52.9
+top_cts1,2026-12-24,2281975 + tree step,clock tree repair (flow),-2.462,-72.8,-0.322,,,,
+top_cts2,2026-12-24,2281975 + branch balance,clock tree repair (flow; GRT-0028 after),-1.819,-33.3,0.051,,,,

@@ -332,6 +332,12 @@ def check_top(path, floorplan_path, config, lane_cells, lane_sram):
                    f"top: {name} {'inside' if inside else 'outside'} the VDD_EQ region, pin edge facing "
                    f"{facing(block, found[0]) if found else 'nothing'}")
 
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            box = inst.getBBox()
+            report(core.xMin() <= box.xMin() and box.xMax() <= core.xMax() and core.yMin() <= box.yMin()
+                   and box.yMax() <= core.yMax(), f"top: {inst.getName()} inside the core")
+
     check_pins(block, TOP_PINS, "top")
     signal_pin_layers(block, "top")
     supply_layers(block, "top", PLAN["top_supply_layers"])

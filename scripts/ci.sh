@@ -31,7 +31,7 @@ step model-selftest python3 tests/test_model.py
 # FUNCTION, AT BOTH LEVELS
 step lock signoff lock
 step function-lane signoff run signoff/cal_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_lane
-step function-top signoff run signoff/accordion_cal.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top
+step function-top signoff run signoff/accordion_cal.toml -D lane_views=build/views/cal_lane --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top
 
 # FOUR-STATE SIMULATIONS
 step check-reset-x scripts/fourstate/check.sh reset

@@ -1,5 +1,12 @@
 include = "signoff/accordion_cal.limits.toml"
 design = "design.json"
+# The top holds some 80,000 cells with the lanes, so every tool gets four times its usual time.
+patience = 4
+
+# The routed lane's views, with its clock tree in their arcs. Runs before the lane is routed (CI, early)
+# read the placed lane's views with -D lane_views=build/views/cal_lane.
+[vars]
+lane_views = "build/views/cal_lane_routed"
 
 [files]
 synth = "build/results/ihp-sg13g2/accordion_cal/base/1_2_yosys.v"
@@ -55,9 +62,9 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "cal_lane"
-lef = "build/views/cal_lane/cal_lane.lef"
+lef = "$lane_views/cal_lane.lef"
 gds = "build/results/ihp-sg13g2/cal_lane/base/6_final.gds"
-lib = { slow = "build/views/cal_lane/cal_lane_slow.lib", typical = "build/views/cal_lane/cal_lane_typ.lib", fast = "build/views/cal_lane/cal_lane_fast.lib" }
+lib = { slow = "$lane_views/cal_lane_slow.lib", typical = "$lane_views/cal_lane_typ.lib", fast = "$lane_views/cal_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,8 +1,26 @@
+# SCAN ENABLE TREE
+# Every mode holds scan_en and scan_mode constant, so repair before the tree leaves their fanout (some
+# 3,500 scan flop pins) unbuffered. The case analysis is lifted while repair_design builds their trees,
+# and the constraints read below restore it.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+repair_design_helper
+
 # Port budgets follow the built tree, so the constraints are read again once it stands.
 set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source flow/accordion_cal/clock_balance.tcl
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper -setup
 repair_timing_helper -hold
+
+# Buffers that repair put between equalizer cells join the VDD_EQ group, so that legalization keeps them
+# inside the fence and on its supply.
+source flow/accordion_cal/domains.tcl
+source flow/accordion_cal/place_adopt.tcl
+adopt_eq_cells
+source flow/accordion_cal/channel_cells.tcl
+lift_channel_cells
 detailed_placement

@@ -14,7 +14,8 @@ KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 LANE_VIEWS = build/views/cal_lane
 export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(KIT)/lef/$(m).lef) $(LANE_VIEWS)/cal_lane.lef
-export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(KIT)/gds/$(m).gds)
+LANE_GDS ?= build/results/ihp-sg13g2/cal_lane/base/6_final.gds
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(KIT)/gds/$(m).gds) $(LANE_GDS)
 export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),build/kit/$(m)_slow_1p08V_125C.lib) $(LANE_VIEWS)/cal_lane_slow.lib
 export ADDITIONAL_SLOW_LIBS = $(ADDITIONAL_LIBS)
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),build/kit/$(m)_fast_1p32V_m55C.lib) $(LANE_VIEWS)/cal_lane_fast.lib
@@ -36,6 +37,7 @@ export DIE_AREA = 0 0 2808.96 1409.94
 export CORE_AREA = 9.6 7.56 2799.36 1402.38
 export POST_FLOORPLAN_TCL = flow/accordion_cal/floorplan.tcl
 export PDN_TCL = flow/accordion_cal/pdn.tcl
+export POST_PDN_TCL = flow/accordion_cal/supply_taps.tcl
 export MAKE_TRACKS = flow/lib/tracks.tcl
 
 # PLACEMENT
@@ -57,3 +59,12 @@ export HOLD_SLACK_MARGIN = 0.05
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = flow/accordion_cal/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/accordion_cal/lane_antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/accordion_cal/global_route.tcl
+
+# FILL
+# Filler cells only: decap cells placed after detailed routing can break spacing to the wires. Those
+# inside the VDD_EQ fence take its supply before the final report's global connection.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export PRE_FINAL_REPORT_TCL = flow/accordion_cal/region_supply.tcl

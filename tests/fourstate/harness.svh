@@ -206,9 +206,9 @@
       if (unknown({dut.eq_isolate, dut.eq_rst_n, dut.eq_selected}))
         error($sformatf("unknown sequencer output: isolate %b region reset %b selected %b",
                         dut.eq_isolate, dut.eq_rst_n, dut.eq_selected));
-      if (unknown({dut.correction, dut.writeback_req, dut.writeback_coef, dut.eq_busy}))
-        error($sformatf("unknown clamp output: correction %h writeback_req %b coef %h busy %b",
-                        dut.correction, dut.writeback_req, dut.writeback_coef, dut.eq_busy));
+      if (unknown({dut.equalized, dut.writeback_req, dut.writeback_coef, dut.eq_busy}))
+        error($sformatf("unknown clamp output: equalized %h writeback_req %b coef %h busy %b",
+                        dut.equalized, dut.writeback_req, dut.writeback_coef, dut.eq_busy));
     end
   end
 

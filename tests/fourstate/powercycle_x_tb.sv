@@ -37,13 +37,13 @@ module powercycle_x_tb;
 
   always @(dut.eq_isolate) begin
     if (dut.eq_isolate !== 1'b0) begin
-      force dut.core_correction = 'x;
+      force dut.core_equalized = 'x;
       force dut.core_writeback_req = 1'bx;
       force dut.core_coef = 'x;
       force dut.core_busy = 1'bx;
       force dut.core_scan = 'x;
     end else begin
-      release dut.core_correction;
+      release dut.core_equalized;
       release dut.core_writeback_req;
       release dut.core_coef;
       release dut.core_busy;
