@@ -450,8 +450,9 @@ Every macro sits behind a wrapper (sram_256x64, sram_64x64) that ties A_DLY to 1
 At the slow corner the macro's clock-to-output is 5.2 ns, so its output goes straight into a register with no logic ahead of it.
 Its input hold at the slow corner is 1.0 to 1.4 ns after the clock tree, against about 0.33 ns of clock-to-output from a launch flop.
 Instead of about 1,400 hold buffers over ten macros, each macro gets a clock lead of about 0.85 ns at the slow corner.
-After the tree, the leaf nets of the registers around a macro are delayed (insert_buffer on their load pins), which also adds to the read path's margin.
-The lead is checked at the fast corner, where hold still needs about 0.33 ns, and the skew script reports it.
+The macro's clock is taken earlier rather than its neighbours' later, because scan_en reaches every flop, so every register is a port register and must stay within 0.5 ns of the mean clock arrival.
+After the tree, the delay buffers that the tree builder put on a macro's own branch are removed until the lead reaches 0.85 ns at slow. Where the macro shares a clock gate with its registers, the delay ahead of the gate moves behind it onto the registers' branch.
+The lead is checked at the fast corner, where hold still needs about 0.33 ns, and the skew script reports it (make clock-lane, make clock-top).
 
 Clocks and resets
 -----------------
@@ -551,6 +552,14 @@ With LAGS = 8 the first core was 2736.96 x 1368.36 um (W = 2H) at 53.3% design u
 The capture register and the equalizer's pipeline stages raised that to 54.9%, so the core was sized again to 2789.76 x 1394.82 um (52.8%).
 Each lane is 654.72 x 1013.04 um at 56.9%, 20 um apart and 18.9 um above the core's south edge.
 The strip is about 362 um tall, and the VDD_EQ region covers its east 71% below a VDD band of six rows.
+
+RTL freeze
+^^^^^^^^^^
+
+The RTL is frozen from the commit that moved the output stage's subtraction into the equalizer (fab5cce).
+At that RTL the top synthesizes to 25,839 standard cells without its lanes (3,444 flops), and standard cells of all levels with scan, before the tree and repair, plus the ten SRAMs fill 52.7% of the core (make check-floorplan on run top_r1).
+The outline therefore stays at core 2789.76 x 1394.82 um, W = 2H, and the die is 2808.96 x 1409.94 um (die_area_um2 = 3,960,462).
+Later RTL changes need a reason from a report, a review or a failing test.
 
 Power
 -----

@@ -73,7 +73,91 @@ abstract writer counts every obstruction as occupied. No signal pin lies in eith
 Results
 ^^^^^^^
 
-RESULTS_TABLE
+Sign-off figures (slow for setup, fast for hold, func mode) and the lead from make clock-lane on the
+flow's extraction of each final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane_r4
+     - lane_r5
+     - lane_r6
+   * - verdict
+     - FAIL (electrical)
+     - FAIL (slack, electrical)
+     - PASS
+   * - setup slack
+     - +0.123 ns
+     - -0.159 ns
+     - +0.425 ns
+   * - hold slack
+     - +0.006 ns
+     - +0.012 ns
+     - +0.007 ns
+   * - worst SRAM input slew (limit 0.595 ns)
+     - 0.616 ns
+     - 0.598 ns
+     - 0.261 ns
+   * - ring lead, slow / fast
+     - +0.012 / +0.011 ns (lane_r3)
+     - 0.846 / 0.384 ns
+     - 0.850 / 0.386 ns
+   * - table lead, slow / fast
+     - -0.048 ns at slow (lane_r3)
+     - 0.881 / 0.404 ns
+     - 0.880 / 0.402 ns
+   * - hold buffers at the tree step
+     - 64
+     - 30
+     - 30
+   * - port skew, slow
+     - 0.295 ns
+     - 0.288 ns
+     - 0.271 ns
+   * - cell area, utilization
+     - 272,234 um2, 63.4%
+     - 270,792 um2, 63.1%
+     - 271,534 um2, 63.3%
+   * - abstract equal to the frozen one
+     - yes
+     - no (tie net east of the core)
+     - yes
+
+Slack at the SRAM pins of lane_r6, on sign-off's extraction (OpenSTA, one corner a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - ring, slow
+     - ring, fast
+     - table, slow
+     - table, fast
+   * - input hold
+     - +0.78 ns
+     - +0.30 ns
+     - +0.43 ns
+     - +0.15 ns
+   * - input setup
+     - +4.17 ns
+     - +5.71 ns
+     - +0.45 ns (A_REN from bus_addr[0])
+     - +2.54 ns
+   * - read path setup (clock-to-output 5.2 ns at slow)
+     - +1.24 ns
+     - +4.90 ns
+     - +1.33 ns
+     - +4.94 ns
+
+The shift mode passes as well (setup +13.28 ns, hold +0.007 ns). The worst hold of the lane is not at
+an SRAM but on a scan path into the input register (u_input/sign_history[16], +0.007 ns at fast).
+
+The whole sign-off of lane_r6 was run with ``--record``, which wrote runs/signoff.csv. Every check
+passed except electrical and record, which failed only because their pending rows no longer covered
+a failure. Both rows were then removed from signoff/pending, and a second whole run gave::
+
+    SIGNOFF PASS cal_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Other changes
 ^^^^^^^^^^^^^
@@ -86,4 +170,11 @@ Other changes
 Not checked
 ^^^^^^^^^^^
 
-UNCHECKED_TEXT
+- The lead is measured with the flow's own extraction (6_final.spef) in clock_report.tcl, and the
+  SRAM pin slacks with sign-off's parasitics in a separate OpenSTA session. Sign-off itself does not
+  report the lead.
+- The top has not been timed against the new routed views (build/views/cal_lane_lb). Their clock arcs
+  to the table's read data and from the bus ports change with the lead.
+- The changed flow ran once from the lane_r4 placement. A run from synthesis was not made.
+- config.mk gained two route hooks, which makes the Makefile redo the lane's floorplan on its next run
+  of a lane target.

@@ -23,3 +23,10 @@ top_l8g,2026-12-24,this commit,placement repair,-0.789,-12.998,0.049,,,3243142,5
 top_l8h,2026-12-24,feaa817,placement repair,-0.754,-6.268,0.058,,,,52.9
 top_cts1,2026-12-24,2281975 + tree step,clock tree repair (flow),-2.462,-72.8,-0.322,,,,
 top_cts2,2026-12-24,2281975 + branch balance,clock tree repair (flow; GRT-0028 after),-1.819,-33.3,0.051,,,,
+lane_r5,2026-12-24,2281975 + lead,sign-off,-0.159,-0.159,0.012,0,0,270792,63.1
+lane_r6,2026-12-24,2281975 + lead,sign-off,0.425,0.000,0.007,0,0,271534,63.3
+top_r1,2026-12-24,fab5cce (RTL) with 2281975 hooks,placement repair,-0.220,-0.639,0.028,,,,52.7
+top_r1_cts,2026-12-24,fab5cce (RTL) with 2281975 hooks,clock tree repair (flow; -1.003 by own STA after hold repair),0.121,0.000,0.050,,,,
+top_r3,2026-12-24,fab5cce,detailed placement (DPL-0033 overlap beside the ring),,,,,,,
+top_r4,2026-12-24,fab5cce + route adjustments at floorplan,detailed placement (DPL-0033 site alignment beside the ring),,,,,,,
+top_r5,2026-12-24,this commit (route from top_r1_cts),global route (no convergence; 9359 congested edges in a probe),,,,,,,

@@ -79,6 +79,11 @@ and nothing ends at dec_data. Design utilization reads 52.7% by `make check-floo
      - -0.639
      - +0.028
 
-Both changes go into the flow together (run top_r3 onwards). The pa runs were placed in the old
-outline's coefficient table position corrected to the core's edge; top_r1 used the same correction.
+The flow keeps the placement hooks of 2281975 with the RTL change and the coefficient table at the
+core's edge, which is the combination of run top_r1, so the committed flow reproduces that placement.
+The pa5 hooks (place_adopt.tcl, the chain removal, the stream and isolation registers held during
+global placement) are in commit fab5cce. Together with the new RTL they stopped in detailed placement
+beside the ring (run top_r3, DPL-0033, one overlap between u_eq_core cells), and there was no time to
+find the cause, so they were taken out again. Their adoption fix answers a real fault of
+move_into_region in domains.tcl, which stays open.
 Fast-corner hold was not checked at placement.

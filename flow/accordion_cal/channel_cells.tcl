@@ -4,8 +4,9 @@
 # channels has no way across a lane (3,300 overflowed edges at global route, run top_r1). Such cells
 # are moved straight north onto the strip's first row before legalization. Blockages cannot do this,
 # because global placement counts them against the VDD_EQ region's area wherever they stand
-# (GPL-0301). The south margin stays open for the chop generators, diodes stay at their pins, and
-# members of the VDD_EQ group are left to legalization inside their fence.
+# (GPL-0301). The south margin goes too: its 19 um filled with the chop generators, their scan chain
+# and repair buffers, and 255 nets spilled from it across the lanes (run top_r5). Diodes stay at their
+# pins, and members of the VDD_EQ group are left to legalization inside their fence.
 proc lift_channel_cells {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -30,7 +31,7 @@ proc lift_channel_cells {} {
         }
         set box [$inst getBBox]
         set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {$middle > $lane_bottom && $middle < $strip_bottom} {
+        if {$middle < $strip_bottom} {
             set x [expr {$left + $site_width * (([$box xMin] - $left) / $site_width)}]
             $inst setLocation $x $first_row
             incr lifted

@@ -19,8 +19,5 @@ repair_timing_helper -hold
 # Buffers that repair put between equalizer cells join the VDD_EQ group, so that legalization keeps them
 # inside the fence and on its supply.
 source flow/accordion_cal/domains.tcl
-source flow/accordion_cal/place_adopt.tcl
 adopt_eq_cells
-source flow/accordion_cal/channel_cells.tcl
-lift_channel_cells
 detailed_placement

@@ -37,7 +37,6 @@ export DIE_AREA = 0 0 2808.96 1409.94
 export CORE_AREA = 9.6 7.56 2799.36 1402.38
 export POST_FLOORPLAN_TCL = flow/accordion_cal/floorplan.tcl
 export PDN_TCL = flow/accordion_cal/pdn.tcl
-export POST_PDN_TCL = flow/accordion_cal/supply_taps.tcl
 export MAKE_TRACKS = flow/lib/tracks.tcl
 
 # PLACEMENT
@@ -60,7 +59,7 @@ export HOLD_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = flow/accordion_cal/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = flow/accordion_cal/lane_antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/accordion_cal/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/accordion_cal/global_route.tcl
 
 # FILL

@@ -1,5 +1,4 @@
 source flow/accordion_cal/domains.tcl
-source flow/accordion_cal/place_adopt.tcl
 adopt_eq_cells
 
 # RING TIES
@@ -55,8 +54,3 @@ foreach inst [$block getInsts] {
     incr moved
 }
 utl::info FLW 907 "$moved capture flops placed under the region"
-
-# RESET TREE
-# Resized here as well as after repair, so that timing repair sees the 8x buffers already legalized
-# (WNS -0.29 ns at the end of repair_timing and -0.75 ns after the resizing in run top_l8h).
-source flow/accordion_cal/reset_tree.tcl

@@ -94,65 +94,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# ISOLATION REGISTER
-# The isolation enable reaches every correction clamp, and from the register port's corner its tree
-# arrived there 0.65 ns after the corrections themselves (dec_data, -0.42 ns in run pa3). Its register
-# stands over the middle channel too, two rows above the synchronizer. Its other loads have more
-# than 1.2 ns to spare.
-set y [expr {$strip_bottom + 4 * $row_height}]
-foreach row [$block getRows] {
-    if {[[$row getBBox] yMin] == $y} {
-        set orient [$row getOrient]
-    }
-}
-foreach inst [$block getInsts] {
-    if {[string match u_ctrl_regs/isolate* [$inst getName]]} {
-        $inst setOrient $orient
-        $inst setLocation [site_edge [expr {([[[lindex $lanes 1] getBBox] xMax] + [[[lindex $lanes 2] getBBox] xMin]) / 2}]] $y
-        $inst setPlacementStatus FIRM
-    }
-}
-
-# STREAM REGISTERS
-# During global placement the bypass line's last stage and the output register of each lane stand in
-# the strip above their lane, a row of 16 flops each around the lane's centre, LSB to the west. Left
-# free, the output stage's subtractors spread over 2,500 um between the north band, the strip and the
-# east column (dec_data, -0.57 ns in run pa1). The scan hook after global placement frees them again.
-set stream_flops [dict create]
-foreach inst [$block getInsts] {
-    if {[regexp {^u_eq_bypass/data\\\[([0-9]+)\\\]} [$inst getName] -> bit]} {
-        dict set stream_flops 1,$bit $inst
-    } elseif {[regexp {^u_out_stage/dec_data\\\[([0-9]+)\\\]} [$inst getName] -> bit]} {
-        dict set stream_flops 3,$bit $inst
-    }
-}
-foreach row_index {1 3} {
-    set y [expr {$strip_bottom + $row_index * $row_height}]
-    foreach row [$block getRows] {
-        if {[[$row getBBox] yMin] == $y} {
-            set orient [$row getOrient]
-        }
-    }
-    foreach lane $lanes index {0 1 2 3} {
-        set flops {}
-        set width 0
-        for {set bit [expr {16 * $index}]} {$bit < 16 * $index + 16} {incr bit} {
-            set inst [dict get $stream_flops $row_index,$bit]
-            lappend flops $inst
-            incr width [[$inst getMaster] getWidth]
-        }
-        set box [$lane getBBox]
-        set x [site_edge [expr {([$box xMin] + [$box xMax] - $width) / 2}]]
-        foreach inst $flops {
-            $inst setOrient $orient
-            $inst setLocation $x $y
-            $inst setPlacementStatus FIRM
-            set x [expr {$x + [[$inst getMaster] getWidth]}]
-        }
-    }
-}
-utl::info FLW 908 "[dict size $stream_flops] stream flops held above their lanes"
-
 # SRAMS
 # Both stand unturned below the band with their pin edge facing south into their logic, the lower
 # edge on a row edge.
@@ -162,11 +103,11 @@ $ring setLocation [site_edge [expr {($region_west + $region_east - [[$ring getMa
     [row_edge_below [expr {$band_bottom - [[$ring getMaster] getHeight]}]]
 $ring setPlacementStatus FIRM
 
-# The table is 784 um wide and the region starts 809 um from the core's west edge, so the 40 um channel
-# before the region would put the table 16 um beyond the core. It stands on the core's edge instead.
 set table [find_macro u_eq_coef_table/*]
 $table setOrient R0
-$table setLocation [expr {max([$core xMin], [site_edge [expr {$region_west - [dbu 40.0] - [[$table getMaster] getWidth]}]])}] \
+# It stands as near the region as the core allows. Where that is the core's west edge, it stands flush
+# with it, since rows in a narrower gap there get no power strap.
+$table setLocation [site_edge [expr {max([$core xMin], $region_west - [dbu 40.0] - [[$table getMaster] getWidth])}]] \
     [row_edge_below [expr {$band_bottom - [[$table getMaster] getHeight]}]]
 $table setPlacementStatus FIRM
 

@@ -35,7 +35,7 @@ set region_bottom [[lindex [[$block findRegion VDD_EQ] getBoundaries] 0] yMin]
 set gap_centre [expr {([$lane0 yMax] + $region_bottom) / 2 - [$core yMin]}]
 set strap_offset [expr {($gap_centre - $strap_pitch / 4) % $strap_pitch}]
 
-define_pdn_grid -name core -voltage_domains CORE
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch [expr {double($trunk_pitch) / $dbu}] -offset [expr {double($trunk_offset) / $dbu}]
 add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 25.2 -offset [expr {double($strap_offset) / $dbu}]
@@ -43,7 +43,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # VDD_EQ GRID
-define_pdn_grid -name eq -voltage_domains EQ
+define_pdn_grid -name eq -voltage_domains EQ -pins TopMetal2
 add_pdn_stripe -grid eq -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid eq -layer TopMetal1 -width 2.2 -pitch 22.8 -offset 11.4
 add_pdn_stripe -grid eq -layer TopMetal2 -width 2.2 -pitch 25.2 -offset 6.3

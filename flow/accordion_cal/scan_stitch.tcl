@@ -1,18 +1,5 @@
 source flow/lib/scan.tcl
 source flow/accordion_cal/domains.tcl
-source flow/accordion_cal/place_adopt.tcl
-
-# STREAM REGISTERS
-# Held above their lanes during global placement only (floorplan.tcl), so that legalization and
-# repair can move them.
-set freed 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(u_eq_bypass/data|u_out_stage/dec_data)\\\[} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
-        $inst setPlacementStatus PLACED
-        incr freed
-    }
-}
-utl::info FLW 910 "$freed stream flops freed"
 
 # TOP CHAINS
 # Chain 16 takes every clk_cfg flop, 17 and 18 the clk_adc flops on VDD, and 19 and 20 those in the

@@ -1,7 +1,8 @@
 # SUPPLY TAPS
 # The top takes its supplies at the north edge only: VDD at six taps over the core, VDD_EQ at four over
 # the region, and VSS beside each of them. Each tap is a pin on the northmost TopMetal2 strap of its net,
-# 10 um long. The grids are built without pins, so the straps themselves carry none.
+# 10 um long. The pins that pdngen puts on every strap are removed first, before global routing, so
+# that sign-off feeds each rail only at its taps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set layer [[ord::get_db_tech] findLayer TopMetal2]

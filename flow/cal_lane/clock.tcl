@@ -6,9 +6,15 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_design_helper
 
-# Port budgets follow the built tree, so the constraints are read again once it stands.
+# Port budgets follow the built tree, so the constraints are read again once it stands, and once more
+# after the SRAM clock lead.
 set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC)
+estimate_parasitics -placement
+
+source flow/cal_lane/clock_lead.tcl
+read_sdc $::env(LANE_SDC)
+source flow/cal_lane/sram_drivers.tcl
 estimate_parasitics -placement
 
 repair_timing_helper -setup

@@ -63,7 +63,9 @@ export HOLD_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = flow/cal_lane/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/cal_lane/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/cal_lane/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = flow/cal_lane/detail_route.tcl
 
 # FILL
 # Filler cells only: decap cells placed after detailed routing can break spacing to the wires.

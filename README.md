@@ -4,37 +4,45 @@ Accordion-CAL is the background offset, gain and bandwidth-mismatch calibrator b
 Four hardened lane partitions (cal_lane) correct offset and gain and find the chop alignment of each sub-ADC, and the top level (accordion_cal) runs a time-varying equalizer on a switched supply (VDD_EQ) across the interleaved stream.
 The block takes and delivers four 12-bit samples per cycle (560 MS/s) with a fixed latency of 12 cycles, and holds ten SRAM macros.
 
-![Placed top level, run top_l8h](doc/images/top_placed.png)
+![Placed top level, run top_r1](doc/images/top_placed.png)
 
-The design is **not signed off**. The lane is routed to GDS and its whole sign-off run fails on one SRAM pin's slew and on the missing record; the top is placed, 0.75 ns short of setup at the slow corner, and its clock tree, routing, GDS and sign-off are the next work. Every open item is listed below.
+The design is **not signed off**. The lane passes its whole sign-off (SIGNOFF PASS, run lane_r6, recorded in runs/signoff.csv). The top is placed and meets the placement target (-0.220 ns at the slow corner, run top_r1), and its clock tree is built, but its global route has not yet converged, so it has no routed database, GDS or sign-off run. The RTL is frozen (doc/plan.rst, RTL freeze). Every open item is listed below.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (runs/runs.csv, runs/*.rst, and `signoff run --only` at the commit given).
-Sign-off as a whole has been run on the lane only (runs/lane_signoff.rst).
+Figures come from the runs named in the last column (runs/runs.csv, runs/*.rst, and `signoff run` where named).
+Sign-off as a whole has been run on the lane only.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, sustained workload | at least 560 MS/s | 560.22 MS/s | bench `+test=workload`, `signoff run --only bench` at the last landing |
-| latency, func and bypass | at most 12 cycles, equal | 12 and 12 | bench `+test=workload` (both modes), same run |
-| lane setup at slow, placed, func | met (issue target: WNS no worse than -0.36 ns) | +0.713 ns, TNS 0 | lane_l8 (placement repair) |
-| lane hold at slow, placed | met | +0.002 ns | lane_l8 |
-| lane after routing, sign-off extraction | setup and hold met | setup +0.126 ns (slow), hold +0.007 ns (fast); overflow 0, router DRC 0, antenna 0, IR 0.047% | lane_r3, runs/lane_signoff.rst |
-| lane whole sign-off | SIGNOFF PASS | **FAIL: electrical (one SRAM input slew, 0.616 against 0.595 ns), record open**; 28 checks pass, drc and lvs among them | lane_r4, runs/lane_signoff.rst, signoff/pending |
-| top setup at slow, placed, func | met (placement target: WNS no worse than -0.36 ns) | **-0.754 ns, TNS -6.3 ns (missed)**; best so far -0.569 ns in the previous outline (top_l8e) | top_l8h (placement repair), runs/top_pipelined.rst |
-| top hold at slow, placed | met | +0.058 ns (before the clock tree) | top_l8h |
-| design utilization | 53% | 52.9% (lane 56.9%) | top_l8h, `make check-floorplan` |
-| outline | W = 2H | core 2789.76 x 1394.82 um | top_l8h |
-| lane size nearest 16,000 cells | LAGS 8 to 24 | 16,192 cells at LAGS = 8 | first synthesis, doc/plan.rst (Sizing) |
-| coverage, lines and branches | 90% | passed at both levels | `signoff run --only coverage` |
-| mutants, all and control | 85% of 30, 70% of 20 | top 26/30 (control bar passed); lane 26/30, 17/20 | `signoff run --only mutants` at a87ed73 (top), `make ci` in a fresh clone at cc27777 (lane) |
-| four-state reset and power cycle | no unknown output; match within 2,000 cycles | pass, pass | `make check-reset-x check-powercycle-x` |
-| early sign-off, both levels | PARTIAL, nothing failed | PARTIAL, nothing failed | `make early` at 618f61f |
-| scan shift through every chain | every chain whole | lane: 4 chains pass; top: chains 16 to 20 pass on top_l8g (105, 571, 571, 1138, 1139 flops) | `make check-scan-lane check-scan-top`, runs/scan_shift.rst |
-| isolation and power domains | every VDD_EQ net into VDD through a clamp | **fail on top_l8h**: 139 of 140 clamps fed straight from their VDD_EQ driver, one repair buffer (u_eq_clamp/wire7789) between; 1,412 repair buffers not yet connected to a supply before the final step | `make check-domains`, runs/domain_check.rst |
-| top setup with OCV after routing, hold, IR drop (1.1% top), idle power (15%), DRC, LVS | as the specification | not run | the top's clock tree, routing and GDS are not built yet |
+| throughput, sustained workload | at least 560 MS/s | 560.22 MS/s | bench `+test=workload`, `signoff run --only bench` at fab5cce |
+| latency, func and bypass | at most 12 cycles, equal | 12 and 12 | same run |
+| lane whole sign-off, func and shift, slow and fast | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks; setup +0.425 ns (slow), hold +0.007 ns (fast), IR 0.047%, power 21.4 mW | lane_r6, runs/lane_r5.rst, runs/signoff.csv |
+| lane SRAM clock lead | about 0.85 ns at slow | ring 0.850 / 0.386 ns, table 0.880 / 0.402 ns (slow / fast) | lane_r6, `make clock-lane` |
+| lane setup at slow, placed, func | WNS no worse than -0.36 ns | +0.713 ns, TNS 0 | lane_l8 (placement repair) |
+| top setup at slow, placed, func and bypass | WNS no worse than -0.36 ns | **-0.220 ns, TNS -0.639 ns (met)**; shift +5.187 ns | top_r1, `make timing-top`, runs/top_placement_closure.rst |
+| top hold at slow, placed | met | +0.028 ns | top_r1 |
+| top after the clock tree | met | +0.121 ns setup, +0.050 ns hold by the flow's estimate; -1.003 ns setup by a separate STA session on the saved database (not resolved) | top_r1_cts, runs/top_clock.rst |
+| top clock branches | balanced | mean arrival of the five clk_adc branches within 0.16 ns (4.11 to 4.33 ns at slow) | top_r1_cts, `make clock-top` |
+| design utilization, outline | 53%, W = 2H | 52.7%; core 2789.76 x 1394.82 um, die 2808.96 x 1409.94 um | top_r1, `make check-floorplan` |
+| cells | lane nearest 16,000 | lane 16,192 at LAGS = 8 (19,356 at LAGS = 16); top without lanes 24,688 at first synthesis, 25,839 at freeze | doc/plan.rst (Sizing, RTL freeze) |
+| coverage, lines and branches | 90% | passed at both levels | `signoff run --only coverage` (CI) |
+| mutants, all and control | 85% of 30, 70% of 20 | top 26/30 and 15/20 at fab5cce; lane 26/30, 17/20 | `signoff run --only mutants` |
+| four-state reset and power cycle | no unknown output; match within 2,000 cycles | pass, pass | `make check-reset-x check-powercycle-x` at fab5cce |
+| idle standard-cell power | at most 15% of full load | 8.69% (synthesized top, routed lane, typical corner; estimate, 78% of pins traced) | `make idle-power` |
+| flat timing across the hierarchy | met | not run on a routed top; the target and its faults run on placed and tree databases with placement estimates | `make timing-flat` |
+| scan shift through every chain | every chain whole | lane 4 chains; top 5 chains (placement of the old RTL) | `make check-scan-lane check-scan-top` |
+| isolation and power domains | every VDD_EQ net into VDD through a clamp | **fail** on the placed top: repair buffers between a driver and its clamp, and buffers without a supply before the final step | `make check-domains`, runs/domain_check.rst |
+| top routing, DRC, LVS, IR (1.1%), whole sign-off | as the specification | **not run**: global route does not converge yet | runs/top_route.rst |
 
-Open items, in order of work: top placed timing on the output path and the estimator's copy of the correction, which leave the region across the VDD band (runs/top_pipelined.rst); the lane's SRAM input slew and its record (signoff/pending); the top's clock tree against the routed lane views, routing, GDS and whole sign-off; the SRAM clock lead, which the lane's tree does not build (ring +0.012 ns, table -0.048 ns at slow, runs/lane_route.rst) while the specification plans one; rerunning the scan and domain checks on the new databases; flat timing, IR maps of both rails from the north taps, idle power and the antenna-domain check on routed databases; RTL freeze.
+Open items, in order of work:
+- the top's global route (runs/top_route.rst): run top_r6 lifts every cell below the strip; then detailed route, GDS and the top's whole sign-off in every mode;
+- the gap between the flow's slack after the tree and a separate STA session (-1.0 ns, runs/top_clock.rst);
+- the clock lead of the top's two SRAMs (table -0.119 ns, ring -0.027 ns at slow after the tree);
+- the adoption fault in domains.tcl and the clamp-cell naming that check-domains reports;
+- flat timing, IR maps from the north taps (taps built, flow/accordion_cal/supply_taps.tcl), the UPF check and check-domains on a routed top;
+- the pa5 placement hooks (commit fab5cce), which failed detailed placement with the new RTL.
+
 Mutant survivors that no RTL simulation can see are listed in the run logs: SRAM read enable during writes, clock gates held open, flops whose reset value equals their start, and the scan_mode term of the isolation enable.
 
 ## Documents
@@ -58,7 +66,9 @@ Mutant survivors that no RTL simulation can see are listed in the run logs: SRAM
 | constraints/ | SDC by mode: func, bypass and shift at the top, func and shift in the lane |
 | flow/ | the Tcl flow per block (setup, floorplan, power grid, pins, clock, scan) and shared procedures |
 | signoff/ | sign-off configurations; the limits files are locked copies of the specification's limits |
-| scripts/ | the project's own checks (floorplan, four-state simulations) and report helpers |
+| scripts/ | the project's own checks (floorplan, four-state simulations, scan, power domains, flat timing, power) and report helpers |
+| mk/ | make targets of the top's route stages, flat timing, power checks and the full sign-off |
+| upf/ | the power intent of the two rails, checked against the database by `make check-upf` |
 | design.json, designs/ | design descriptions of the top and of the lane for the sign-off tool |
 
 ## Tools
@@ -73,4 +83,5 @@ make ci
 ```
 
 It runs the model self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the four-state reset and power-cycle simulations, the lane flow through global placement, `signoff run --early` on both levels and the floorplan check with its negative case, and ends with a line `ci: N passed, N failed`.
-Other targets: `make synth-lane place-lane cts-lane route-lane final-lane views-lane abstract-lane synth-top place-top`, `make model` (vectors), `make convergence`, `make early`, `make check-floorplan`, `make check-scan-lane check-scan-top check-domains` (the project's own scan and power-domain checks, outside CI).
+Other targets: `make synth-lane place-lane cts-lane route-lane final-lane views-lane abstract-lane synth-top place-top cts-top route-top final-top`, `make model` (vectors), `make convergence`, `make early`, `make check-floorplan`, and the project's own checks outside CI: `make check-scan-lane check-scan-top check-domains check-upf timing-flat clock-lane clock-top ir-maps idle-power`.
+`make signoff` rebuilds both levels to GDS and runs `signoff run` on each level and the checks above (scripts/signoff.sh); it has not yet been run through, since the top does not route.
