@@ -5,25 +5,9 @@ cd "$(dirname "$0")/.."
 rm -rf build/ci
 mkdir -p build/ci
 
-passed=0
-failed=0
-failures=""
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name: $*"
-    local start=$SECONDS
-    if "$@" > "build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "ci: $name passed ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "ci: $name FAILED ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
-        tail -n 30 "build/ci/$name.log"
-    fi
-}
+tag=ci
+out=build/ci
+source scripts/steps.sh
 
 # MODEL AND VECTORS
 step model-selftest python3 tests/test_model.py
@@ -43,8 +27,4 @@ step early-lane make early-lane NUM_CORES=8
 step early-top make early-top NUM_CORES=8
 step check-floorplan make check-floorplan NUM_CORES=8
 
-if [ "$failed" -ne 0 ]; then
-    echo "ci: failed:$failures"
-fi
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish

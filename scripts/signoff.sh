@@ -7,25 +7,8 @@ out=build/signoff_all
 rm -rf "$out"
 mkdir -p "$out"
 
-passed=0
-failed=0
-failures=""
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name: $*"
-    local start=$SECONDS
-    if "$@" > "$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "signoff: $name passed ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "signoff: $name FAILED ($((SECONDS - start)) s), last lines of $out/$name.log:"
-        tail -n 20 "$out/$name.log"
-    fi
-}
+tag=signoff
+source scripts/steps.sh
 
 # SIGN-OFF COMMAND
 step signoff-lane signoff run signoff/cal_lane.toml -j 8
@@ -45,8 +28,4 @@ step idle-power make idle-power
 step check-reset-x make check-reset-x
 step check-powercycle-x make check-powercycle-x
 
-if [ "$failed" -ne 0 ]; then
-    echo "signoff: failed:$failures"
-fi
-echo "signoff: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish
