@@ -30,3 +30,4 @@ top_r1_cts,2026-12-24,fab5cce (RTL) with 2281975 hooks,clock tree repair (flow; 
 top_r3,2026-12-24,fab5cce,detailed placement (DPL-0033 overlap beside the ring),,,,,,,
 top_r4,2026-12-24,fab5cce + route adjustments at floorplan,detailed placement (DPL-0033 site alignment beside the ring),,,,,,,
 top_r5,2026-12-24,this commit (route from top_r1_cts),global route (no convergence; 9359 congested edges in a probe),,,,,,,
+top_r6,2026-12-24,c73d9e8 (route from top_r1_cts),global route (stopped in the fifth congestion round),,,,,,,

@@ -50,5 +50,8 @@ Fixes in the flow
 - The supply pins that pdngen puts on every strap are replaced by the planned taps (six VDD, four
   VDD_EQ, ten VSS) on the northmost TopMetal2 strap of each net (flow/accordion_cal/supply_taps.tcl).
 
-Run top_r6 (route stage from top_r1_cts with all three fixes) was still in its extra congestion rounds
-when this was written. Its result, and the detailed route, GDS and whole sign-off of the top, are open.
+Run top_r6 (route stage from top_r1_cts with all three fixes, 675 cells lifted) did not converge
+either: it was stopped after 30 minutes in its fifth round of 30 extra congestion iterations. Its
+overflow map was not written, so we do not know how much the lifting removed. The next step is a probe
+like the one above on top_r6's pre-route state, to see whether the spill over the lanes is gone and
+what remains. The detailed route, GDS and whole sign-off of the top are open.
