@@ -55,3 +55,18 @@ either: it was stopped after 30 minutes in its fifth round of 30 extra congestio
 overflow map was not written, so we do not know how much the lifting removed. The next step is a probe
 like the one above on top_r6's pre-route state, to see whether the spill over the lanes is gone and
 what remains. The detailed route, GDS and whole sign-off of the top are open.
+
+Diodes under the lanes (probe of run top_r6)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The same probe on top_r6's pre-route state still left 9,337 congested edges, 7,335 of them over the
+lanes, now from 351 nets. The nets that cross most are lane inputs from the strip, for example::
+
+    net6294: lane_diode_u_lane1/2/3 at y = 18.9 um, u_lane1/2/3 cal_ref[16] (north pins), place6295 at y = 1047.1 um
+
+flow/accordion_cal/lane_antennas.tcl tested whether a pin stands on the lane's north edge with a
+tolerance of one database unit instead of one micron. Every north pin's diode therefore went two rows
+below the lane, in the south margin (484 of the 804 diodes stood there, where only the lanes' south
+inputs, about 13 a lane, need them), and each such net had to cross its lane. The test now allows one
+micron. A probe with the fix was still running at the end of this session, so whether the top now
+routes is not known.

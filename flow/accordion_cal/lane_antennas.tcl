@@ -32,17 +32,18 @@ foreach lane [$block getInsts] {
             continue
         }
         if {[$iterm isInputSignal]} {
-            # The pin's own position, moved out of the lane by two rows or site widths.
-            lassign [$iterm getAvgXY] found x y
-            if {!$found} {
-                set x [expr {([$box xMin] + [$box xMax]) / 2}]
-                set y [$box yMax]
-            }
-            if {$y >= [$box yMax] - 1} {
+            # The pin's own position, moved out of the lane by two rows or site widths. The edge test
+            # allows one micron: with one database unit, every north pin's diode went under the lane
+            # and its net crossed the lane (run top_r6).
+            set pin_box [$iterm getBBox]
+            set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            set micron [$block getDbUnitsPerMicron]
+            if {$y >= [$box yMax] - $micron} {
                 set y [expr {[$box yMax] + 2 * $row_height}]
-            } elseif {$x <= [$box xMin] + 1} {
+            } elseif {$x <= [$box xMin] + $micron} {
                 set x [expr {[$box xMin] - 8 * [$site getWidth]}]
-            } elseif {$x >= [$box xMax] - 1} {
+            } elseif {$x >= [$box xMax] - $micron} {
                 set x [expr {[$box xMax] + 4 * [$site getWidth]}]
             } else {
                 set y [expr {[$box yMin] - 2 * $row_height}]
