@@ -36,7 +36,7 @@ Sign-off as a whole has been run on the lane only.
 | top routing, DRC, LVS, IR (1.1%), whole sign-off | as the specification | **not run**: global route does not converge yet | runs/top_route.rst |
 
 Open items, in order of work:
-- the top's global route (runs/top_route.rst): run top_r6, which lifts every cell below the strip, still did not converge; then detailed route, GDS and the top's whole sign-off in every mode;
+- the top's global route (runs/top_route.rst): run top_r6, which lifts every cell below the strip, still did not converge; most of its overflow came from diodes of the lanes' north pins placed under the lanes, which the last commit fixes but no route has yet confirmed; then detailed route, GDS and the top's whole sign-off in every mode;
 - the gap between the flow's slack after the tree and a separate STA session (-1.0 ns, runs/top_clock.rst);
 - the clock lead of the top's two SRAMs (table -0.119 ns, ring -0.027 ns at slow after the tree);
 - the adoption fault in domains.tcl and the clamp-cell naming that check-domains reports;
