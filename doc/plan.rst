@@ -515,7 +515,8 @@ The figures below are from the plan's estimate of 21 um2 per cell and are replac
 - A 784 um macro does not fit across a 720 um lane, so the lane SRAMs are turned a quarter turn with their pin edge facing the lane's logic. The ring stands at the lane's west side and the table at its east side.
 - In each lane the data flows north. Sample and sign pins are on the lane's south edge with the correlator bank behind them, and the output, bus, control and calibration pins are on its north edge.
 - The top strip north of the lanes holds the register port and bridge at its west end and the VDD_EQ region with eq_core and the estimate ring in the middle. A VDD band between that region and the north edge holds the clamps, the bypass and out_stage, and the coefficient table stands beside the region on VDD.
-- Top-level cells in the south margin hold the input buffers, the chop registers next to their pins and the clk_adc root.
+- Top-level cells in the south margin hold the input buffers, the chop output buffers and the clk_adc root with the buffers at the lanes' clock and reset pins. Everything else, the chop generators and their registers included, stands in the strip: left in the margin and the channels, their clock and control nets had no way to the strip but across the lanes (flow/accordion_cal/channel_cells.tcl moves them after global placement and again before global routing).
+- The stream's pins (dec_*) stand on the north edge between the coefficient table and the estimate ring, which reaches within 13 um of the core's north edge.
 
 Lane port budgets
 ^^^^^^^^^^^^^^^^^

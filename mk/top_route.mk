@@ -9,7 +9,7 @@ LANE_ROUTED_VIEWS ?= build/views/cal_lane_routed
 TOP_ROUTE_FLOW = $(TOP_FLOW) LANE_VIEWS=$(LANE_ROUTED_VIEWS) LAYER_PARASITICS_FILE=flow/cal_lane/parasitics.tcl \
                  CAP_MARGIN=30 SLEW_MARGIN=40 SETUP_SLACK_MARGIN=0.1 SKIP_REPORT_METRICS=1
 
-.PHONY: cts-top route-top grt-top final-top
+.PHONY: cts-top route-top grt-top droute-top final-top
 
 cts-top:
 	test -f $(TOP_RESULTS)/3_6_place_repair_timing.odb
@@ -22,6 +22,12 @@ grt-top:
 
 route-top:
 	$(TOP_ROUTE_FLOW) do-route
+
+# Detailed routing and fill from the saved global route, so that a change after global routing does not
+# send the global route back to be redone.
+droute-top:
+	test -f $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ROUTE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final-top:
 	$(TOP_ROUTE_FLOW) do-finish

@@ -13,11 +13,25 @@ source flow/accordion_cal/clock_balance.tcl
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
+source flow/accordion_cal/rebuffer_chains.tcl
 repair_timing_helper -setup
+remove_rebuffer_chains
+repair_timing_helper -setup -skip_buffering
 repair_timing_helper -hold
 
 # Buffers that repair put between equalizer cells join the VDD_EQ group, so that legalization keeps them
 # inside the fence and on its supply.
 source flow/accordion_cal/domains.tcl
-adopt_eq_cells
+adopt_eq_cells 1
+detailed_placement
+
+# Adoption moves new cells from outside into the fence and legalization then shifts others, up to 346 um in run
+# top_r7, which took the equalizer's multiplier paths from the repair's +0.121 ns to -1.003 ns. A second
+# round repairs what legalization broke; the few cells that it adds move little.
+estimate_parasitics -placement
+repair_timing_helper -setup
+remove_rebuffer_chains
+repair_timing_helper -setup -skip_buffering
+repair_timing_helper -hold
+adopt_eq_cells 1
 detailed_placement

@@ -31,11 +31,15 @@ proc equalizer_cell {inst group} {
     return [expr {[$inst getGroup] eq $group || [string match u_eq_core/* [$inst getName]]}]
 }
 
-proc move_into_region {inst} {
-    set block [ord::get_db_block]
-    set core [$block getCoreArea]
-    set site [[lindex [$block getRows] 0] getSite]
-    set fence [lindex [[$block findRegion VDD_EQ] getBoundaries] 0]
+proc move_into_region {inst {keep_inside 0}} {
+    # With keep_inside, a cell that already stands inside the fence stays where repair put it: after the
+    # clock tree, moving every adopted cell to the middle of its neighbours cost the multiplier paths
+    # 0.66 ns (run top_r8). Placement keeps the plain rule that its runs were made with.
+    set fence [lindex [[[ord::get_db_block] findRegion VDD_EQ] getBoundaries] 0]
+    set box [$inst getBBox]
+    if {$keep_inside && [$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax] && [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} {
+        return
+    }
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
@@ -50,9 +54,18 @@ proc move_into_region {inst} {
             }
         }
     }
+    place_in_fence $inst [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+# Puts a cell with its middle at (x, y), or as near as the fence allows, on the site grid.
+proc place_in_fence {inst x y} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set site [[lindex [$block getRows] 0] getSite]
+    set fence [lindex [[$block findRegion VDD_EQ] getBoundaries] 0]
     set master [$inst getMaster]
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]
+    set x [expr {$x - [$master getWidth] / 2}]
+    set y [expr {$y - [$master getHeight] / 2}]
 
     # Below the ring and its keep-out, where the ring's own pins pull it.
     foreach macro [$block getInsts] {
@@ -107,7 +120,7 @@ proc joins_equalizer {inst group} {
 }
 
 # Each adopted cell can make its neighbours eligible, so they are looked at again.
-proc adopt_eq_cells {} {
+proc adopt_eq_cells {{keep_inside 0}} {
     set block [ord::get_db_block]
     set group [$block findGroup VDD_EQ]
     set total 0
@@ -124,7 +137,7 @@ proc adopt_eq_cells {} {
                 continue
             }
             $group addInst $inst
-            move_into_region $inst
+            move_into_region $inst $keep_inside
             incr total
             foreach iterm [$inst getITerms] {
                 if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
@@ -141,4 +154,77 @@ proc adopt_eq_cells {} {
     }
     utl::info FLW 904 "VDD_EQ group adopts $total new cells"
     connect_eq_supply
+}
+
+# Repair after the tree puts some buffers inside the keep-out beside the ring, and legalization does
+# not move them (22 cells off the rows after the tree of run top_r11, which
+# stopped the diodes' legalization with DPL-0033). A group cell whose outline no row holds goes back
+# into the fence below the ring; any other cell off the rows or in a keep-out is only reported.
+proc off_row_cells {} {
+    set block [ord::get_db_block]
+    set rows [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set keepouts [lmap blockage [$block getBlockages] {$blockage getBBox}]
+    set off {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isFixed] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+            continue
+        }
+        set box [$inst getBBox]
+        set held 0
+        if {[dict exists $rows [$box yMin]]} {
+            foreach span [dict get $rows [$box yMin]] {
+                if {[lindex $span 0] <= [$box xMin] && [$box xMax] <= [lindex $span 1]} {
+                    set held 1
+                    break
+                }
+            }
+        }
+        foreach keepout $keepouts {
+            if {[$box xMin] < [$keepout xMax] && [$keepout xMin] < [$box xMax]
+                && [$box yMin] < [$keepout yMax] && [$keepout yMin] < [$box yMax]} {
+                set held 0
+            }
+        }
+        if {!$held} {
+            lappend off $inst
+        }
+    }
+    return $off
+}
+
+proc return_off_row_cells {} {
+    set block [ord::get_db_block]
+    set group [$block findGroup VDD_EQ]
+    set site [[lindex [$block getRows] 0] getSite]
+    set moved 0
+    set left {}
+    foreach inst [off_row_cells] {
+        if {[$inst getGroup] ne $group} {
+            lappend left [$inst getName]
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach macro [$block getInsts] {
+            set outline [$macro getBBox]
+            if {[[$macro getMaster] isBlock] && [$outline xMin] - [$site getWidth] * 20 < [$box xMax]
+                && [$box xMin] < [$outline xMax] + [$site getWidth] * 20 && $y > [$outline yMin] - 6 * [$site getHeight]
+                && $y < [$outline yMax]} {
+                set y [expr {[$outline yMin] - 6 * [$site getHeight]}]
+                set x [expr {min(max($x, [$outline xMin]), [$outline xMax])}]
+            }
+        }
+        place_in_fence $inst $x $y
+        incr moved
+    }
+    utl::info FLW 923 "$moved group cells off the rows moved back into the fence"
+    if {[llength $left]} {
+        utl::warn FLW 924 "[llength $left] other cells off the rows: [lrange $left 0 9]"
+    }
 }

@@ -34,11 +34,14 @@ place_pin -pin_name clk_adc -layer $vertical_layer -location [list [expr {$middl
 place_pin -pin_name rst_adc_n -layer $vertical_layer -location [list [expr {$middle + 2.4}] 0] -force_to_die_boundary
 
 # OTHER EDGES
-# The stream leaves over the middle of the strip, the register port at the west end of the strip and
-# the scan port at its east end.
+# The stream leaves over the middle of the strip, between the coefficient table and the estimate ring:
+# over the ring, whose top stands 13 um below the core's edge, its nets had no way down but across the
+# macro (566 overflowed edges there in a global route, probe of run top_r7). The register port stands at
+# the west end of the strip and the scan port at its east end.
 set strip_bottom [microns [[[$block findInst u_lane0] getBBox] yMax]]
-set quarter [microns [expr {[$core dx] / 4}]]
-set_io_pin_constraint -region top:[expr {[microns [$core xMin]] + $quarter}]-[expr {[microns [$core xMax]] - $quarter}] \
+set table [[$block findInst u_eq_coef_table/u_sram/u_macro] getBBox]
+set ring [[$block findInst u_eq_core/u_ring/u_macro] getBBox]
+set_io_pin_constraint -region top:[expr {[microns [$table xMax]] + 20.0}]-[expr {[microns [$ring xMin]] - 20.0}] \
     -pin_names [ports_matching {dec_*}]
 set_io_pin_constraint -region left:$strip_bottom-[microns [$core yMax]] -pin_names [ports_matching {cfg_* clk_cfg rst_cfg_n}]
 set_io_pin_constraint -region right:$strip_bottom-[microns [$core yMax]] -pin_names [ports_matching {scan_*}]

@@ -14,5 +14,9 @@ source flow/accordion_cal/supply_taps.tcl
 source flow/accordion_cal/channel_cells.tcl
 lift_channel_cells
 
+# CELLS OFF THE ROWS
+source flow/accordion_cal/domains.tcl
+return_off_row_cells
+
 # DIODES AT THE LANES' PINS
 source flow/accordion_cal/lane_antennas.tcl

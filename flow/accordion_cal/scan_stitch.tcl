@@ -1,6 +1,15 @@
 source flow/lib/scan.tcl
 source flow/accordion_cal/domains.tcl
 
+# CELLS BESIDE THE LANES AND ABOVE THE SRAMS
+# Global placement leaves the chop generators, repair buffers and other strip logic in the channels and
+# the south margin, and output-stage and table cells in the band above the SRAMs; they move before the
+# chains are stitched by location, and keep-outs hold those places free from here on.
+source flow/accordion_cal/channel_cells.tcl
+lift_channel_cells
+block_channels
+clear_sram_bands
+
 # TOP CHAINS
 # Chain 16 takes every clk_cfg flop, 17 and 18 the clk_adc flops on VDD, and 19 and 20 those in the
 # VDD_EQ region, which leave it through the clamps that the RTL provides.
