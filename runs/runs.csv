@@ -31,3 +31,8 @@ top_r3,2026-12-24,fab5cce,detailed placement (DPL-0033 overlap beside the ring),
 top_r4,2026-12-24,fab5cce + route adjustments at floorplan,detailed placement (DPL-0033 site alignment beside the ring),,,,,,,
 top_r5,2026-12-24,this commit (route from top_r1_cts),global route (no convergence; 9359 congested edges in a probe),,,,,,,
 top_r6,2026-12-24,c73d9e8 (route from top_r1_cts),global route (stopped in the fifth congestion round),,,,,,,
+top_r7,2026-12-24,a35d65d (rebuild of top_r1),clock tree repair (own STA -1.003; probe 1450 overflow with the first lift rule),-1.003,-7.556,0.139,1450,,,
+top_r8,2026-12-24,a35d65d + second repair round,clock tree repair (own STA),-0.673,-3.638,0.139,,,,
+top_r10,2026-12-24,a35d65d + lift after global placement and dec pins beside the ring,clock tree repair (own STA; 40-buffer rebuffer chain),-2.729,-10.622,0.180,,,,
+top_r11,2026-12-24,11fe70e without keep-outs,clock tree repair (own STA) and global-route probe,-0.196,-0.708,0.180,1148,,,
+top_r12,2026-12-24,this commit,clock tree repair (own STA) and global-route probes (679 then 7 with Metal3 0.2 and Metal5 0.05); flow global route 0 overflow,-0.692,-6.041,0.092,0,,,

@@ -70,3 +70,51 @@ below the lane, in the south margin (484 of the 804 diodes stood there, where on
 inputs, about 13 a lane, need them), and each such net had to cross its lane. The test now allows one
 micron. A probe with the fix was still running at the end of this session, so whether the top now
 routes is not known.
+
+Crossings removed (runs top_r7 to top_r12)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The probe with the diode fix (top_r7, a rebuild of top_r1 from the committed flow) still showed nets
+crossing the lanes and the SRAMs. Each cause was read from the congestion report and the nets behind
+its edges (probes in build/lead, not committed; global_route with ten rounds and -allow_congestion):
+
+- The cell lift moved every cell below the strip, the south input buffers included, so 116 sample and
+  sign nets ran from the south pins to the strip and back. It now keeps cells on nets of south-edge
+  ports and lanes' south pins and buffers joined to them (top_r7 probe: 397 nets spanning the lanes
+  before, 186 after).
+- Chop generators left in the south margin and the channels sent their clock tree and control nets
+  across the lanes. The lift now also runs after global placement, before the chains are stitched,
+  and hard keep-outs over the channels and the margins beside the lanes stop legalization from
+  spreading the lifted cells back into them (run top_r12). Global placement never sees those
+  keep-outs, since it counts them against the VDD_EQ region (GPL-0301).
+- The stream's pins (dec_*) stood over the ring, whose top is 21 um below the core's edge, and output
+  stage, clamp and table cells sat in the VDD band above both SRAMs: 646 overflowed edges over the
+  ring and 120 over the table (probe of top_r10). The pins now stand between the table and the ring,
+  the band cells move beside the macro after global placement, and keep-outs cover the band above
+  both SRAMs.
+- What remained lay on the horizontal layers of the strip, one or two tracks short per edge where
+  the stream passes the ring's west end (437 of 679, probe of top_r12). Metal3 now keeps 80% of its
+  tracks and Metal5 95% at global route.
+
+Global-route overflow by probe: 9,337 congested edges (top_r6), 1,450 (top_r7 with the first lift
+rule), 1,148 (top_r11), 679 (top_r12), 7 (top_r12 with the new adjustments). The flow's own global
+route of run top_r12 (30 rounds) then ended with no overflow.
+
+Repair after the tree
+^^^^^^^^^^^^^^^^^^^^^
+
+The -1.003 ns path that a separate STA session read after the tree of top_r1_cts is real: the flow's
+repair reached +0.121 ns, and then the adoption of new cells into the VDD_EQ group moved them to the
+middle of their neighbours and legalization shifted others by up to 346 um. The flow's second repair
+round (top_r8) starts from -1.003 ns, the same figure. Two more faults showed in the paths:
+
+- setup repair strings single-drive buffers on side paths (40 rebuffer cells on one multiplier path,
+  -2.729 ns after the tree of top_r10); flow/accordion_cal/rebuffer_chains.tcl takes such chains out
+  after each setup repair, and repair then runs once more without buffering;
+- the tree step legalizes with the placer's default limit of 100 rows, and cells of the crowded band
+  beside the ring found no site (DPL-0036); legalize_limit.tcl gives every later legalization the
+  placement's limit.
+
+Func setup at slow after the tree, own STA session (build/lead/sta_cts.tcl, placement parasitics):
+-1.003 ns (top_r7), -0.673 ns (top_r8, second round), -0.196 ns (top_r11, chains removed), -0.692 ns
+(top_r12, after the band above the SRAMs was cleared; slope_q paths from the capture register).

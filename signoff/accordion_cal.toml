@@ -7,11 +7,13 @@ patience = 4
 # read the placed lane's views with -D lane_views=build/views/cal_lane.
 [vars]
 lane_views = "build/views/cal_lane_routed"
+# The flow variant whose databases are judged (make TOP_VARIANT=...); a run records it in its name.
+top_variant = "base"
 
 [files]
-synth = "build/results/ihp-sg13g2/accordion_cal/base/1_2_yosys.v"
-odb = "build/results/ihp-sg13g2/accordion_cal/base/6_final.odb"
-gds = "build/results/ihp-sg13g2/accordion_cal/base/6_final.gds"
+synth = "build/results/ihp-sg13g2/accordion_cal/$top_variant/1_2_yosys.v"
+odb = "build/results/ihp-sg13g2/accordion_cal/$top_variant/6_final.odb"
+gds = "build/results/ihp-sg13g2/accordion_cal/$top_variant/6_final.gds"
 
 # PORT BUDGETS
 # The specification's budgets hold in the functional modes; shift keeps the same delays. The scan port

@@ -52,6 +52,7 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/accordion_cal/eq_repair.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/accordion_cal/legalize_limit.tcl
 export POST_CTS_TCL = flow/accordion_cal/clock.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
@@ -60,7 +61,16 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = flow/accordion_cal/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = flow/accordion_cal/pre_route.tcl
-export POST_GLOBAL_ROUTE_TCL = flow/accordion_cal/global_route.tcl
+# Repair at global route is left out: its incremental global route after legalization ran for over half
+# an hour without ending (run top_r12), so the route stage keeps the timing of the tree's repair.
+export SKIP_INCREMENTAL_REPAIR = 1
+# Global routing may end with a few edges over capacity, which detailed routing then resolves or reports
+# as violations that sign-off counts. The global route's overflow is recorded with each run.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The lane's SRAM input rule (flow/cal_lane/global_route.tcl) is not run at the top: after antenna
+# repair its parasitics estimate stopped the route stage (EST-0104, run top_r12b), and it ends with a
+# repair round and incremental routing like the one above. The top's two SRAMs are left to sign-off's
+# slew checks.
 
 # FILL
 # Filler cells only: decap cells placed after detailed routing can break spacing to the wires. Those

@@ -1,11 +1,16 @@
+source flow/accordion_cal/legalize_limit.tcl
+
 # LAYER ADJUSTMENTS
 # The lanes and SRAMs block Metal1 to Metal5 under them, so the top's nets share the strip north of the
-# lanes and the channels. Metal2 keeps 60% and Metal3 70% of their tracks, as in the lane: with the
-# floorplan's 35% and 50% the strip did not route (3,548 overflowed edges after two rounds, run top_r1).
+# lanes and the channels. Metal2 keeps 60% of its tracks, as in the lane: with the floorplan's 35% the
+# strip did not route (3,548 overflowed edges after two rounds, run top_r1). Once the lanes' and SRAMs'
+# crossings were gone, the rest of the overflow lay on the horizontal layers in the strip, one or two
+# tracks short on each edge where the whole stream passes the ring's west end (437 of 679, probe of
+# run top_r12), so Metal3 keeps 80% and Metal5 95%.
 set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.05
 
 # SUPPLY TAPS
 source flow/accordion_cal/supply_taps.tcl
