@@ -209,6 +209,9 @@ timing-top:
 doc/images/top_placed.png: $(TOP_PLACED)
 	PICTURE_ODB=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 
+doc/images/top_routed.png: $(TOP_RESULTS)/6_final.odb
+	PICTURE_ODB=$< PICTURE_PNG=$@ PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+
 clean:
 	rm -rf build/kit build/results build/logs build/reports build/objects build/views build/signoff
 

@@ -118,3 +118,51 @@ round (top_r8) starts from -1.003 ns, the same figure. Two more faults showed in
 Func setup at slow after the tree, own STA session (build/lead/sta_cts.tcl, placement parasitics):
 -1.003 ns (top_r7), -0.673 ns (top_r8, second round), -0.196 ns (top_r11, chains removed), -0.692 ns
 (top_r12, after the band above the SRAMs was cleared; slope_q paths from the capture register).
+
+First routed top and its sign-off (run top_r12c)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run top_r12c is the route stage of the committed flow on the tree of run top_r12, in its own variant
+(make grt-top droute-top final-top TOP_VARIANT=r12b, 8 threads). Its first try (top_r12b) stopped in
+the lane's SRAM-input hook (EST-0104 after antenna repair), which the top no longer runs; the base
+variant's route with repair at global route was stopped after 30 minutes in its incremental routing.
+check-domains on the first global route showed 18 hold buffers and 4 repair buffers on clamp inputs
+left on VDD, because the adoption took every cell named after the clamp module for a clamp gate;
+the route stage now adopts them by gate type (22 cells), and global routing was run again.
+
+- Global route: no overflow (30 rounds allowed, 19 used), 5.6 minutes.
+- Detailed route: 0 violations after 39 minutes (21,804 after the first pass); the antenna repair
+  that follows took three more rounds of diodes and rerouting, 0 violations at the end, 65 minutes in
+  all.
+- The final report's own drop analysis stopped the stage (PSM-0069, VDD filler rails at the strip's
+  west end that reach no strap), and is left out of the top's final stage; sign-off's grid check
+  shows the same fault (below).
+
+signoff run of top_r12c (whole run, -j 8, build/signoff_top_r12c; figures in runs/signoff.csv):
+SIGNOFF FAIL. The misses, each with its first item:
+
+- slack: setup -2.355 ns at slow in func and bypass (u_eq_bypass/stage_valid to out_stage's
+  dec_data, 226 of 7,462 endpoints); output setup -0.744 ns (dec_data[16]); hold -0.316 ns at slow and
+  -0.077 ns at fast (lane 0's cal_power into gain_ref, a ring data pin). The route stage has no repair
+  of its own, so these are the tree's figures after routing.
+- electrical: slew up to 4.5 ns at lane-pin diodes, capacitance up to 992 fF (place7223), fanout 16 at
+  the clk_cfg root.
+- clocks: one chop-generator clock pin at 199 ps of slew at the typical corner (limit 150 ps).
+- grid: 2,000 VDD pins and shapes cut off, among them fillers and the south input buffers (input523,
+  input552), so VDD is not in one piece and the ir check cannot judge VDD.
+- routing: one VDD to VDD_EQ short on Metal1 at (10.560, 1069.740) um, where a row runs from the
+  core's west edge into the region's rows.
+- ir: VSS drops 32% (389 mV at a lane-pin diode by lane 3) fed only at its ten north taps.
+
+Own checks on the same database:
+
+- make timing-flat: 8 misses; func and bypass setup -2.357 ns at slow, hold -0.109 ns at slow and
+  -0.085 ns at fast (lane outputs into gain_ref and the capture register).
+- make clock-top (6_final): PASS as a report; clk_adc insertion 3.755 to 4.517 ns at slow (spread
+  0.762 ns), the lanes' registers 0.93 to 1.24 ns before the top's mean, table lead -0.123 ns and ring
+  lead -0.026 ns (no lead built at the top).
+- make check-domains: FAIL, 36 misses: 30 antenna diodes from the route's antenna repair stand on VDD
+  rows on VDD_EQ nets, and fillers straddle the fence edge; the clamp inputs are clean.
+- make check-upf: FAIL, 3 misses: the UPF check counts cells by module name, so the 22 buffers
+  adopted on clamp inputs (named after the clamp module, on VDD_EQ) and 146 repair buffers named
+  after eq_core that stand outside the region on VDD nets are counted against the domains.

@@ -83,9 +83,16 @@ proc place_in_fence {inst x y} {
 }
 
 # A buffer between a VDD_EQ driver and its clamp joins the region too, because the plan allows no VDD
-# cell on that net.
+# cell on that net. Only the clamp gates themselves count as clamp cells: repair names its buffers after
+# the module too, and by name alone 18 hold buffers and 4 repair buffers on clamp inputs stayed on VDD
+# (check-domains on the global route of run top_r12b). The route stage sets ::clamp_by_gate; placement
+# and the tree keep the name rule that the runs through top_r12 were made with.
 proc clamp_cell {inst} {
-    return [string match u_eq_clamp/* [$inst getName]]
+    if {![info exists ::clamp_by_gate] || !$::clamp_by_gate} {
+        return [string match u_eq_clamp/* [$inst getName]]
+    }
+    return [expr {[string match u_eq_clamp/* [$inst getName]]
+                  && [string match {sg13g2_*and2_*} [[$inst getMaster] getName]]}]
 }
 
 # A clamp gate itself stays on VDD, since it must hold its output while VDD_EQ is off.

@@ -19,9 +19,11 @@ source flow/accordion_cal/supply_taps.tcl
 source flow/accordion_cal/channel_cells.tcl
 lift_channel_cells
 
-# CELLS OFF THE ROWS
+# CELLS OFF THE ROWS AND BUFFERS ON CLAMP INPUTS
 source flow/accordion_cal/domains.tcl
 return_off_row_cells
+set ::clamp_by_gate 1
+adopt_eq_cells 1
 
 # DIODES AT THE LANES' PINS
 source flow/accordion_cal/lane_antennas.tcl

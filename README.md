@@ -4,14 +4,14 @@ Accordion-CAL is the background offset, gain and bandwidth-mismatch calibrator b
 Four hardened lane partitions (cal_lane) correct offset and gain and find the chop alignment of each sub-ADC, and the top level (accordion_cal) runs a time-varying equalizer on a switched supply (VDD_EQ) across the interleaved stream.
 The block takes and delivers four 12-bit samples per cycle (560 MS/s) with a fixed latency of 12 cycles, and holds ten SRAM macros.
 
-![Placed top level, run top_r1](doc/images/top_placed.png)
+![Final top level, run top_r12c: cells, macros, the VDD_EQ region and keep-outs (wires not drawn)](doc/images/top_routed.png)
 
-The design is **not signed off**. The lane passes its whole sign-off (SIGNOFF PASS, run lane_r6, recorded in runs/signoff.csv). The top is placed and meets the placement target (-0.220 ns at the slow corner, run top_r1), and its clock tree is built, but its global route has not yet converged, so it has no routed database, GDS or sign-off run. The RTL is frozen (doc/plan.rst, RTL freeze). Every open item is listed below.
+The design is **not signed off**. The lane passes its whole sign-off (SIGNOFF PASS, run lane_r6, recorded in runs/signoff.csv). The top is routed to GDS with no detailed-route violation (run top_r12c), and its first whole sign-off run fails: setup -2.355 ns and hold -0.316 ns at slow, a VDD grid that is not in one piece, one VDD to VDD_EQ short, 32% VSS drop and electrical misses (runs/top_route.rst; the misses stand in signoff/pending). The RTL is frozen (doc/plan.rst, RTL freeze). Every open item is listed below.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (runs/runs.csv, runs/*.rst, and `signoff run` where named).
-Sign-off as a whole has been run on the lane only.
+Sign-off as a whole has been run on the lane (PASS) and on the routed top (FAIL, run top_r12c).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -22,25 +22,27 @@ Sign-off as a whole has been run on the lane only.
 | lane setup at slow, placed, func | WNS no worse than -0.36 ns | +0.713 ns, TNS 0 | lane_l8 (placement repair) |
 | top setup at slow, placed, func and bypass | WNS no worse than -0.36 ns | **-0.220 ns, TNS -0.639 ns (met)**; shift +5.187 ns | top_r1, `make timing-top`, runs/top_placement_closure.rst |
 | top hold at slow, placed | met | +0.028 ns | top_r1 |
-| top after the clock tree | met | +0.121 ns setup, +0.050 ns hold by the flow's estimate; -1.003 ns setup by a separate STA session on the saved database (not resolved) | top_r1_cts, runs/top_clock.rst |
-| top clock branches | balanced | mean arrival of the five clk_adc branches within 0.16 ns (4.11 to 4.33 ns at slow) | top_r1_cts, `make clock-top` |
+| top after the clock tree | met | -0.692 ns setup, +0.092 ns hold at slow, func (own STA session on the saved database; the flow's figure after its second repair round agrees within its margin) | top_r12, runs/top_route.rst |
+| top clock branches | balanced | insertion 3.755 to 4.517 ns at slow on the routed top; the lanes' registers 0.93 to 1.24 ns before the top's mean | top_r12c, `make clock-top` |
+| top routed: global route, detailed route | no overflow, no violation | 0 overflow; 0 violations after detailed route and antenna repair | top_r12c, runs/top_route.rst |
+| top whole sign-off, func, bypass, shift, slow and fast | SIGNOFF PASS | **FAIL**: setup -2.355 ns (slow), output setup -0.744 ns, hold -0.316 ns (slow) and -0.077 ns (fast); grid, routing (1 short), ir, electrical and clock-slew misses | top_r12c, runs/top_route.rst, runs/signoff.csv |
 | design utilization, outline | 53%, W = 2H | 52.7%; core 2789.76 x 1394.82 um, die 2808.96 x 1409.94 um | top_r1, `make check-floorplan` |
 | cells | lane nearest 16,000 | lane 16,192 at LAGS = 8 (19,356 at LAGS = 16); top without lanes 24,688 at first synthesis, 25,839 at freeze | doc/plan.rst (Sizing, RTL freeze) |
 | coverage, lines and branches | 90% | passed at both levels | `signoff run --only coverage` (CI) |
 | mutants, all and control | 85% of 30, 70% of 20 | top 26/30 and 15/20 at fab5cce; lane 26/30, 17/20 | `signoff run --only mutants` |
 | four-state reset and power cycle | no unknown output; match within 2,000 cycles | pass, pass | `make check-reset-x check-powercycle-x` at fab5cce |
 | idle standard-cell power | at most 15% of full load | 8.69% (synthesized top, routed lane, typical corner; estimate, 78% of pins traced) | `make idle-power` |
-| flat timing across the hierarchy | met | not run on a routed top; the target and its faults run on placed and tree databases with placement estimates | `make timing-flat` |
+| flat timing across the hierarchy | met | **fail**: func and bypass setup -2.357 ns at slow, hold -0.109 ns (slow) and -0.085 ns (fast), extracted SPEF of the routed top and lanes | top_r12c, `make timing-flat TOP_VARIANT=r12b` |
 | scan shift through every chain | every chain whole | lane 4 chains; top 5 chains (placement of the old RTL) | `make check-scan-lane check-scan-top` |
-| isolation and power domains | every VDD_EQ net into VDD through a clamp | **fail** on the placed top: repair buffers between a driver and its clamp, and buffers without a supply before the final step | `make check-domains`, runs/domain_check.rst |
-| top routing, DRC, LVS, IR (1.1%), whole sign-off | as the specification | **not run**: global route does not converge yet | runs/top_route.rst |
+| isolation and power domains | every VDD_EQ net into VDD through a clamp | **fail** on the routed top, 36 misses: the clamps' inputs are clean, but 30 antenna diodes from the route's repair stand on VDD rows on VDD_EQ nets and fillers straddle the fence; the UPF check fails by module name (3 misses) | top_r12c, `make check-domains check-upf TOP_VARIANT=r12b` |
+| top IR drop, north taps only (1.1%) | at most 1.1% | **fail**: VSS 32.4% (389 mV); VDD not judged, since its grid is cut | top_r12c, signoff ir |
 
 Open items, in order of work:
-- the top's global route (runs/top_route.rst): run top_r6, which lifts every cell below the strip, still did not converge; most of its overflow came from diodes of the lanes' north pins placed under the lanes, which the last commit fixes but no route has yet confirmed; then detailed route, GDS and the top's whole sign-off in every mode;
-- the gap between the flow's slack after the tree and a separate STA session (-1.0 ns, runs/top_clock.rst);
-- the clock lead of the top's two SRAMs (table -0.119 ns, ring -0.027 ns at slow after the tree);
-- the adoption fault in domains.tcl and the clamp-cell naming that check-domains reports;
-- flat timing, IR maps from the north taps (taps built, flow/accordion_cal/supply_taps.tcl), the UPF check and check-domains on a routed top;
+- the top's supply grid: VDD rails at the strip's west end and under the south input buffers reach no strap, a row that runs from the core's west edge into the region's rows shorts VDD to VDD_EQ on Metal1, and VSS drops 32% when fed only at its ten north taps;
+- the top's timing after routing: the route stage has no repair (repair at global route ran over half an hour), the output stage stands in the crowded band beside the ring (setup -2.355 ns), the lanes are clocked up to 1.24 ns before the top (hold -0.316 ns), and the top's two SRAMs have no clock lead (table -0.123 ns, ring -0.026 ns);
+- electrical misses: slew at the lane-pin diodes, a 992 fF load, fanout 16 at the clk_cfg root;
+- the domain checks: diodes that the route's antenna repair puts on VDD rows on VDD_EQ nets, fillers across the fence, and the UPF check's rule by module name;
+- placement and the tree use the name rule for clamp cells that the recorded runs were made with; only the route stage adopts by gate type (flow/accordion_cal/domains.tcl);
 - the pa5 placement hooks (commit fab5cce), which failed detailed placement with the new RTL.
 
 Mutant survivors that no RTL simulation can see are listed in the run logs: SRAM read enable during writes, clock gates held open, flops whose reset value equals their start, and the scan_mode term of the isolation enable.
