@@ -36,3 +36,5 @@ top_r8,2026-12-24,a35d65d + second repair round,clock tree repair (own STA),-0.6
 top_r10,2026-12-24,a35d65d + lift after global placement and dec pins beside the ring,clock tree repair (own STA; 40-buffer rebuffer chain),-2.729,-10.622,0.180,,,,
 top_r11,2026-12-24,11fe70e without keep-outs,clock tree repair (own STA) and global-route probe,-0.196,-0.708,0.180,1148,,,
 top_r12,2026-12-24,this commit,clock tree repair (own STA) and global-route probes (679 then 7 with Metal3 0.2 and Metal5 0.05); flow global route 0 overflow,-0.692,-6.041,0.092,0,,,
+top_r12b,2026-12-25,8621682 (route stage on top_r12's tree),global route (0 overflow) then stopped in the lane's SRAM-input hook (EST-0104),,,,0,,,
+top_r12c,2026-12-25,47f1a3d (route stage on top_r12's tree),signoff run (whole; SIGNOFF FAIL),-2.355,,-0.316,0,0,,

@@ -153,6 +153,15 @@ SIGNOFF FAIL. The misses, each with its first item:
 - routing: one VDD to VDD_EQ short on Metal1 at (10.560, 1069.740) um, where a row runs from the
   core's west edge into the region's rows.
 - ir: VSS drops 32% (389 mV at a lane-pin diode by lane 3) fed only at its ten north taps.
+- lvs: VDD in three pieces (the coefficient table's array supply among them) and the VDD to VDD_EQ
+  short.
+- drc (27 minutes): 136 Metal4 spacing misses (M4.e, wide-line spacing) along lane 1's west edge,
+  where the top's channel wires pass the lane's wide Metal4 that its abstract does not show, and 28
+  TopMetal1 spacing misses (TM1.b) at y 1384.76 um under the north supply taps. The lane and the
+  SRAMs are black boxes there (the lane passed on its own), and density was not checked.
+- passed: lock, design, size, antenna, placement, bench, structure, equiv, crossings, parasitics,
+  corners, coverage, constrained, exceptions, macros, gatesim, sdc, power (142.9 mW), rtl, mutants,
+  levels, goals (22 in all).
 
 Own checks on the same database:
 
@@ -166,3 +175,8 @@ Own checks on the same database:
 - make check-upf: FAIL, 3 misses: the UPF check counts cells by module name, so the 22 buffers
   adopted on clamp inputs (named after the clamp module, on VDD_EQ) and 146 repair buffers named
   after eq_core that stand outside the region on VDD nets are counted against the domains.
+- make idle-power: with the routed top's netlist the activity bench did not build (Verilator internal
+  error in V3Localize); with the synthesized top netlist, the routed top's SPEF where names match and
+  the routed lanes, 8.31% of full load at the typical corner (limit 15%, 78.7% of pins traced).
+- make ir-maps-top: cannot run, since sign-off wrote no VDD voltages while VDD is cut.
+- make check-floorplan (placement of top_r12): PASS, design utilization 52.7%.
