@@ -148,8 +148,8 @@ SIGNOFF FAIL. The misses, each with its first item:
 - electrical: slew up to 4.5 ns at lane-pin diodes, capacitance up to 992 fF (place7223), fanout 16 at
   the clk_cfg root.
 - clocks: one chop-generator clock pin at 199 ps of slew at the typical corner (limit 150 ps).
-- grid: 2,000 VDD pins and shapes cut off, among them fillers and the south input buffers (input523,
-  input552), so VDD is not in one piece and the ir check cannot judge VDD.
+- grid: 2,000 VDD pins and shapes cut off, among them fillers and the register port's input buffers
+  (input523, input552) at the strip's west end, so VDD is not in one piece and the ir check cannot judge VDD.
 - routing: one VDD to VDD_EQ short on Metal1 at (10.560, 1069.740) um, where a row runs from the
   core's west edge into the region's rows.
 - ir: VSS drops 32% (389 mV at a lane-pin diode by lane 3) fed only at its ten north taps.
@@ -180,3 +180,16 @@ Own checks on the same database:
   the routed lanes, 8.31% of full load at the typical corner (limit 15%, 78.7% of pins traced).
 - make ir-maps-top: cannot run, since sign-off wrote no VDD voltages while VDD is cut.
 - make check-floorplan (placement of top_r12): PASS, design utilization 52.7%.
+
+Where the VDD grid is cut (read after the run)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every VDD pin that sign-off's grid check lists as cut off stands at x < 100 um and y 1,000 to 1,400 um,
+the strip's west end, among them the register port's input buffers (input523 at (10.53, 1069.57) um).
+The rows there run from the core's west edge (9.6 um) through the region's west edge (818.4 um) to
+the ring (ROW_336_1 from 9.6 to 1409.28 um, read from the database). The core grid's TopMetal1 straps
+at x 37.6 and 58.7 um pass over these rows, but its via stacks stop at y 1062 and resume at 1386 um,
+so the rows between get no via from VDD; and the VDD to VDD_EQ short on Metal1 lies on such a row at
+(10.56, 1069.74) um. Our reading, not yet tried: pdngen gives a row that enters the region to the
+region's grid, so these rows must be cut at the region's west edge in the floorplan, as the rows under
+the lanes and the SRAMs are cut, before the grid is built.

@@ -38,7 +38,7 @@ Sign-off as a whole has been run on the lane (PASS) and on the routed top (FAIL,
 | top IR drop, north taps only (1.1%) | at most 1.1% | **fail**: VSS 32.4% (389 mV); VDD not judged, since its grid is cut | top_r12c, signoff ir |
 
 Open items, in order of work:
-- the top's supply grid: VDD rails at the strip's west end and under the south input buffers reach no strap, a row that runs from the core's west edge into the region's rows shorts VDD to VDD_EQ on Metal1, and VSS drops 32% when fed only at its ten north taps;
+- the top's supply grid: the rows at the strip's west end run into the VDD_EQ region and get no VDD via (every cut-off pin stands there) and one of them shorts VDD to VDD_EQ on Metal1; the rows must be cut at the region's edge before the grid is built (runs/top_route.rst); VSS drops 32% when fed only at its ten north taps;
 - the top's timing after routing: the route stage has no repair (repair at global route ran over half an hour), the output stage stands in the crowded band beside the ring (setup -2.355 ns), the lanes are clocked up to 1.24 ns before the top (hold -0.316 ns), and the top's two SRAMs have no clock lead (table -0.123 ns, ring -0.026 ns);
 - electrical misses: slew at the lane-pin diodes, a 992 fF load, fanout 16 at the clk_cfg root;
 - the domain checks: diodes that the route's antenna repair puts on VDD rows on VDD_EQ nets, fillers across the fence, and the UPF check's rule by module name;
