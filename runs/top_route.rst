@@ -180,6 +180,8 @@ Own checks on the same database:
   the routed lanes, 8.31% of full load at the typical corner (limit 15%, 78.7% of pins traced).
 - make ir-maps-top: cannot run, since sign-off wrote no VDD voltages while VDD is cut.
 - make check-floorplan (placement of top_r12): PASS, design utilization 52.7%.
+- make check-scan-top on the routed top: PASS, five chains shifted in simulation (105, 571, 571, 1,098
+  and 1,099 flops); the swapped-chain and isolation-term faults were refused.
 
 Where the VDD grid is cut (read after the run)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
