@@ -37,6 +37,7 @@ export DIE_AREA = 0 0 2808.96 1409.94
 export CORE_AREA = 9.6 7.56 2799.36 1402.38
 export POST_FLOORPLAN_TCL = flow/accordion_cal/floorplan.tcl
 export PDN_TCL = flow/accordion_cal/pdn.tcl
+export POST_PDN_TCL = flow/accordion_cal/pdn_ends.tcl
 export MAKE_TRACKS = flow/lib/tracks.tcl
 
 # PLACEMENT
@@ -67,6 +68,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Global routing may end with a few edges over capacity, which detailed routing then resolves or reports
 # as violations that sign-off counts. The global route's overflow is recorded with each run.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Two rounds of antenna repair at global route: in the third, the legalizer inside the repair found no
+# site for an output-stage flop that a diode displaced in the crowded band (DPL-0036, run top_r13). The
+# few violations left go to the detailed router's own antenna rounds.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 2
 # The lane's SRAM input rule (flow/cal_lane/global_route.tcl) is not run at the top: after antenna
 # repair its parasitics estimate stopped the route stage (EST-0104, run top_r12b), and it ends with a
 # repair round and incremental routing like the one above. The top's two SRAMs are left to sign-off's

@@ -106,9 +106,12 @@ $ring setPlacementStatus FIRM
 set table [find_macro u_eq_coef_table/*]
 $table setOrient R0
 # It stands as near the region as the core allows. Where that is the core's west edge, it stands flush
-# with it, since rows in a narrower gap there get no power strap.
+# with it, since rows in a narrower gap there get no power strap. It stands one row below the band: flush
+# with the band, its VDD pins met only the edge of a VDD strap, and pdngen dropped all 64 of their via
+# stacks (PDN-0195, run top_r13), so that the table had no VDD. One row lower, a VDD and a VSS strap
+# both cross its supply pins whole.
 $table setLocation [site_edge [expr {max([$core xMin], $region_west - [dbu 40.0] - [[$table getMaster] getWidth])}]] \
-    [row_edge_below [expr {$band_bottom - [[$table getMaster] getHeight]}]]
+    [expr {[row_edge_below [expr {$band_bottom - [[$table getMaster] getHeight]}]] - $row_height}]
 $table setPlacementStatus FIRM
 
 # KEEP-OUTS
@@ -134,6 +137,53 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 902 "VDD_EQ region holds $members cells"
+
+# ROWS AT THE REGION'S EDGES
+# pdngen gives a whole row to the VDD_EQ grid once the row enters the region, so the rows of the strip
+# that run from the core's west edge into the region carried VDD_EQ rails under VDD cells, with no VDD
+# via and one VDD to VDD_EQ short (run top_r12c). Each such row is cut at the region's west edge, with
+# two sites left free outside the region, so that the two rails end apart on Metal1 and no cell stands
+# across the fence. East of the region the rows end at the region's edge: the 9 um left to the core's
+# edge reach no TopMetal1 trunk (PDN-0179), and hold no cell.
+proc cut_row {row pieces} {
+    set block [ord::get_db_block]
+    set site [$row getSite]
+    set spacing [$row getSpacing]
+    set y [lindex [$row getOrigin] 1]
+    set orient [$row getOrient]
+    set name [$row getName]
+    odb::dbRow_destroy $row
+    set index 0
+    foreach {left right} $pieces {
+        set count [expr {($right - $left) / $spacing}]
+        if {$count > 0} {
+            odb::dbRow_create $block ${name}_$index $site $left $y $orient HORIZONTAL $count $spacing
+            incr index
+        }
+    }
+}
+set gap [expr {2 * $site_width}]
+set cut 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $region_bottom || [$box yMax] > $band_bottom} {
+        continue
+    }
+    if {[$box xMin] >= $region_west && [$box xMax] <= $region_east} {
+        continue
+    }
+    if {[$box xMax] <= $region_west || [$box xMin] >= $region_east} {
+        continue
+    }
+    set pieces {}
+    if {[$box xMin] < $region_west} {
+        lappend pieces [$box xMin] [expr {$region_west - $gap}]
+    }
+    lappend pieces [expr {max([$box xMin], $region_west)}] [expr {min([$box xMax], $region_east)}]
+    cut_row $row $pieces
+    incr cut
+}
+utl::info FLW 927 "$cut rows cut at the VDD_EQ region's edges"
 
 # PINS
 source flow/accordion_cal/pins.tcl

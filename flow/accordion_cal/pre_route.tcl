@@ -12,8 +12,9 @@ set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.05
 
-# SUPPLY TAPS
+# SUPPLY TAPS AND SPINES
 source flow/accordion_cal/supply_taps.tcl
+source flow/accordion_cal/supply_spines.tcl
 
 # CELLS BESIDE THE LANES
 source flow/accordion_cal/channel_cells.tcl
@@ -24,6 +25,9 @@ source flow/accordion_cal/domains.tcl
 return_off_row_cells
 set ::clamp_by_gate 1
 adopt_eq_cells 1
+
+# THE LANES' SIDE EDGES
+source flow/accordion_cal/lane_edges.tcl
 
 # DIODES AT THE LANES' PINS
 source flow/accordion_cal/lane_antennas.tcl

@@ -1,8 +1,8 @@
 # SUPPLY TAPS
 # The top takes its supplies at the north edge only: VDD at six taps over the core, VDD_EQ at four over
 # the region, and VSS beside each of them. Each tap is a pin on the northmost TopMetal2 strap of its net,
-# 10 um long. The pins that pdngen puts on every strap are removed first, before global routing, so
-# that sign-off feeds each rail only at its taps.
+# 10 um long, and the supply spines widen the VDD and VSS taps into pads. The pins that pdngen puts on
+# every strap are removed first, before global routing, so that sign-off feeds each rail only at its taps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set layer [[ord::get_db_tech] findLayer TopMetal2]
@@ -53,4 +53,7 @@ set vdd_taps [lmap index {0 1 2 3 4 5} {expr {[$core xMin] + ($index * 2 + 1) * 
 set eq_taps [lmap index {0 1 2 3} {expr {[$fence xMin] + ($index * 2 + 1) * [$fence getDX] / 8}}]
 add_taps [$block findNet VDD] $layer $vdd_taps $tap_half
 add_taps [$block findNet VDD_EQ] $layer $eq_taps $tap_half
-add_taps [$block findNet VSS] $layer [concat $vdd_taps $eq_taps] $tap_half
+# The VDD pads reach up past the VSS strap's level, so each VSS tap stands 64 um beside its neighbour,
+# on the side away from the next VDD tap.
+set vss_taps [concat [lmap x $vdd_taps {expr {$x + 64 * $dbu}}] [lmap x $eq_taps {expr {$x - 64 * $dbu}}]]
+add_taps [$block findNet VSS] $layer $vss_taps $tap_half

@@ -1,0 +1,403 @@
+# SUPPLY SPINES
+# Fed only at the north taps, the lanes' current reached the strip through the one trunk of each channel
+# and margin, and the VDD_EQ region held no VDD or VSS path northwards: VSS dropped 32% through a single
+# trunk beside the region (run top_r12c). Three kinds of shapes on TopMetal1 and TopMetal2 close that
+# path, none of them on a routing layer:
+# - bridges carry each lane's TopMetal1 supply pins north from the lane's edge to the pair of straps
+#   between the lanes and the region;
+# - spines run from that pair through the strip to the north taps, in the space between the region's
+#   and the band's own stripes;
+# - each tap is widened into a pad that reaches as far towards the neighbouring straps as TopMetal2's
+#   spacing allows, so that the spines join it with many vias.
+# The flow sources this inside a procedure, so the state that the procedures below share is global.
+global tm1 tm2 via tm1_space tm1_shapes stubs stacks removed vias
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set tm1 [$tech findLayer TopMetal1]
+set tm2 [$tech findLayer TopMetal2]
+set tm1_space [expr {round(1.7 * $dbu)}]
+set tm2_space [expr {round(2.1 * $dbu)}]
+set core [$block getCoreArea]
+set fence [lindex [[$block findRegion VDD_EQ] getBoundaries] 0]
+
+# Shapes of every supply net on one layer: {net x0 y0 x1 y1 box}. A via counts with its whole outline.
+proc layer_shapes {layer} {
+    set shapes {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getBlockVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getTechVia]
+                    }
+                    if {[$via getTopLayer] ne $layer && [$via getBottomLayer] ne $layer} {
+                        continue
+                    }
+                } elseif {[$box getTechLayer] ne $layer} {
+                    continue
+                }
+                lappend shapes [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $box]
+            }
+        }
+    }
+    return $shapes
+}
+
+# Parts of the span x0..x1 that keep the given spacing from every shape crossing y0..y1.
+proc free_spans {shapes x0 x1 y0 y1 space} {
+    set blocked {}
+    foreach shape $shapes {
+        lassign $shape - u0 v0 u1 v1
+        if {$v1 + $space <= $y0 || $v0 - $space >= $y1 || $u1 + $space <= $x0 || $u0 - $space >= $x1} {
+            continue
+        }
+        lappend blocked [list [expr {$u0 - $space}] [expr {$u1 + $space}]]
+    }
+    set spans {}
+    set left $x0
+    foreach range [lsort -integer -index 0 $blocked] {
+        lassign $range b0 b1
+        if {$b0 > $left} {
+            lappend spans [list $left [expr {min($b0, $x1)}]]
+        }
+        set left [expr {max($left, $b1)}]
+    }
+    if {$left < $x1} {
+        lappend spans [list $left $x1]
+    }
+    return $spans
+}
+
+# TopVia2 cuts over the overlap of a TopMetal1 shape and a TopMetal2 shape, tiled from the flow's own
+# single-cut via at a 2 um pitch (cut 0.9 um, spacing 1.06 um).
+proc add_vias {swire via x0 y0 x1 y1} {
+    set pitch [expr {round(2.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set half [expr {round(1.1 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set count 0
+    for {set x [expr {$x0 + $half}]} {$x + $half <= $x1} {incr x $pitch} {
+        for {set y [expr {$y0 + $half}]} {$y + $half <= $y1} {incr y $pitch} {
+            odb::dbSBox_create $swire $via $x $y STRIPE
+            incr count
+        }
+    }
+    return $count
+}
+
+set via {}
+foreach candidate [$block getVias] {
+    if {[$candidate getBottomLayer] eq $tm1 && [$candidate getTopLayer] eq $tm2 \
+            && [string match *_2200_2200_1_1_* [$candidate getName]]} {
+        set via $candidate
+    }
+}
+if {$via eq ""} {
+    utl::error FLW 931 "no single-cut TopVia2 via of the grid to copy"
+}
+
+# Same-net TopMetal2 straps, and the pair between the lanes and the region.
+proc straps {net layer} {
+    set found {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $layer && [$box getDX] > [$box getDY]} {
+                lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $found
+}
+
+set lanes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "cal_lane"} {
+        lappend lanes $inst
+    }
+}
+set lane_top [[[lindex $lanes 0] getBBox] yMax]
+set gap_strap {}
+foreach name {VDD VSS} {
+    foreach strap [straps [$block findNet $name] $tm2] {
+        if {[lindex $strap 1] > $lane_top && [lindex $strap 3] < [$fence yMin]} {
+            dict set gap_strap $name $strap
+        }
+    }
+    if {![dict exists $gap_strap $name]} {
+        utl::error FLW 932 "$name has no TopMetal2 strap between the lanes and the region"
+    }
+}
+
+# TAP PADS
+# Each tap is widened into a pad 60 um wide on its strap, reaching to the TopMetal2 spacing from the
+# nearest other net's strap above and below, and within the core.
+set pad_half [expr {30 * $dbu}]
+set tm2_shapes [layer_shapes $tm2]
+set pads {}
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set bterm [$block findBTerm $name]
+    set wire [odb::dbSWire_create $net ROUTED]
+    foreach bpin [$bterm getBPins] {
+        set box [lindex [$bpin getBoxes] 0]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set x0 [expr {$centre - $pad_half}]
+        set x1 [expr {$centre + $pad_half}]
+        set bottom [$core yMin]
+        set top [$core yMax]
+        foreach shape $tm2_shapes {
+            lassign $shape other u0 v0 u1 v1
+            if {$other eq $name || $u1 + $tm2_space <= $x0 || $u0 - $tm2_space >= $x1} {
+                continue
+            }
+            if {$v1 <= [$box yMin]} {
+                set bottom [expr {max($bottom, $v1 + $tm2_space)}]
+            } elseif {$v0 >= [$box yMax]} {
+                set top [expr {min($top, $v0 - $tm2_space)}]
+            }
+        }
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $tm2 $x0 $bottom $x1 $top
+        $bpin setPlacementStatus FIRM
+        odb::dbSBox_create $wire $tm2 $x0 $bottom $x1 $top STRIPE
+        lappend pads [list $name $x0 $bottom $x1 $top]
+    }
+}
+foreach pad $pads {
+    lassign $pad name x0 y0 x1 y1
+    foreach other $pads {
+        lassign $other other_name u0 v0 u1 v1
+        if {$other_name ne $name && $u0 < $x1 + $tm2_space && $u1 > $x0 - $tm2_space \
+                && $v0 < $y1 + $tm2_space && $v1 > $y0 - $tm2_space} {
+            utl::error FLW 933 "the $name pad at x [expr {$x0 / $dbu}] um meets a $other_name pad"
+        }
+    }
+}
+
+# SHORT STRIPES IN THE GAP
+# The core grid's TopMetal1 stripes in the gap between the lanes and the region stand every 10.5 um.
+# One that stands in the way of a bridge or spine goes, with its via stacks down to the gap's rows,
+# whose rails keep the stripes that are left.
+set gap_top [$fence yMin]
+set stubs {}
+set owner {}
+set shapes [layer_shapes $tm1]
+foreach shape $shapes {
+    lassign $shape name x0 y0 x1 y1 box
+    if {[$box isVia] || [lsearch {VDD VSS} $name] < 0 || $y0 < $lane_top || $y1 > $gap_top} {
+        continue
+    }
+    set parts [list $box]
+    foreach swire [[[$box getSWire] getNet] getSWires] {
+        foreach part [$swire getWires] {
+            if {[$part yMin] < $lane_top || [$part yMax] > $gap_top || $part eq $box} {
+                continue
+            }
+            set stacked [expr {[$part isVia] ? [$part xMin] < $x1 && [$part xMax] > $x0 \
+                : [$part xMin] >= $x0 - $dbu && [$part xMax] <= $x1 + $dbu \
+                  && [lsearch {Metal1 TopMetal2} [[$part getTechLayer] getName]] < 0}]
+            if {$stacked} {
+                lappend parts $part
+                dict set owner $part $box
+            }
+        }
+    }
+    dict set owner $box $box
+    dict set stubs $box $parts
+}
+# Each net's via stack down to the gap's rails, taken from its first short stripe, as offsets from the
+# stripe's centre. A bridge or stripe that passes over the gap gets the same stack.
+set stacks {}
+dict for {key parts} $stubs {
+    set name [[[$key getSWire] getNet] getName]
+    if {[dict exists $stacks $name]} {
+        continue
+    }
+    set centre [expr {([$key xMin] + [$key xMax]) / 2}]
+    set stack {}
+    foreach part [lrange $parts 1 end] {
+        if {[$part isVia]} {
+            set part_via [$part getBlockVia]
+            if {$part_via eq "NULL" || [$part_via getTopLayer] eq $tm2} {
+                continue
+            }
+            lassign [$part getViaXY] x y
+            lappend stack [list via $part_via [expr {$x - $centre}] $y]
+        } else {
+            lappend stack [list wire [$part getTechLayer] [expr {[$part xMin] - $centre}] [$part yMin] \
+                [expr {[$part xMax] - $centre}] [$part yMax]]
+        }
+    }
+    dict set stacks $name $stack
+}
+
+set tm1_shapes {}
+foreach shape $shapes {
+    set box [lindex $shape 5]
+    lappend tm1_shapes [concat $shape [list [expr {[dict exists $owner $box] ? [dict get $owner $box] : ""}]]]
+}
+
+# TopVia2 cuts wherever the span crosses a TopMetal2 strap or pad of its own net. A pad contains its
+# strap, so overlapping crossings are merged first.
+proc crossing_vias {wire net x0 x1 y0 y1} {
+    global tm2 via
+    set crossings {}
+    foreach strap [straps $net $tm2] {
+        lassign $strap u0 v0 u1 v1
+        if {$u0 <= $x0 && $u1 >= $x1 && $v1 > $y0 && $v0 < $y1} {
+            lappend crossings [list [expr {max($v0, $y0)}] [expr {min($v1, $y1)}]]
+        }
+    }
+    set merged {}
+    foreach crossing [lsort -integer -index 0 $crossings] {
+        lassign $crossing v0 v1
+        if {[llength $merged] > 0 && $v0 <= [lindex $merged end 1]} {
+            lset merged end 1 [expr {max($v1, [lindex $merged end 1])}]
+        } else {
+            lappend merged [list $v0 $v1]
+        }
+    }
+    set count 0
+    foreach crossing $merged {
+        incr count [add_vias $wire $via $x0 [lindex $crossing 0] $x1 [lindex $crossing 1]]
+    }
+    return $count
+}
+
+# A TopMetal1 stripe of the net, which may cover shapes of its own net within its width and removes
+# short stripes in its way. Returns 0 where anything else stands closer than TopMetal1's spacing.
+proc place_stripe {name x0 x1 y0 y1} {
+    global tm1_shapes stubs stacks tm1_space tm1 removed vias
+    set in_way {}
+    foreach shape $tm1_shapes {
+        lassign $shape other u0 v0 u1 v1 - key
+        if {$v1 + $tm1_space <= $y0 || $v0 - $tm1_space >= $y1 || $u1 + $tm1_space <= $x0 || $u0 - $tm1_space >= $x1} {
+            continue
+        }
+        if {$other eq $name && $u0 >= $x0 && $u1 <= $x1} {
+            continue
+        }
+        if {$key eq ""} {
+            return 0
+        }
+        lappend in_way $key
+    }
+    foreach key [lsort -unique $in_way] {
+        foreach part [dict get $stubs $key] {
+            odb::dbSBox_destroy $part
+        }
+        set tm1_shapes [lsearch -all -inline -not -index 6 -exact $tm1_shapes $key]
+        incr removed
+    }
+    set net [[ord::get_db_block] findNet $name]
+    set wire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $wire $tm1 $x0 $y0 $x1 $y1 STRIPE
+    lappend tm1_shapes [list $name $x0 $y0 $x1 $y1 {} {}]
+    set centre [expr {($x0 + $x1) / 2}]
+    foreach part [dict get $stacks $name] {
+        if {[lindex $part 0] eq "via"} {
+            lassign $part - part_via dx y
+            if {$y > $y0 && $y < $y1} {
+                odb::dbSBox_create $wire $part_via [expr {$centre + $dx}] $y STRIPE
+            }
+        } else {
+            lassign $part - layer dx0 v0 dx1 v1
+            if {$v0 >= $y0 && $v1 <= $y1} {
+                odb::dbSBox_create $wire $layer [expr {$centre + $dx0}] $v0 [expr {$centre + $dx1}] $v1 STRIPE
+            }
+        }
+    }
+    incr vias [crossing_vias $wire $net $x0 $x1 $y0 $y1]
+    return 1
+}
+
+# Stripes in every span under the pads that is free apart from short stripes.
+proc place_spines {name x0 x1 y0 y1} {
+    global tm1_shapes tm1_space
+    set fixed [lsearch -all -inline -index 6 -exact $tm1_shapes {}]
+    set count 0
+    foreach span [free_spans $fixed $x0 $x1 $y0 $y1 $tm1_space] {
+        lassign $span s0 s1
+        if {$s1 - $s0 >= round(2.2 * [[ord::get_db_block] getDbUnitsPerMicron])} {
+            incr count [place_stripe $name $s0 $s1 $y0 $y1]
+        }
+    }
+    return $count
+}
+
+# SPINES
+# Under each pad, from the net's gap strap to the pad's top.
+set removed 0
+set vias 0
+set spines 0
+foreach pad $pads {
+    lassign $pad name x0 - x1 pad_top
+    lassign [dict get $gap_strap $name] - strap_bottom
+    incr spines [place_spines $name $x0 $x1 $strap_bottom $pad_top]
+}
+utl::info FLW 935 "$spines spines from the gap straps to the north pads"
+
+# BRIDGES
+# Each lane supply pin that reaches the lane's north edge is carried on to its net's gap strap.
+set bridges 0
+set done {}
+foreach lane $lanes {
+    set origin [$lane getLocation]
+    foreach iterm [$lane getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [lsearch {VDD VSS} [$net getName]] < 0} {
+            continue
+        }
+        set name [$net getName]
+        lassign [dict get $gap_strap $name] - - - strap_top
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                set x0 [expr {[lindex $origin 0] + [$geometry xMin]}]
+                set x1 [expr {[lindex $origin 0] + [$geometry xMax]}]
+                set y1 [expr {[lindex $origin 1] + [$geometry yMax]}]
+                if {[$geometry getTechLayer] ne $tm1 || $y1 != $lane_top || $x1 - $x0 < round(2.2 * $dbu) \
+                        || [dict exists $done $x0]} {
+                    continue
+                }
+                dict set done $x0 1
+                incr bridges [place_stripe $name $x0 $x1 $lane_top $strap_top]
+            }
+        }
+    }
+}
+utl::info FLW 934 "$bridges bridges from the lanes' supply pins to the gap straps"
+
+# REGION VSS
+# The VDD_EQ grid's VSS stripes end at the region's south edge. Each is carried down to the VSS gap
+# strap, and over the band to the VSS pads above the region, so that the region's VSS grid joins the
+# lanes' and the taps directly.
+set extended 0
+lassign [dict get $gap_strap VSS] - strap_bottom
+foreach shape $tm1_shapes {
+    lassign $shape name x0 y0 x1 y1 box key
+    if {$name eq "VSS" && $key eq "" && $box ne "" && ![$box isVia] && abs($y0 - $gap_top) < $dbu \
+            && $x0 >= [$fence xMin] && $x1 <= [$fence xMax] && ![dict exists $done $x0]} {
+        dict set done $x0 1
+        incr extended [place_stripe VSS $x0 $x1 $strap_bottom [expr {$y0 + 1}]]
+    }
+}
+set region_strap 0
+foreach strap [straps [$block findNet VSS] $tm2] {
+    lassign $strap u0 v0 u1 v1
+    if {$v1 <= [$fence yMax] && $u0 >= [$fence xMin] && $u1 <= [$fence xMax]} {
+        set region_strap [expr {max($region_strap, $v0)}]
+    }
+}
+set band_spines 0
+foreach pad $pads {
+    lassign $pad name x0 - x1 pad_top
+    if {$name eq "VSS" && $x0 >= [$fence xMin] && $x1 <= [$fence xMax]} {
+        incr band_spines [place_spines VSS $x0 $x1 $region_strap $pad_top]
+    }
+}
+utl::info FLW 936 "$extended VSS stripes of the region carried down to the gap strap, $band_spines spines over the band"
+utl::info FLW 937 "$vias TopVia2 cuts added, $removed short stripes removed"
