@@ -178,28 +178,39 @@ foreach pad $pads {
     }
 }
 
-# SHORT STRIPES IN THE GAP
-# The core grid's TopMetal1 stripes in the gap between the lanes and the region stand every 10.5 um.
-# One that stands in the way of a bridge or spine goes, with its via stacks down to the gap's rows,
-# whose rails keep the stripes that are left.
+# SHORT STRIPES IN THE GAP AND THE BAND
+# The core grid's TopMetal1 stripes in the gap between the lanes and the region, and in the band north of
+# the region, stand every 10.5 um. One that stands in the way of a bridge or spine goes, with its via
+# stacks down to the rows, whose rails keep the stripes that are left.
 set gap_top [$fence yMin]
+set zones [dict create gap [list $lane_top $gap_top] band [list [expr {[$fence yMax] - $dbu}] [expr {[$core yMax] + $dbu}]]]
 set stubs {}
 set owner {}
+set stacks {}
 set shapes [layer_shapes $tm1]
 foreach shape $shapes {
     lassign $shape name x0 y0 x1 y1 box
-    if {[$box isVia] || [lsearch {VDD VSS} $name] < 0 || $y0 < $lane_top || $y1 > $gap_top} {
+    if {[$box isVia] || [lsearch {VDD VSS} $name] < 0} {
+        continue
+    }
+    set zone {}
+    dict for {candidate span} $zones {
+        if {$y0 >= [lindex $span 0] && $y1 <= [lindex $span 1]} {
+            set zone $candidate
+            lassign $span bottom top
+        }
+    }
+    if {$zone eq ""} {
         continue
     }
     set parts [list $box]
     foreach swire [[[$box getSWire] getNet] getSWires] {
         foreach part [$swire getWires] {
-            if {[$part yMin] < $lane_top || [$part yMax] > $gap_top || $part eq $box} {
+            if {[$part yMin] < $bottom || [$part yMax] > $top || $part eq $box} {
                 continue
             }
-            set stacked [expr {[$part isVia] ? [$part xMin] < $x1 && [$part xMax] > $x0 \
-                : [$part xMin] >= $x0 - $dbu && [$part xMax] <= $x1 + $dbu \
-                  && [lsearch {Metal1 TopMetal2} [[$part getTechLayer] getName]] < 0}]
+            set stacked [expr {[$part xMin] >= $x0 - $dbu && [$part xMax] <= $x1 + $dbu \
+                && ([$part isVia] || [lsearch {Metal1 TopMetal2} [[$part getTechLayer] getName]] < 0)}]
             if {$stacked} {
                 lappend parts $part
                 dict set owner $part $box
@@ -208,16 +219,13 @@ foreach shape $shapes {
     }
     dict set owner $box $box
     dict set stubs $box $parts
-}
-# Each net's via stack down to the gap's rails, taken from its first short stripe, as offsets from the
-# stripe's centre. A bridge or stripe that passes over the gap gets the same stack.
-set stacks {}
-dict for {key parts} $stubs {
-    set name [[[$key getSWire] getNet] getName]
-    if {[dict exists $stacks $name]} {
+
+    # Each net's via stack down to the zone's rails, taken from its first short stripe there, as offsets
+    # from the stripe's centre. A bridge or stripe that passes over the zone gets the same stack.
+    if {[dict exists $stacks $name,$zone]} {
         continue
     }
-    set centre [expr {([$key xMin] + [$key xMax]) / 2}]
+    set centre [expr {($x0 + $x1) / 2}]
     set stack {}
     foreach part [lrange $parts 1 end] {
         if {[$part isVia]} {
@@ -232,7 +240,7 @@ dict for {key parts} $stubs {
                 [expr {[$part xMax] - $centre}] [$part yMax]]
         }
     }
-    dict set stacks $name $stack
+    dict set stacks $name,$zone $stack
 }
 
 set tm1_shapes {}
@@ -298,7 +306,7 @@ proc place_stripe {name x0 x1 y0 y1} {
     odb::dbSBox_create $wire $tm1 $x0 $y0 $x1 $y1 STRIPE
     lappend tm1_shapes [list $name $x0 $y0 $x1 $y1 {} {}]
     set centre [expr {($x0 + $x1) / 2}]
-    foreach part [dict get $stacks $name] {
+    foreach part [concat [dict get $stacks $name,gap] [dict get $stacks $name,band]] {
         if {[lindex $part 0] eq "via"} {
             lassign $part - part_via dx y
             if {$y > $y0 && $y < $y1} {

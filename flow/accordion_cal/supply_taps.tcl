@@ -1,8 +1,8 @@
 # SUPPLY TAPS
-# The top takes its supplies at the north edge only: VDD at six taps over the core, VDD_EQ at four over
-# the region, and VSS beside each of them. Each tap is a pin on the northmost TopMetal2 strap of its net,
-# 10 um long, and the supply spines widen the VDD and VSS taps into pads. The pins that pdngen puts on
-# every strap are removed first, before global routing, so that sign-off feeds each rail only at its taps.
+# The top takes its supplies at the north edge only: VDD at six taps, VDD_EQ at four and VSS at ten.
+# Each tap is a pin on the northmost TopMetal2 strap of its net, 10 um long, and the supply spines widen
+# the VDD and VSS taps into pads. The pins that pdngen puts on every strap are removed first, before
+# global routing, so that sign-off feeds each rail only at its taps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set layer [[ord::get_db_tech] findLayer TopMetal2]
@@ -49,11 +49,30 @@ proc add_taps {net layer xs half} {
 
 set core [$block getCoreArea]
 set fence [lindex [[$block findRegion VDD_EQ] getBoundaries] 0]
-set vdd_taps [lmap index {0 1 2 3 4 5} {expr {[$core xMin] + ($index * 2 + 1) * [$core dx] / 12}}]
-set eq_taps [lmap index {0 1 2 3} {expr {[$fence xMin] + ($index * 2 + 1) * [$fence getDX] / 8}}]
+
+# The taps stand in the two stretches of the strip that no SRAM covers, between the region's west edge
+# and the ring and between the ring and the region's east edge, since the spines that join the taps to
+# the lanes cannot cross an SRAM's supply vias. Each stretch takes eight pads in turn: VSS and VDD
+# alternately, with two VSS at the east end, and two VDD_EQ taps on their own strap above the second and
+# sixth.
+set ring [[$block findInst u_eq_core/u_ring/u_macro] getBBox]
+set vdd_taps {}
+set eq_taps {}
+set vss_taps {}
+foreach {left right} [list [$fence xMin] [$ring xMin] [$ring xMax] [$fence xMax]] {
+    set slot [expr {($right - $left) / 8}]
+    foreach index {0 1 2 3 4 5 6 7} kind {VSS VDD VSS VDD VSS VDD VSS VSS} {
+        set x [expr {$left + $index * $slot + $slot / 2}]
+        if {$kind eq "VDD"} {
+            lappend vdd_taps $x
+        } else {
+            lappend vss_taps $x
+        }
+        if {$index == 1 || $index == 5} {
+            lappend eq_taps $x
+        }
+    }
+}
 add_taps [$block findNet VDD] $layer $vdd_taps $tap_half
 add_taps [$block findNet VDD_EQ] $layer $eq_taps $tap_half
-# The VDD pads reach up past the VSS strap's level, so each VSS tap stands 64 um beside its neighbour,
-# on the side away from the next VDD tap.
-set vss_taps [concat [lmap x $vdd_taps {expr {$x + 64 * $dbu}}] [lmap x $eq_taps {expr {$x - 64 * $dbu}}]]
 add_taps [$block findNet VSS] $layer $vss_taps $tap_half
