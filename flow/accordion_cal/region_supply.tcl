@@ -29,3 +29,6 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 918 "VDD_EQ supplies $inside cells inside its fence or in its group, $moved pins moved"
+
+# WIDE SUPPLY STRAPS
+source flow/accordion_cal/supply_straps.tcl

@@ -132,9 +132,8 @@ foreach name {VDD VSS} {
 }
 
 # TAP PADS
-# Each tap is widened into a pad 60 um wide on its strap, reaching to the TopMetal2 spacing from the
-# nearest other net's strap above and below, and within the core.
-set pad_half [expr {30 * $dbu}]
+# Each tap is widened into a pad of the width that the taps were placed for, reaching to the TopMetal2
+# spacing from the nearest other net's strap above and below, and within the core.
 set tm2_shapes [layer_shapes $tm2]
 set pads {}
 foreach name {VDD VSS} {
@@ -144,8 +143,8 @@ foreach name {VDD VSS} {
     foreach bpin [$bterm getBPins] {
         set box [lindex [$bpin getBoxes] 0]
         set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-        set x0 [expr {$centre - $pad_half}]
-        set x1 [expr {$centre + $pad_half}]
+        set x0 [expr {$centre - [dict get $tap_pad_width $name] / 2}]
+        set x1 [expr {$centre + [dict get $tap_pad_width $name] / 2}]
         set bottom [$core yMin]
         set top [$core yMax]
         foreach shape $tm2_shapes {

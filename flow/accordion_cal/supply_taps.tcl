@@ -52,25 +52,34 @@ set fence [lindex [[$block findRegion VDD_EQ] getBoundaries] 0]
 
 # The taps stand in the two stretches of the strip that no SRAM covers, between the region's west edge
 # and the ring and between the ring and the region's east edge, since the spines that join the taps to
-# the lanes cannot cross an SRAM's supply vias. Each stretch takes eight pads in turn: VSS and VDD
-# alternately, with two VSS at the east end, and two VDD_EQ taps on their own strap above the second and
-# sixth.
+# the lanes cannot cross an SRAM's supply vias. Each stretch takes eight pads, VSS and VDD alternately
+# with two VSS at the east end, and two VDD_EQ taps on their own strap above the second and sixth. The
+# supply spines widen the VDD taps into pads 110 um wide and the VSS taps into pads 40 um wide: VDD has
+# no grid in the region, so its spines under the pads carry all of its current.
 set ring [[$block findInst u_eq_core/u_ring/u_macro] getBBox]
+set tap_pad_width [dict create VDD [expr {110 * $dbu}] VSS [expr {40 * $dbu}]]
+set kinds {VSS VDD VSS VDD VSS VDD VSS VSS}
 set vdd_taps {}
 set eq_taps {}
 set vss_taps {}
 foreach {left right} [list [$fence xMin] [$ring xMin] [$ring xMax] [$fence xMax]] {
-    set slot [expr {($right - $left) / 8}]
-    foreach index {0 1 2 3 4 5 6 7} kind {VSS VDD VSS VDD VSS VDD VSS VSS} {
-        set x [expr {$left + $index * $slot + $slot / 2}]
+    set used 0
+    foreach kind $kinds {
+        incr used [dict get $tap_pad_width $kind]
+    }
+    set gap [expr {($right - $left - $used) / [llength $kinds]}]
+    set x [expr {$left + $gap / 2}]
+    foreach kind $kinds index {0 1 2 3 4 5 6 7} {
+        set centre [expr {$x + [dict get $tap_pad_width $kind] / 2}]
         if {$kind eq "VDD"} {
-            lappend vdd_taps $x
+            lappend vdd_taps $centre
         } else {
-            lappend vss_taps $x
+            lappend vss_taps $centre
         }
         if {$index == 1 || $index == 5} {
-            lappend eq_taps $x
+            lappend eq_taps $centre
         }
+        set x [expr {$x + [dict get $tap_pad_width $kind] + $gap}]
     }
 }
 add_taps [$block findNet VDD] $layer $vdd_taps $tap_half
