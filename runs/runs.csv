@@ -38,3 +38,5 @@ top_r11,2026-12-24,11fe70e without keep-outs,clock tree repair (own STA) and glo
 top_r12,2026-12-24,this commit,clock tree repair (own STA) and global-route probes (679 then 7 with Metal3 0.2 and Metal5 0.05); flow global route 0 overflow,-0.692,-6.041,0.092,0,,,
 top_r12b,2026-12-25,8621682 (route stage on top_r12's tree),global route (0 overflow) then stopped in the lane's SRAM-input hook (EST-0104),,,,0,,,
 top_r12c,2026-12-25,47f1a3d (route stage on top_r12's tree),signoff run (whole; SIGNOFF FAIL),-2.355,,-0.316,0,0,,
+top_r13,2026-12-25,f0fb113 (first try),global route stopped in antenna repair (DPL-0036 in the band),,,,,,,
+top_r13,2026-12-25,98e415a,global route 0 overflow; detailed route 0 violations after the first pass; the second pass after antenna repair stopped at 99 violations,,,,0,99,,

@@ -195,3 +195,64 @@ so the rows between get no via from VDD; and the VDD to VDD_EQ short on Metal1 l
 (10.56, 1069.74) um. Our reading, not yet tried: pdngen gives a row that enters the region to the
 region's grid, so these rows must be cut at the region's west edge in the floorplan, as the rows under
 the lanes and the SRAMs are cut, before the grid is built.
+
+Supply grid rebuilt (run top_r13)
+---------------------------------
+
+Run top_r13 starts again from the floorplan, with the same synthesized netlist as top_r12, to repair
+the top's supply grid and the two DRC misses of top_r12c. What changed, each from a reading of that run:
+
+- The strip's rows are cut two sites short of the VDD_EQ region's west edge and end at its east edge
+  (84 rows cut). pdngen had given each row that enters the region to the region's grid, so that the
+  rows at the strip's west end carried VDD_EQ rails under VDD cells. Read on the new grid before
+  placement: the 42 Metal1 rails in the region's rows west of its edge are now VDD, and no VDD_EQ rail
+  starts west of the region (it was 42 of 58).
+- The coefficient table stands one row lower. Flush with the band, its VDD pins met only the edge of a
+  VDD strap, and pdngen dropped all 64 of their via stacks (PDN-0195, 64 warnings in the first try of
+  this run), which left the table without VDD (sign-off's LVS had VDD in three pieces). One row lower
+  the grid step gives no PDN-0195.
+- The region's TopMetal1 stripes ended 1.53 um below the band's VDD stripes (TM1.b asks for 1.64 um).
+  After the grid is built, 18 such ends are shortened to leave 1.7 um, each with its via down to the
+  region's north rail (flow/accordion_cal/pdn_ends.tcl).
+- The lane's abstract leaves the outer 0.96 um of its side edges open on every layer, and top_r12c ran
+  Metal4 there, 0.22 um from the lane's wide Metal4 (136 M4.e). Metal2 to Metal5 are now barred from
+  0.5 um outside each side edge to the abstract's obstruction (32 obstructions).
+- The supply path north. The lanes' current reached the taps through one TopMetal1 trunk of each channel
+  and margin and then a single trunk beside the region (103 mA of VSS in one 2.2 um trunk at
+  x = 808 um, read from sign-off's current map of top_r12c). The taps are now pads in the two stretches
+  of the strip that no SRAM covers, the lanes' supply pins are carried on to the straps between the
+  lanes and the region, the region's VSS stripes are carried down to that gap, TopMetal1 spines run
+  under each pad from the gap to the pad, and at the final stage every VDD and VSS TopMetal2 strap is
+  widened to 6.4 um with cuts wherever it crosses TopMetal1 of its net (flow/accordion_cal/
+  supply_taps.tcl, supply_spines.tcl, supply_straps.tcl).
+
+How the supply design was judged before the run, on shapes added to earlier databases:
+
+| layout | VSS drop | VDD drop | judged by |
+|---|---|---|---|
+| top_r12c as routed | 32.4% | not judged (cut) | sign-off ir, top_r12c |
+| + 60 um pads at the old tap places, spines under them, 52 bridges | 2.17% | not judged (cut) | signoff --only ir,power on top_r12c's database with the shapes added |
+| + short gap stripes removed for 154 bridges, region VSS carried down | 1.16% | not judged (cut) | same |
+| + the removed stripes' via stacks put on the new stripes | 0.87% | not judged (cut) | same |
+| + taps moved to the SRAM-free stretches | 0.63% | not judged (cut) | same |
+| 60 um pads, placed top_r13 | 0.49% | 1.14% | own estimate: analyze_power_grid, typical, lanes at 21.39 mW, taps as the only sources |
+| + straps widened to 6.4 um with cuts | 0.34% | 0.91% | same estimate |
+| VDD pads 110 um, VSS pads 40 um, straps widened (the flow) | 0.28% | 0.63% | same estimate |
+
+The own estimate is no sign-off figure: its instance power comes from OpenSTA's default activity and
+the parasitics are placement estimates.
+
+The first try of top_r13 stopped in the global route step: the antenna repair's third round put a diode
+where an output-stage flop of the crowded band then found no site (DPL-0036). The route stage now runs
+two rounds at global route (MAX_REPAIR_ANTENNAS_ITER_GRT = 2) and leaves the rest to the detailed
+router's rounds.
+
+The global route of top_r13 ends with no overflow (3,755,793 um of wire, 0 overflowed edges; two rounds
+of antenna repair inserted 71 and 8 diodes). Its detailed route reached no violation in the first pass
+(75 minutes at eight threads). The antenna round after it found 34 violations and inserted 53 diodes,
+and the second pass then stood at 99 violations for eight stubborn-tile iterations of about ten minutes
+each: 98 shorts and 31 spacing misses at iteration 5, all between the table's east edge and the
+region's west edge (x 800 to 840 um, y 1,140 to 1,280 um), on the nets from the table to the equalizer
+(core_coef, core_equalized) and the clock leaves there. That run was stopped. The route stage now has no
+antenna round after detailed routing (SKIP_ANTENNA_REPAIR_POST_DRT = 1), and the detailed route was run
+again from the saved global route at twelve threads.

@@ -72,6 +72,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # site for an output-stage flop that a diode displaced in the crowded band (DPL-0036, run top_r13). The
 # few violations left go to the detailed router's own antenna rounds.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 2
+# No antenna rounds after detailed routing: in run top_r13 the first pass ended with no violation, and
+# after the round's 53 diodes the second pass stayed at 99 shorts between the table and the region for
+# eight stubborn iterations (about 10 minutes each). The antennas that are left go to sign-off's check.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The lane's SRAM input rule (flow/cal_lane/global_route.tcl) is not run at the top: after antenna
 # repair its parasitics estimate stopped the route stage (EST-0104, run top_r12b), and it ends with a
 # repair round and incremental routing like the one above. The top's two SRAMs are left to sign-off's
