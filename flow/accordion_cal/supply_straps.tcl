@@ -203,3 +203,17 @@ foreach strap $tm2_shapes {
     }
 }
 utl::info FLW 940 "$added TopVia2 cuts added on the straps"
+
+# EMPTY WIRES
+# A supply wire that got no shape (a strap with no crossing, a pin with no bridge) is written to DEF as a
+# bare ROUTED keyword, which stops the GDS merge.
+set empty 0
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        if {[llength [$swire getWires]] == 0} {
+            odb::dbSWire_destroy $swire
+            incr empty
+        }
+    }
+}
+utl::info FLW 941 "$empty empty supply wires removed"
