@@ -40,3 +40,4 @@ top_r12b,2026-12-25,8621682 (route stage on top_r12's tree),global route (0 over
 top_r12c,2026-12-25,47f1a3d (route stage on top_r12's tree),signoff run (whole; SIGNOFF FAIL),-2.355,,-0.316,0,0,,
 top_r13,2026-12-25,f0fb113 (first try),global route stopped in antenna repair (DPL-0036 in the band),,,,,,,
 top_r13,2026-12-25,98e415a,global route 0 overflow; detailed route 0 violations after the first pass; the second pass after antenna repair stopped at 99 violations,,,,0,99,,
+top_r13,2026-12-25,this commit (detailed route again without antenna rounds; final),signoff run (partial: no drc; grid routing lvs pass; ir VDD 1.41%; 34 antenna nets),-2.477,,-0.457,0,0,,

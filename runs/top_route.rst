@@ -256,3 +256,31 @@ region's west edge (x 800 to 840 um, y 1,140 to 1,280 um), on the nets from the 
 (core_coef, core_equalized) and the clock leaves there. That run was stopped. The route stage now has no
 antenna round after detailed routing (SKIP_ANTENNA_REPAIR_POST_DRT = 1), and the detailed route was run
 again from the saved global route at twelve threads.
+
+The second detailed route (twelve threads, no antenna round) ended with no violation, and the final
+stage widened 110 straps and added 24,614 TopVia2 cuts (`make droute-top final-top TOP_VARIANT=r13`).
+Its first GDS merge stopped on 17 supply wires with no shape (bare ROUTED keywords in the DEF); the
+final stage now removes them.
+
+Sign-off of top_r13, every group except drc and the function, equivalence and constraint groups, which
+were not run on it (`signoff run signoff/accordion_cal.toml -D top_variant=r13 --only placement,macros,
+grid,routing,antenna,lvs,corners,parasitics,slack,clocks,electrical,ir,power -j 10`, 6 minutes):
+
+| check | top_r12c | top_r13 |
+|---|---|---|
+| grid | VDD cut (2,000 pins and shapes) | pass |
+| routing | 1 VDD to VDD_EQ short | pass |
+| lvs | VDD in 3 pieces, the short | pass |
+| ir, VSS | 32.4% | within 1.1% (pass) |
+| ir, VDD | not judged | **1.41%** (16.9 mV), worst in the gap rows under the ring |
+| antenna | pass | **34 nets** (no antenna round after detailed routing) |
+| setup, slow, func | -2.355 ns | -2.477 ns (u_gain_ref cal_ref to lane 3) |
+| hold, slow / fast | -0.316 / -0.077 ns | -0.457 / -0.313 ns |
+| electrical | slew 4.5 ns, 992 fF, fanout 16 | slew 5.16 ns, 1,373 fF, fanout 16 |
+| clock slew, typical | 199 ps | 248 ps |
+| power | 142.9 mW | 142.05 mW |
+
+Sign-off's VDD drop is about twice the own estimate (0.63%): the lanes read 12 to 13 mV and the gap
+rows under the ring up to 16.9 mV, where no spine stands and the bridges of VSS took the short VDD
+stripes whose stacks fed those rows. The next steps are VDD stacks on every bridge that removes a VDD
+stripe, and VDD spines beside the ring. Timing and electrical limits wait for the ECO stage.

@@ -4,9 +4,9 @@ Accordion-CAL is the background offset, gain and bandwidth-mismatch calibrator b
 Four hardened lane partitions (cal_lane) correct offset and gain and find the chop alignment of each sub-ADC, and the top level (accordion_cal) runs a time-varying equalizer on a switched supply (VDD_EQ) across the interleaved stream.
 The block takes and delivers four 12-bit samples per cycle (560 MS/s) with a fixed latency of 12 cycles, and holds ten SRAM macros.
 
-![Final top level, run top_r12c: cells, macros, the VDD_EQ region and keep-outs (wires not drawn)](doc/images/top_routed.png)
+![Final top level, run top_r13: cells, macros, the VDD_EQ region and keep-outs (wires not drawn)](doc/images/top_routed.png)
 
-The design is **not signed off**. The lane passes its whole sign-off (SIGNOFF PASS, run lane_r6, recorded in runs/signoff.csv). The top was routed to GDS with no detailed-route violation (run top_r12c), and its first whole sign-off run fails: setup -2.355 ns and hold -0.316 ns at slow, a VDD grid that is not in one piece, one VDD to VDD_EQ short, 32% VSS drop and electrical misses (runs/top_route.rst; the misses stand in signoff/pending). Run top_r13 rebuilds the top's supply grid from the floorplan on (rows cut at the region's edge, the table's VDD vias, tap pads, bridges and spines from the lanes to the taps, wide straps); it routes globally with no overflow, and its detailed route is being redone after the router's antenna rounds stalled (runs/top_route.rst). The RTL is frozen (doc/plan.rst, RTL freeze). Every open item is listed below.
+The design is **not signed off**. The lane passes its whole sign-off (SIGNOFF PASS, run lane_r6, recorded in runs/signoff.csv). The top was routed to GDS with no detailed-route violation (run top_r12c), and its first whole sign-off run fails: setup -2.355 ns and hold -0.316 ns at slow, a VDD grid that is not in one piece, one VDD to VDD_EQ short, 32% VSS drop and electrical misses (runs/top_route.rst; the misses stand in signoff/pending). Run top_r13 rebuilds the top's supply grid from the floorplan on (rows cut at the region's edge, the table's VDD vias, tap pads, bridges and spines from the lanes to the taps, wide straps) and routes to GDS with no violation; its sign-off without DRC passes grid, routing and LVS, VSS and VDD_EQ drop within 1.1%, and fails VDD drop (1.41%), antennas (34 nets), timing and electrical limits (runs/top_route.rst). The RTL is frozen (doc/plan.rst, RTL freeze). Every open item is listed below.
 
 ## Targets and results
 
@@ -36,10 +36,12 @@ Sign-off as a whole has been run on the lane (PASS) and on the routed top (FAIL,
 | scan shift through every chain | every chain whole | lane 4 chains (lane_r6); routed top 5 chains shifted (105, 571, 571, 1,098, 1,099 flops), both faults refused | `make check-scan-lane`, `make check-scan-top TOP_VARIANT=r12b` (top_r12c) |
 | isolation and power domains | every VDD_EQ net into VDD through a clamp | **fail** on the routed top, 36 misses: the clamps' inputs are clean, but 30 antenna diodes from the route's repair stand on VDD rows on VDD_EQ nets and fillers straddle the fence; the UPF check fails by module name (3 misses) | top_r12c, `make check-domains check-upf TOP_VARIANT=r12b` |
 | top IR drop, north taps only (1.1%) | at most 1.1% | **fail**: VSS 32.4% (389 mV); VDD not judged, since its grid is cut | top_r12c, signoff ir |
-| top IR drop with the rebuilt supply grid | at most 1.1% | not yet signed off. Own estimate on the placed top_r13 with the flow's supply shapes: VDD 0.63%, VSS 0.28% (analyze_power_grid, typical, OpenSTA's default activity, lanes at 21.39 mW; an estimate only). Sign-off's ir check on top_r12c's database with an earlier form of the shapes: VSS 0.63% | top_r13 (placed), runs/top_route.rst |
+| top IR drop with the rebuilt supply grid | at most 1.1% | **fail**: VDD 1.41% (16.9 mV); VSS and VDD_EQ pass. Own estimate beforehand: VDD 0.63%, VSS 0.28% | top_r13, signoff ir (partial run), runs/top_route.rst |
+| top routed with the rebuilt grid | grid, routing, LVS clean | pass, pass, pass; 0 detailed-route violations; antennas 34 nets; DRC not run | top_r13, partial sign-off |
+| top timing, routed top_r13 | met | **fail**: setup -2.477 ns (slow), hold -0.457 ns (slow) and -0.313 ns (fast), output setup -0.593 ns | top_r13, partial sign-off |
 
 Open items, in order of work:
-- the routed top_r13 and its whole sign-off: the supply grid (grid, routing, lvs and ir of top_r12c), the lane-edge Metal4 spacing and the TopMetal1 ends under the band are repaired in the flow but not yet judged by sign-off; the detailed route's antenna rounds stalled at 99 shorts between the table and the region (run top_r13), so the route stage now leaves the last antennas to sign-off's check;
+- the top's VDD drop (1.41%, run top_r13): VDD stacks on the bridges that remove short VDD stripes in the gap, and VDD spines beside the ring; the 34 antenna nets left once the route stage stopped its antenna rounds after detailed routing (they stalled at 99 shorts between the table and the region); DRC of top_r13, where the lane-edge Metal4 spacing and the TopMetal1 ends under the band are repaired in the flow but not yet judged;
 - the top's timing after routing: the route stage has no repair (repair at global route ran over half an hour), the output stage stands in the crowded band beside the ring (setup -2.355 ns in top_r12c), the lanes are clocked up to 1.24 ns before the top (hold -0.316 ns), and the top's two SRAMs have no clock lead (table -0.123 ns, ring -0.026 ns); a scripted ECO stage on the routed database (flow/accordion_cal/eco.tcl, `make eco-top`) is being brought up on top_r12c's database;
 - electrical misses: slew at the lane-pin diodes, a 992 fF load, fanout 16 at the clk_cfg root (top_r12c);
 - the domain checks: diodes that the route's antenna repair puts on VDD rows on VDD_EQ nets (the clamp inputs are long VDD_EQ nets whose gates stand on VDD), fillers across the fence (the rows now end at the fence), and the UPF check's rule by module name;
