@@ -284,3 +284,13 @@ Sign-off's VDD drop is about twice the own estimate (0.63%): the lanes read 12 t
 rows under the ring up to 16.9 mV, where no spine stands and the bridges of VSS took the short VDD
 stripes whose stacks fed those rows. The next steps are VDD stacks on every bridge that removes a VDD
 stripe, and VDD spines beside the ring. Timing and electrical limits wait for the ECO stage.
+
+Own checks on top_r13's final database:
+
+- make check-domains: FAIL, 17 misses, all on antenna diodes that the global route's repair placed on
+  VDD rows on VDD_EQ nets (16 loads, among them seven diodes on u_eq_core/net6830). No filler stands
+  across the fence any more (top_r12c: 36 misses with the fillers). The clamp gates are clean.
+- make check-upf: FAIL, 3 misses, the same rule by module name as in top_r12c (126 of 22,056 u_eq_core
+  cells on VDD, 20 of 311 clamp-module cells on VDD_EQ).
+- make check-floorplan (placement of top_r13): PASS, design utilization 52.7%.
+- Flat timing, the clock report, scan shift and idle power were not run on top_r13.

@@ -34,7 +34,7 @@ Sign-off as a whole has been run on the lane (PASS) and on the routed top (FAIL,
 | idle standard-cell power | at most 15% of full load | 8.31% (synthesized top netlist with the routed top's SPEF where names match, routed lanes, typical corner, 78.7% of pins traced; an estimate). The routed top's own netlist did not build in the activity bench (Verilator internal error in V3Localize) | top_r12c, `make idle-power TOP_VARIANT=r12b POWER_TOP_NETLIST=...1_2_yosys.v` |
 | flat timing across the hierarchy | met | **fail**: func and bypass setup -2.357 ns at slow, hold -0.109 ns (slow) and -0.085 ns (fast), extracted SPEF of the routed top and lanes | top_r12c, `make timing-flat TOP_VARIANT=r12b` |
 | scan shift through every chain | every chain whole | lane 4 chains (lane_r6); routed top 5 chains shifted (105, 571, 571, 1,098, 1,099 flops), both faults refused | `make check-scan-lane`, `make check-scan-top TOP_VARIANT=r12b` (top_r12c) |
-| isolation and power domains | every VDD_EQ net into VDD through a clamp | **fail** on the routed top, 36 misses: the clamps' inputs are clean, but 30 antenna diodes from the route's repair stand on VDD rows on VDD_EQ nets and fillers straddle the fence; the UPF check fails by module name (3 misses) | top_r12c, `make check-domains check-upf TOP_VARIANT=r12b` |
+| isolation and power domains | every VDD_EQ net into VDD through a clamp | **fail** on the routed top, 17 misses: the clamps' inputs are clean and no filler crosses the fence, but 16 antenna diodes from the global route's repair stand on VDD rows on VDD_EQ nets; the UPF check fails by module name (3 misses) | top_r13, `make check-domains check-upf TOP_VARIANT=r13` |
 | top IR drop, north taps only (1.1%) | at most 1.1% | **fail**: VSS 32.4% (389 mV); VDD not judged, since its grid is cut | top_r12c, signoff ir |
 | top IR drop with the rebuilt supply grid | at most 1.1% | **fail**: VDD 1.41% (16.9 mV); VSS and VDD_EQ pass. Own estimate beforehand: VDD 0.63%, VSS 0.28% | top_r13, signoff ir (partial run), runs/top_route.rst |
 | top routed with the rebuilt grid | grid, routing, LVS clean | pass, pass, pass; 0 detailed-route violations; antennas 34 nets; DRC not run | top_r13, partial sign-off |
