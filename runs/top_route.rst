@@ -294,3 +294,20 @@ Own checks on top_r13's final database:
   cells on VDD, 20 of 311 clamp-module cells on VDD_EQ).
 - make check-floorplan (placement of top_r13): PASS, design utilization 52.7%.
 - Flat timing, the clock report, scan shift and idle power were not run on top_r13.
+
+ECO stage on the routed database (bring-up on top_r12c)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+`make eco-top TOP_VARIANT=r12b ECO_VARIANT=r12e ECO_SPEF_DIR=build/signoff_top_r12c/parasitics` reads
+the routed top with sign-off's slow and fast parasitics, repairs slew, load and fanout (the clk_cfg root
+buffer gets a twin for half its loads), then setup and hold, legalizes only new and changed cells,
+takes up the wires of every net whose pins changed, routes them again and writes the fill stage of a
+new variant, from which the flow's final report and GDS continue (flow/accordion_cal/eco.tcl).
+
+First trial, four threads: before the ECO, slow setup -2.355 ns and hold -0.316 ns, fast hold
+-0.077 ns, 49 slew, 39 load and 10 fanout misses. After repair, with the changed nets estimated: slow
+setup -0.300 ns and hold +0.041 ns, fast hold +0.030 ns, 1 slew and 1 fanout miss; 397 cells added and
+250 resized, 1,506 nets routed again. Detailed routing reached no violation (28 minutes in all); the
+antenna round after it stopped with DRT-0352 (congested guides), and the stage now passes
+-allow_congestion to that repair. The second trial was still in detailed routing when these records were
+written, so the ECO has no routed result and no sign-off yet, and it has not been run on top_r13.

@@ -1,0 +1,376 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+read_sdc $::env(ECO_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+source flow/accordion_cal/legalize_limit.tcl
+source flow/accordion_cal/domains.tcl
+set block [ord::get_db_block]
+
+proc lap {step} {
+    set now [clock seconds]
+    utl::info FLW 950 "$step took [expr {$now - $::lap_start}] s, [expr {($now - $::eco_start) / 60}] min in all"
+    set ::lap_start $now
+}
+
+proc report_corner_slacks {stage} {
+    foreach corner $::env(CORNERS) {
+        set scene [sta::find_scene $corner]
+        utl::info FLW 951 [format "%s, %s: worst setup slack %s ns (TNS %s), worst hold slack %s ns (TNS %s)" $stage $corner \
+            [sta::format_time [sta::worst_slack_scene $scene max] 3] [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 3] \
+            [sta::format_time [sta::worst_slack_scene $scene min] 3] [sta::format_time [sta::total_negative_slack_scene_cmd $scene min] 3]]
+    }
+    # The fanout count crashes (CheckFanouts) unless a fanout report has run first in the session.
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 5
+    utl::info FLW 952 "$stage: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] load and\
+        [sta::max_fanout_violation_count] fanout violations"
+}
+
+# Master and placement of every cell, by name.
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
+# Pins of every signal net with the state of their cells, so that a net differs once a pin is added,
+# removed, resized or moved.
+proc net_pins {states} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set list [lmap bterm [$net getBTerms] {$bterm getName}]
+        foreach iterm [$net getITerms] {
+            set name [[$iterm getInst] getName]
+            lappend list [list $name [[$iterm getMTerm] getName] [dict get $states $name]]
+        }
+        dict set pins [$net getName] [lsort $list]
+    }
+    return $pins
+}
+
+# A new cell standing inside the fence joins the VDD_EQ group where it stands, unless it drives a cell
+# of the always-on domain; legalization then moves that one out of the fence.
+proc join_fence_cells {names} {
+    set block [ord::get_db_block]
+    set group [$block findGroup VDD_EQ]
+    set fence [lindex [[$block findRegion VDD_EQ] getBoundaries] 0]
+    set joined 0
+    foreach name $names {
+        set inst [$block findInst $name]
+        set box [$inst getBBox]
+        if {[$inst getGroup] ne "NULL" || [$box xMin] < [$fence xMin] || [$box xMax] > [$fence xMax]
+            || [$box yMin] < [$fence yMin] || [$box yMax] > [$fence yMax]} {
+            continue
+        }
+        set inside 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                continue
+            }
+            if {[llength [$net getBTerms]]} {
+                set inside 0
+            }
+            foreach load [$net getITerms] {
+                set other [$load getInst]
+                if {$other ne $inst && ![equalizer_cell $other $group] && ![clamp_cell $other]} {
+                    set inside 0
+                }
+            }
+        }
+        if {$inside} {
+            $group addInst $inst
+            incr joined
+        }
+    }
+    utl::info FLW 953 "$joined new cells inside the fence join the VDD_EQ group"
+}
+
+# Legalizes the cells that differ from the given states, with every other placed cell locked. Where a
+# changed cell finds no free site (the five rows north of the fence between the two SRAMs' bands are
+# full), the locked cells around it are freed and legalization runs again with a wider reach each time.
+proc legalize_changed {states} {
+    set block [ord::get_db_block]
+    set site [[lindex [$block getRows] 0] getSite]
+    set micron [$block getDbUnitsPerMicron]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $states $name]
+            && [dict get $states $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set total [llength $locked]
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_placement} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        set stuck [regexp -all -inline {DPL-0035\]\s+(\S+)} $output]
+        if {![llength $stuck] || $attempt == 4} {
+            error $message
+        }
+        set reach [expr {$attempt * 25 * $micron}]
+        set rows [expr {$attempt * 3 * [$site getHeight]}]
+        set boxes [lmap {match name} $stuck {[$block findInst $name] getBBox}]
+        set held {}
+        foreach inst $locked {
+            set box [$inst getBBox]
+            set near 0
+            foreach cell $boxes {
+                if {[$box xMax] > [$cell xMin] - $reach && [$box xMin] < [$cell xMax] + $reach
+                    && [$box yMax] > [$cell yMin] - $rows && [$box yMin] < [$cell yMax] + $rows} {
+                    set near 1
+                    break
+                }
+            }
+            if {$near} {
+                $inst setPlacementStatus PLACED
+            } else {
+                lappend held $inst
+            }
+        }
+        utl::warn FLW 960 "[llength $boxes] cells found no site, [expr {[llength $locked] - [llength $held]}] locked cells around them freed"
+        set locked $held
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    utl::info FLW 961 "legalized with [llength $locked] of $total unchanged cells held in place"
+}
+
+# Routes, and when some pins find no access (DRT-1231, also on nets that the ECO did not touch), takes
+# up those nets' wires as well and routes again.
+proc route_eco {args} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$args} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+        if {![llength $pins]} {
+            error $message
+        }
+        set cleared 0
+        foreach {match pin} $pins {
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$inst ne "NULL"} {
+                set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            } else {
+                set net [[$block findBTerm [string range $pin [expr {$split + 1}] end]] getNet]
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        utl::warn FLW 954 "attempt $attempt: [expr {[llength $pins] / 2}] pins without access, $cleared more wires taken up"
+    }
+    utl::error FLW 955 "pins still without access after three routing attempts"
+}
+
+set ::eco_start [clock seconds]
+set ::lap_start $::eco_start
+
+# EXTRACTED PARASITICS
+set spef_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/[dict get $spef_names $corner].spef
+}
+report_parasitic_annotation
+report_corner_slacks "before the ECO"
+lap "loading"
+
+# STATE BEFORE THE ECO
+remove_fillers
+set cells_before [cell_states]
+set pins_before [net_pins $cells_before]
+
+# ELECTRICAL REPAIR
+# Nets that repair changes are estimated from their placement, the others keep their extracted
+# parasitics. With the source left unset, repair took every changed net to have no wire at all (EST-0027).
+est::set_parasitics_src placement
+repair_design_helper
+lap "repair_design"
+
+# CLOCK ROOT FANOUT
+# repair_design leaves clock nets alone, and the clk_cfg root buffer drives 16 tree buffers against the
+# library's limit of 8. Such a buffer gets a twin beside it, fed from the same net, which takes the
+# eastern half of its loads; both halves keep one buffer stage from the root.
+set limit 8
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] <= $limit} {
+        continue
+    }
+    set loads [lsort -command {apply {{a b} {expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} $loads]
+    set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_twin]
+    set twin_net [odb::dbNet_create $block [$net getName]_twin]
+    $twin_net setSigType CLOCK
+    $twin_net setNonDefaultRule [$net getNonDefaultRule]
+    $twin setLocation {*}[$inst getLocation]
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm X] connect $twin_net
+    foreach iterm [lrange $loads [expr {[llength $loads] / 2}] end] {
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    utl::info FLW 956 "[$inst getName] shares its [llength $loads] loads with [$twin getName]"
+}
+
+# TIMING REPAIR
+# Hold keeps 0.03 ns against extracted wires, less than the tree's 0.05 against estimates.
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+lap "setup repair"
+repair_timing -hold -hold_margin 0.03 -setup_margin $setup_margin -verbose
+lap "hold repair"
+report_corner_slacks "after repair, changed nets estimated"
+
+# VDD_EQ MEMBERSHIP
+set cells_repaired [cell_states]
+set new_cells [lmap name [dict keys $cells_repaired] {expr {[dict exists $cells_before $name] ? [continue] : $name}}]
+set ::clamp_by_gate 1
+join_fence_cells $new_cells
+adopt_eq_cells 1
+
+# LEGALIZATION OF NEW AND CHANGED CELLS
+# Legalization leaves group cells that repair put into the keep-out beside the ring where they are;
+# those go back into the fence and are legalized again.
+legalize_changed $cells_before
+if {[llength [off_row_cells]]} {
+    return_off_row_cells
+    legalize_changed $cells_before
+}
+check_placement -verbose
+
+set cells_after [cell_states]
+set added 0
+set resized 0
+dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name]} {
+        incr added
+    } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
+        incr resized
+    }
+}
+set removed [llength [lmap name [dict keys $cells_before] {expr {[dict exists $cells_after $name] ? [continue] : $name}}]]
+utl::info FLW 957 "ECO cells: $added added, $resized resized, $removed removed"
+lap "legalization"
+
+# WIRES OF CHANGED NETS
+set changed {}
+dict for {name pins} [net_pins $cells_after] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+        continue
+    }
+    set net [$block findNet $name]
+    lappend changed $net
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+utl::info FLW 958 "[llength $changed] nets changed pins and are routed again"
+
+# GLOBAL ROUTE OF THE CHANGED NETS
+# Only the changed nets are routed, around the wires of all others. The incremental global router
+# (-start_incremental before repair) still counted each changed net's old wires against it and routed
+# 88 of them across the lanes, which detailed routing could not clear in 50 minutes (3,400 shorts).
+# The other wires already take their tracks, so the layer adjustments go to 0 here, and one round stops
+# the router from removing overflow by detours: with the flow's 30, nets went round the lanes (up to
+# 2.9 mm), and one read 10.8 ns of setup slack at slow after extraction. Detailed routing clears the
+# local overflow.
+set routing_layers {Metal2 Metal3 Metal4 Metal5}
+set adjustments [lmap layer $routing_layers {[[ord::get_db_tech] findLayer $layer] getLayerAdjustment}]
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
+foreach net $changed {
+    grt::add_net_to_route $net
+}
+global_route -congestion_iterations 1 -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# The router keeps that list for later commands: antenna repair then knew only the changed nets and
+# crashed on the first diode it connected (GlobalRouter::addDirtyNet). Every other net joins the list.
+set listed [dict create]
+foreach net $changed {
+    dict set listed [$net getId] 1
+}
+foreach net [$block getNets] {
+    if {![dict exists $listed [$net getId]]} {
+        grt::add_net_to_route $net
+    }
+}
+lap "global route"
+
+# DETAILED ROUTE
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+                    -verbose 1 -drc_report_iter_step 5]
+route_eco {*}$route_args
+lap "detailed route"
+
+# ANTENNA REPAIR
+# The global route above ends with some overflow. Without -allow_congestion, antenna repair marked its
+# guides congested and the next detailed route refused them (DRT-0352).
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas -allow_congestion
+    route_eco {*}$route_args
+    incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+if {![design_is_routed]} {
+    utl::error FLW 959 "the ECO left nets unrouted"
+}
+lap "antenna repair, $rounds rounds"
+foreach layer $routing_layers adjustment $adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# FILL AND SUPPLY
+join_fence_cells [lmap name [dict keys [cell_states]] {expr {[dict exists $cells_after $name] ? [continue] : $name}}]
+filler_placement $::env(FILL_CELLS)
+check_placement
+# Fill inside the fence takes VDD_EQ in the final report's hook (region_supply.tcl), as in the flow.
+global_connect
+connect_eq_supply
+
+write_db $::env(ECO_OUT)/6_1_fill.odb
+file copy -force $::env(ECO_SDC) $::env(ECO_OUT)/6_1_fill.sdc
+lap "fill"
+
+# TIMING AFTER THE ECO
+# The routed result is extracted with the flow's rules and scaled by corner as in
+# flow/cal_lane/parasitics.tcl, about 11% above nominal at slow and below it at fast.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set applied 1.0
+foreach {corner scale} {slow 1.11 fast 0.89} {
+    set factor [expr {$scale / $applied}]
+    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    set applied $scale
+    write_spef $::env(OBJECTS_DIR)/6_eco_$corner.spef
+    read_spef -corner $corner $::env(OBJECTS_DIR)/6_eco_$corner.spef
+}
+report_corner_slacks "after the ECO"
+report_checks -path_delay max -scenes slow -fields {slew cap} -digits 3
+report_checks -path_delay min -scenes fast -fields {slew cap} -digits 3
+lap "extraction"

@@ -1,0 +1,25 @@
+# TOP: ECO ON THE ROUTED DATABASE
+# Repairs timing and electrical limits on a routed top (TOP_VARIANT) with the parasitics that sign-off
+# extracted from it (ECO_SPEF_DIR, its parasitics folder), and writes the result as the fill stage of a
+# new variant (ECO_VARIANT), from which the flow's own final report and GDS steps continue.
+ECO_VARIANT ?=
+ECO_SPEF_DIR ?=
+ECO_RESULTS = build/results/ihp-sg13g2/accordion_cal/$(ECO_VARIANT)
+ECO_FLOW = $(TOP_ROUTE_FLOW) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc \
+             $(foreach corner,slow fast,$(ECO_SPEF_DIR)/$(CELL_CORNER_$(corner)).spef)
+
+.PHONY: eco-top
+
+eco-top:
+	@[ -n "$(ECO_VARIANT)" ] && [ "$(ECO_VARIANT)" != "$(TOP_VARIANT)" ] \
+	    || { echo "MISS eco-top: ECO_VARIANT must name a variant other than TOP_VARIANT"; exit 1; }
+	@missing=0; for file in $(ECO_INPUTS); do \
+	    [ -r $$file ] || { echo "MISS eco-top: missing file $$file"; missing=1; }; \
+	done; [ $$missing -eq 0 ]
+	mkdir -p $(ECO_RESULTS)
+	$(ECO_FLOW) ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_RESULTS)/6_final.sdc ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	    ECO_OUT=$(ECO_RESULTS) RUN_SCRIPT=flow/accordion_cal/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW) do-6_report
+	$(ECO_FLOW) do-gds
