@@ -304,10 +304,26 @@ buffer gets a twin for half its loads), then setup and hold, legalizes only new 
 takes up the wires of every net whose pins changed, routes them again and writes the fill stage of a
 new variant, from which the flow's final report and GDS continue (flow/accordion_cal/eco.tcl).
 
-First trial, four threads: before the ECO, slow setup -2.355 ns and hold -0.316 ns, fast hold
--0.077 ns, 49 slew, 39 load and 10 fanout misses. After repair, with the changed nets estimated: slow
-setup -0.300 ns and hold +0.041 ns, fast hold +0.030 ns, 1 slew and 1 fanout miss; 397 cells added and
-250 resized, 1,506 nets routed again. Detailed routing reached no violation (28 minutes in all); the
-antenna round after it stopped with DRT-0352 (congested guides), and the stage now passes
--allow_congestion to that repair. The second trial was still in detailed routing when these records were
-written, so the ECO has no routed result and no sign-off yet, and it has not been run on top_r13.
+Trials on top_r12c's database, four threads (logs of five attempts). Before the ECO, with sign-off's
+parasitics: slow setup -2.355 ns (TNS -113.1), slow hold -0.316 ns, fast hold -0.077 ns, 49 slew, 39
+load and 10 fanout misses. After repair, with the changed nets estimated: slow setup -0.389 ns (TNS
+-2.09), slow hold +0.041 ns, fast hold +0.030 ns, 1 slew and 1 fanout miss; 383 cells added, 235
+resized and 17 removed, 1,506 nets routed again. The path left is capture_data[4] to u_eq_core slope_q,
+which repair could not buffer (RSZ-0075). None of these figures is confirmed after routing.
+
+- With -start_incremental, each changed net saw its own old wires as blockage, 88 nets got guides
+  across the lanes, and detailed routing stood at 3,426 shorts after five iterations (stopped at
+  49 minutes). The stage now takes up the changed nets' wires and routes only them.
+- The one complete trial (30 congestion rounds at the global route) routed with no violation and no
+  antenna violation after three antenna rounds, but its nets went round the lanes (up to 2.9 mm): its
+  own extraction read slow setup -10.758 ns, hold -0.218 ns (slow) and -0.179 ns (fast). That database
+  (variant r12e) is not usable, and its GDS step stopped on the empty supply wires that the final stage
+  now removes. The stage now routes with one congestion round and no layer adjustment.
+- With those settings the detailed route was stopped at its 60-minute limit with 1 violation at
+  iteration 14.
+- check-domains on the complete trial: 47 misses, among them 7 ECO cells on VDD driven from VDD_EQ
+  nets (u_eq_clamp/hold9822 and six fanout, rebuffer and wire cells), not adopted because the same nets
+  carry top_r12c's VDD antenna diodes.
+
+So the ECO stage has no usable routed result, has not been run on top_r13, and nothing from it is
+signed off.

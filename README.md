@@ -42,7 +42,7 @@ Sign-off as a whole has been run on the lane (PASS) and on the routed top (FAIL,
 
 Open items, in order of work:
 - the top's VDD drop (1.41%, run top_r13): VDD stacks on the bridges that remove short VDD stripes in the gap, and VDD spines beside the ring; the 34 antenna nets left once the route stage stopped its antenna rounds after detailed routing (they stalled at 99 shorts between the table and the region); DRC of top_r13, where the lane-edge Metal4 spacing and the TopMetal1 ends under the band are repaired in the flow but not yet judged;
-- the top's timing after routing: the route stage has no repair (repair at global route ran over half an hour), the output stage stands in the crowded band beside the ring (setup -2.355 ns in top_r12c), the lanes are clocked up to 1.24 ns before the top (hold -0.316 ns), and the top's two SRAMs have no clock lead (table -0.123 ns, ring -0.026 ns); a scripted ECO stage on the routed database (flow/accordion_cal/eco.tcl, `make eco-top`) repaired top_r12c's timing to -0.300 ns setup and +0.041 ns hold at slow with estimated wires, but has not yet ended with a routed result (runs/top_route.rst);
+- the top's timing after routing: the route stage has no repair (repair at global route ran over half an hour), the output stage stands in the crowded band beside the ring (setup -2.355 ns in top_r12c), the lanes are clocked up to 1.24 ns before the top (hold -0.316 ns), and the top's two SRAMs have no clock lead (table -0.123 ns, ring -0.026 ns); a scripted ECO stage on the routed database (flow/accordion_cal/eco.tcl, `make eco-top`) repairs top_r12c's timing to -0.389 ns setup and +0.041 ns hold at slow with estimated wires, but its routing either detoured nets (extracted setup -10.8 ns) or did not finish within an hour, so it has no usable routed result (runs/top_route.rst);
 - electrical misses: slew at the lane-pin diodes, a 992 fF load, fanout 16 at the clk_cfg root (top_r12c);
 - the domain checks: diodes that the route's antenna repair puts on VDD rows on VDD_EQ nets (the clamp inputs are long VDD_EQ nets whose gates stand on VDD), fillers across the fence (the rows now end at the fence), and the UPF check's rule by module name;
 - placement and the tree use the name rule for clamp cells that the recorded runs were made with; only the route stage adopts by gate type (flow/accordion_cal/domains.tcl);
