@@ -9,6 +9,7 @@ repair_design_helper
 # Port budgets follow the built tree, so the constraints are read again once it stands.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+source flow/accordion_cal/clock_gates.tcl
 source flow/accordion_cal/clock_balance.tcl
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement

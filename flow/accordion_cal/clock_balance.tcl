@@ -3,8 +3,9 @@
 # clk_adc, and it delays the ungated registers by some 2.5 ns of buffers to meet the lanes' insertion
 # delay. The branches then reach their registers up to 1.3 ns apart. Paths between the top's branches
 # matter more than those at the lane pins, which have over 2 ns of setup slack, so every branch is
-# brought to the latest gated branch: the ungated branch loses delay buffers and each earlier gated
-# branch gets tree buffers in front of its gate. Hold at the lane pins is left to hold repair.
+# brought to the latest gated branch: the ungated branch loses delay buffers or gains tree buffers, and
+# each earlier gated branch gets tree buffers in front of its gate. Hold at the lane pins is left to hold
+# repair.
 set block [ord::get_db_block]
 set tree_buffer sg13g2_buf_16
 
@@ -94,9 +95,27 @@ if {[dict exists $means delayed]} {
             break
         }
     }
-    set removed [expr {min([llength $delay_buffers], int(floor(([dict get $means delayed] - $target) / $step)))}]
+    set removed [expr {max(0, min([llength $delay_buffers], int(floor(([dict get $means delayed] - $target) / $step))))}]
     if {$removed > 0} {
         remove_buffers {*}[lrange $delay_buffers 0 [expr {$removed - 1}]]
+    }
+
+    # An ungated branch that arrives before the target gets tree buffers after its chain instead, since
+    # its registers include port registers (u_ctrl_regs/isolate 1.02 ns early at slow in run top_r13).
+    set added [expr {int(round(($target - [dict get $means delayed]) / $step))}]
+    if {$added > 0} {
+        set last [$block findInst [lindex $::delayed_path end]]
+        set loads [lmap iterm [[[$last findITerm X] getNet] getITerms] {
+            expr {[$iterm isInputSignal] ? [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] : [continue]}
+        }]
+        set location [[[sta::sta_to_db_pin [lindex $loads 0]] getInst] getLocation]
+        set x [expr {double([lindex $location 0]) / [$block getDbUnitsPerMicron]}]
+        set y [expr {double([lindex $location 1]) / [$block getDbUnitsPerMicron]}]
+        for {set index 0} {$index < $added} {incr index} {
+            insert_buffer -buffer_cell $tree_buffer -load_pins $loads -location [list $x $y] \
+                -buffer_name clock_ungated_$index -net_name clock_ungated_${index}_net
+        }
+        utl::info FLW 971 "ungated branch: $added tree buffers after its chain, ahead of [llength $loads] clock pins"
     }
 }
 utl::info FLW 915 "ungated branch: $removed delay buffers removed from its chain"
