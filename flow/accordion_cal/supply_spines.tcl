@@ -276,8 +276,9 @@ proc crossing_vias {wire net x0 x1 y0 y1} {
 }
 
 # A TopMetal1 stripe of the net, which may cover shapes of its own net within its width and removes
-# short stripes in its way. Returns 0 where anything else stands closer than TopMetal1's spacing.
-proc place_stripe {name x0 x1 y0 y1} {
+# short stripes in its way (with keep_others, only those of its own net). Returns 0 where anything else
+# stands closer than TopMetal1's spacing.
+proc place_stripe {name x0 x1 y0 y1 {keep_others 0}} {
     global tm1_shapes stubs stacks tm1_space tm1 removed vias
     set in_way {}
     foreach shape $tm1_shapes {
@@ -288,7 +289,7 @@ proc place_stripe {name x0 x1 y0 y1} {
         if {$other eq $name && $u0 >= $x0 && $u1 <= $x1} {
             continue
         }
-        if {$key eq ""} {
+        if {$key eq "" || ($keep_others && $other ne $name)} {
             return 0
         }
         lappend in_way $key
@@ -349,8 +350,14 @@ foreach pad $pads {
 utl::info FLW 935 "$spines spines from the gap straps to the north pads"
 
 # BRIDGES
-# Each lane supply pin that reaches the lane's north edge is carried on to its net's gap strap.
+# Each lane supply pin that reaches the lane's north edge is carried on to its net's gap strap. A bridge
+# as narrow as the pin met the strap with two TopVia2 cuts, which took 8 mV of VDD drop at the busiest
+# pins (run top_r13). So a bridge is made as wide as the neighbours allow without taking other nets'
+# short stripes, and reaches the top of the strap at the width that the final stage gives it.
 set bridges 0
+set wide_bridges 0
+set strap_half [expr {round(3.2 * $dbu)}]
+set bridge_margins [lmap margin {4.0 3.0 2.0 1.0} {expr {round($margin * $dbu)}}]
 set done {}
 foreach lane $lanes {
     set origin [$lane getLocation]
@@ -360,7 +367,8 @@ foreach lane $lanes {
             continue
         }
         set name [$net getName]
-        lassign [dict get $gap_strap $name] - - - strap_top
+        lassign [dict get $gap_strap $name] - strap_bottom - strap_top
+        set bridge_top [expr {max($strap_top, ($strap_bottom + $strap_top) / 2 + $strap_half)}]
         foreach mpin [[$iterm getMTerm] getMPins] {
             foreach geometry [$mpin getGeometry] {
                 set x0 [expr {[lindex $origin 0] + [$geometry xMin]}]
@@ -371,12 +379,23 @@ foreach lane $lanes {
                     continue
                 }
                 dict set done $x0 1
-                incr bridges [place_stripe $name $x0 $x1 $lane_top $strap_top]
+                set placed 0
+                foreach margin $bridge_margins {
+                    set placed [place_stripe $name [expr {$x0 - $margin}] [expr {$x1 + $margin}] $lane_top $bridge_top 1]
+                    if {$placed} {
+                        break
+                    }
+                }
+                if {!$placed} {
+                    set placed [place_stripe $name $x0 $x1 $lane_top $strap_top]
+                }
+                incr bridges $placed
+                incr wide_bridges [expr {$placed && $margin > 0}]
             }
         }
     }
 }
-utl::info FLW 934 "$bridges bridges from the lanes' supply pins to the gap straps"
+utl::info FLW 934 "$bridges bridges from the lanes' supply pins to the gap straps, $wide_bridges of them widened"
 
 # REGION VSS
 # The VDD_EQ grid's VSS stripes end at the region's south edge. Each is carried down to the VSS gap
