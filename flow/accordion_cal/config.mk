@@ -62,9 +62,11 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = flow/accordion_cal/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = flow/accordion_cal/pre_route.tcl
-# Repair at global route is left out: its incremental global route after legalization ran for over half
-# an hour without ending (run top_r12), so the route stage keeps the timing of the tree's repair.
+# The stock repair at global route is left out: its incremental global route after legalization ran for
+# over half an hour without ending (run top_r12), and its buffers join no VDD_EQ group. The flow's own
+# repair on the global routes takes its place (POST_GLOBAL_ROUTE_TCL).
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = flow/accordion_cal/grt_repair.tcl
 # Global routing may end with a few edges over capacity, which detailed routing then resolves or reports
 # as violations that sign-off counts. The global route's overflow is recorded with each run.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
