@@ -145,7 +145,8 @@ def main():
         if driver_supply(net, supplies) != SWITCHED:
             continue
         switched_nets += 1
-        loads = [i for i in net.getITerms() if i.isInputSignal() and supplies[i.getInst().getId()] != SWITCHED]
+        loads = [i for i in net.getITerms() if i.isInputSignal() and supplies[i.getInst().getId()] != SWITCHED
+                 and kind(i.getInst()) != "diode"]
         for bterm in net.getBTerms():
             if bterm.getIoType() == "OUTPUT":
                 unclamped.append(f"{net.getName()} drives port {bterm.getName()}")
@@ -193,8 +194,10 @@ def main():
                f"formed from {', '.join(fan_in(inst))}")
 
     # ANTENNA DOMAIN
-    # A diode on the switched rail pulls an always-on net down while VDD_EQ is off, and the reverse loads
-    # the switched net from the live rail.
+    # sg13g2_antennanp clamps its net between its own rails (a diode to VSS and one to VDD). On the switched
+    # rail it pulls an always-on net down while VDD_EQ is off, so that is a miss. On the always-on rail it
+    # stays reverse-biased on a switched net, which never rises above VDD, so that is allowed; such diodes
+    # are not isolation loads either.
     diodes = [inst for inst in insts if kind(inst) == "diode"]
     if not diodes:
         print(f"N/A  antenna domain: the database holds no antenna diode (no antenna repair yet); "
@@ -207,7 +210,8 @@ def main():
             continue
         own = supplies[inst.getId()]
         driven = driver_supply(net, supplies)
-        report(own == driven, f"diode {inst.getName()} on {own} sits on net {net.getName()} driven from {driven}")
+        report(own == driven or (own == ALWAYS_ON and driven == SWITCHED),
+               f"diode {inst.getName()} on {own} sits on net {net.getName()} driven from {driven}")
     if diodes:
         print(f"{len(diodes)} antenna diodes checked against the supply of their net's driver")
     print("fill and tap cells hold no signal net, so their rail is judged by the region below")
