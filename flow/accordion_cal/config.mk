@@ -70,10 +70,10 @@ export POST_GLOBAL_ROUTE_TCL = flow/accordion_cal/grt_repair.tcl
 # Global routing may end with a few edges over capacity, which detailed routing then resolves or reports
 # as violations that sign-off counts. The global route's overflow is recorded with each run.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Two rounds of antenna repair at global route: in the third, the legalizer inside the repair found no
-# site for an output-stage flop that a diode displaced in the crowded band (DPL-0036, run top_r13). The
-# few violations left go to the detailed router's own antenna rounds.
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 2
+# Antenna repair at global route runs at the end of the flow's own repair (POST_GLOBAL_ROUTE_TCL), not in
+# the stock stage: after the stock repair's diodes and jumpers, repair_design stopped on the parasitics
+# estimate (EST-0104, runs top_r12b and top_r14).
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # No antenna rounds after detailed routing: in run top_r13 the first pass ended with no violation, and
 # after the round's 53 diodes the second pass stayed at 99 shorts between the table and the region for
 # eight stubborn iterations (about 10 minutes each). The antennas that are left go to sign-off's check.

@@ -7,8 +7,17 @@
 # routes were still longer than the global ones in that run (worst setup -1.78 ns on global routes,
 # -2.48 ns at sign-off).
 source flow/accordion_cal/domains.tcl
-source flow/accordion_cal/rebuffer_chains.tcl
 set ::clamp_by_gate 1
+
+# Legalization leaves group cells that repair put into the keep-out beside the ring off the rows
+# (DPL-0033 in the check after it, run top_r14); they go back into the fence and are legalized again.
+proc legalize_route_cells {} {
+    detailed_placement
+    if {[llength [off_row_cells]]} {
+        return_off_row_cells
+        detailed_placement
+    }
+}
 
 proc report_route_slack {stage} {
     utl::info FLW 962 [format "%s: worst setup %.3f ns, worst hold %.3f ns, %d slew and %d load violations" $stage \
@@ -20,32 +29,39 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 
 report_route_slack "global route"
 
 # ELECTRICAL
-global_route -start_incremental
+# As in the stock stage, the incremental route starts after repair: started before it, repair stopped on
+# the parasitics estimate (EST-0104).
 repair_design_helper
+global_route -start_incremental
 adopt_eq_cells 1
-detailed_placement
+legalize_route_cells
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 report_route_slack "after electrical repair"
 
 # SETUP AND HOLD
-global_route -start_incremental
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -match_cell_footprint -verbose
-remove_rebuffer_chains
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -match_cell_footprint -skip_buffering -verbose
 repair_timing -hold -setup_margin 0.3 -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+global_route -start_incremental
 adopt_eq_cells 1
-detailed_placement
+legalize_route_cells
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 report_route_slack "after timing repair"
 
-# ANTENNAS OF THE CHANGED NETS
-repair_antennas -iterations 1
+# ANTENNAS
+# The detailed routes of run top_r13 broke the rule on 34 nets that the global routes had passed, and
+# the detailed router's own antenna rounds stalled there. Diodes go in here against a ratio 20% below
+# the rule's, in two rounds: in a third, the legalizer inside the repair found no site for an output
+# stage flop that a diode displaced in the crowded band (DPL-0036, run top_r13).
+repair_antennas -iterations 2 -ratio_margin 20
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_repair_antennas.log
+if {![grt::have_routes]} {
+    utl::error FLW 963 "no global routes left after antenna repair"
+}
 
 # GUIDES FOR DETAILED ROUTING
 write_guides $::env(RESULTS_DIR)/route.guide

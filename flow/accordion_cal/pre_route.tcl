@@ -6,11 +6,13 @@ source flow/accordion_cal/legalize_limit.tcl
 # strip did not route (3,548 overflowed edges after two rounds, run top_r1). Once the lanes' and SRAMs'
 # crossings were gone, the rest of the overflow lay on the horizontal layers in the strip, one or two
 # tracks short on each edge where the whole stream passes the ring's west end (437 of 679, probe of
-# run top_r12), so Metal3 keeps 80% and Metal5 95%.
+# run top_r12), so Metal3 keeps 85% and Metal5 all of its tracks. With 80% and 95%, run top_r14 ended
+# one track short on six edges in the gap and at the region's west edge, and the stock stage's
+# incremental routes after it stop on any overflow (GRT-0116).
 set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment Metal5 0.0
 
 # SUPPLY TAPS AND SPINES
 source flow/accordion_cal/supply_taps.tcl
