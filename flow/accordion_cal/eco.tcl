@@ -183,6 +183,21 @@ proc route_eco {args} {
     utl::error FLW 955 "pins still without access after three routing attempts"
 }
 
+# Signal nets named in a detailed-route violation report.
+proc marker_nets {report} {
+    set names {}
+    if {[file exists $report]} {
+        set stream [open $report]
+        foreach {match list} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $stream]] {
+            foreach {match name} [regexp -all -inline {net:(\S+)} $list] {
+                lappend names [string map {\\ {}} $name]
+            }
+        }
+        close $stream
+    }
+    return [lsort -unique $names]
+}
+
 set ::eco_start [clock seconds]
 set ::lap_start $::eco_start
 
@@ -292,55 +307,65 @@ dict for {name pins} [net_pins $cells_after] {
 utl::info FLW 958 "[llength $changed] nets changed pins and are routed again"
 
 # GLOBAL ROUTE OF THE CHANGED NETS
-# Only the changed nets are routed, around the wires of all others. The incremental global router
-# (-start_incremental before repair) still counted each changed net's old wires against it and routed
-# 88 of them across the lanes, which detailed routing could not clear in 50 minutes (3,400 shorts).
-# The other wires already take their tracks, so the layer adjustments go to 0 here, and one round stops
-# the router from removing overflow by detours: with the flow's 30, nets went round the lanes (up to
-# 2.9 mm), and one read 10.8 ns of setup slack at slow after extraction. Detailed routing clears the
-# local overflow.
+# Only the changed nets are routed. The router takes the wires of all others as obstructions (Metal2
+# kept 139,000 of its 267,000 edges on top_r12c), so the layer adjustments go to 0. Five rounds leave
+# some overflow for detailed routing to clear (r13x: 658 edges, 980,000 um of guides for 1,919 nets).
+# The flow's 30 rounds sent nets round the lanes on top_r12c (up to 2.9 mm, setup -10.8 ns after
+# extraction), and 30 rounds with the worst 30% of nets kept direct still gave 1,520,000 um and more
+# violations in the first detailed pass (r13y). -start_incremental is no help: started ahead of repair,
+# repair_timing stopped with GRT-0703 on r13, and with the changed nets' wires destroyed before
+# -end_incremental their tracks stayed taken (88 nets across the lanes on top_r12c).
 set routing_layers {Metal2 Metal3 Metal4 Metal5}
 set adjustments [lmap layer $routing_layers {[[ord::get_db_tech] findLayer $layer] getLayerAdjustment}]
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
 foreach net $changed {
     grt::add_net_to_route $net
 }
-global_route -congestion_iterations 1 -allow_congestion -verbose \
+global_route -congestion_iterations 5 -allow_congestion -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# The router keeps that list for later commands: antenna repair then knew only the changed nets and
-# crashed on the first diode it connected (GlobalRouter::addDirtyNet). Every other net joins the list.
-set listed [dict create]
-foreach net $changed {
-    dict set listed [$net getId] 1
-}
-foreach net [$block getNets] {
-    if {![dict exists $listed [$net getId]]} {
-        grt::add_net_to_route $net
-    }
-}
 lap "global route"
 
 # DETAILED ROUTE
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-                    -verbose 1 -drc_report_iter_step 5]
+# Every detailed route of the ECO sweeps the whole die three times before it touches an old wire (11,
+# 5 and 4 minutes on r13x). Routing stops after the ninth iteration: on r13x the violations fell to
+# 29,359, 4,319, 3,826, 792, 332, 158, 91, 78 and 78, and the stubborn-tile iteration after them had
+# done 40% of its tiles in 11 minutes. The nets in the violations left then lose their wires and are
+# routed again along their guides. That pass is slow to pay off: on r13w its 77 nets turned 92
+# violations into 2,258, 377, 306, 202 and 146 over five iterations (14 minutes). Stopping after the
+# seventh iteration did not help either (r13v, 67 violations, then over 12 minutes in one guide-tile
+# iteration).
+set drc_report $::env(REPORTS_DIR)/6_eco_route_drc.rpt
+set route_args [list -output_drc $drc_report -droute_end_iter 8 -verbose 1 -drc_report_iter_step 5]
+file delete $drc_report
 route_eco {*}$route_args
 lap "detailed route"
 
-# ANTENNA REPAIR
-# The global route above ends with some overflow. Without -allow_congestion, antenna repair marked its
-# guides congested and the next detailed route refused them (DRT-0352).
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas -allow_congestion
-    route_eco {*}$route_args
-    incr rounds
+# NETS LEFT IN VIOLATIONS
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set names [marker_nets $drc_report]
+    if {![llength $names]} {
+        break
+    }
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::warn FLW 965 "pass $pass: [llength $names] nets in the remaining violations are routed again"
+    file delete $drc_report
+    route_eco {*}$route_args -no_pin_access
+    lap "detailed route, pass $pass"
 }
+
+# ANTENNAS
+# No repair here: each round would cost another whole detailed route. The flow's route stage also
+# repairs antennas only at global route, and r13 itself leaves 34 nets in check_antennas.
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+utl::info FLW 964 "[llength [marker_nets $drc_report]] nets left in routing violations"
 if {![design_is_routed]} {
     utl::error FLW 959 "the ECO left nets unrouted"
 }
-lap "antenna repair, $rounds rounds"
 foreach layer $routing_layers adjustment $adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
