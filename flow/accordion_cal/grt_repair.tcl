@@ -37,6 +37,9 @@ adopt_eq_cells 1
 legalize_route_cells
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
+if {![grt::have_routes]} {
+    utl::error FLW 963 "no global routes left after repair"
+}
 estimate_parasitics -global_routing
 report_route_slack "after electrical repair"
 
@@ -52,15 +55,13 @@ estimate_parasitics -global_routing
 report_route_slack "after timing repair"
 
 # ANTENNAS
-# The detailed routes of run top_r13 broke the rule on 34 nets that the global routes had passed, and
-# the detailed router's own antenna rounds stalled there. Diodes go in here against a ratio 20% below
-# the rule's, in two rounds: in a third, the legalizer inside the repair found no site for an output
-# stage flop that a diode displaced in the crowded band (DPL-0036, run top_r13).
-repair_antennas -iterations 2 -ratio_margin 20
-check_placement -verbose
+# No antenna repair here: with overflowed edges left, the global routes were gone after the stock
+# stage's antenna round (EST-0005, second try of run top_r14), and repair_design stopped on the
+# parasitics estimate after it (EST-0104, third try). The lanes' pins carry their diodes from
+# pre_route.tcl, and the rest goes to sign-off's antenna check.
 check_antennas -report_file $::env(REPORTS_DIR)/grt_repair_antennas.log
 if {![grt::have_routes]} {
-    utl::error FLW 963 "no global routes left after antenna repair"
+    utl::error FLW 963 "no global routes left after repair"
 }
 
 # GUIDES FOR DETAILED ROUTING
