@@ -41,3 +41,8 @@ top_r12c,2026-12-25,47f1a3d (route stage on top_r12's tree),signoff run (whole; 
 top_r13,2026-12-25,f0fb113 (first try),global route stopped in antenna repair (DPL-0036 in the band),,,,,,,
 top_r13,2026-12-25,98e415a,global route 0 overflow; detailed route 0 violations after the first pass; the second pass after antenna repair stopped at 99 violations,,,,0,99,,
 top_r13,2026-12-25,this commit (detailed route again without antenna rounds; final),signoff run (partial: no drc; grid routing lvs pass; ir VDD 1.41%; 34 antenna nets),-2.477,,-0.457,0,0,,
+top_r14c,2026-12-25,f76bd39 (tree stage only; trial variant),clock tree with gate and leaf buffers and the early ungated branch delayed (estimate: clock slew 111 ps at typical; port registers within 0.5 ns),-1.064,,0.067,,,,
+top_r14,2026-12-25,1e8c644 (first tries),global route stopped four times (GRT-0116 at 6 overflowed edges; EST-0005 after antenna repair; EST-0104 in repair_design; DPL-0033 off-row cells),,,,6,,,
+top_r14,2026-12-25,f233efd,global route 0 overflow with repair (setup -1.145 ns and hold -0.033 ns on global routes); detailed route stopped at 1902 violations after nine iterations (93 min),-1.145,,-0.033,0,1902,,
+top_r14b,2026-12-25,5bf3d66,global route 6 overflowed edges; repair on global routes then -6.472 ns after the incremental route,-6.472,,0.006,6,,,
+top_r14b,2026-12-25,5bf3d66,signoff run (partial: no drc; grid routing lvs ir pass; VDD drop 0.714%; clock slew 141 ps; 136 antenna nets),-5.311,,-0.596,6,0,,

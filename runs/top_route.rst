@@ -327,3 +327,134 @@ which repair could not buffer (RSZ-0075). None of these figures is confirmed aft
 
 So the ECO stage has no usable routed result, has not been run on top_r13, and nothing from it is
 signed off.
+
+Run top_r14: repair on global routes, wide bridges and the clock gates
+----------------------------------------------------------------------
+
+Run top_r14 starts from the placement of top_r13 (same netlist) and rebuilds the tree, the global route
+and everything after it. What changed, each from a reading of top_r13:
+
+- VDD drop. Sign-off's current map of top_r13 showed the largest single drops in the TopVia2 cuts where
+  the lanes' supply pins met the VDD gap strap: the bridges were as narrow as the pins (2.2 um), so each
+  met the strap with one or two cuts, and the busiest carried 7.2 mA through 1.1 ohm (7.9 mV). Each
+  bridge is now made as wide as its neighbours allow (up to 4 um more on each side, without taking
+  another net's short stripes) and reaches the top of the strap at its final width. The same drop
+  analysis (analyze_power_grid with the six tap sources and top_r13's instance power) on the tree of
+  top_r14 with the supply scripts applied read VDD 0.71% with the wide bridges and 1.32% without; VSS
+  0.50% and VDD_EQ 0.20%.
+- Clock slew. The chop gate (sg13g2_slgcp_1, the kit's only clock gate) drove 171 fF to its tree root,
+  and the chop tree stood at the core's south-west corner with leaf nets reaching u_chop_gen2 1,000 um
+  north. The tree stage now puts a tree buffer beside each clock gate whose output is slow, and a tree
+  buffer in the middle of each cluster of leaf loads more than 250 um from their driver
+  (flow/accordion_cal/clock_gates.tcl; four gate buffers and eight leaf buffers).
+- Port-register skew. u_ctrl_regs/isolate and the reset synchronizers hang on the ungated branch, which
+  arrived 1.16 ns before the latest gated branch while the balance step could only remove delay buffers
+  from it. It now adds tree buffers after the branch's chain when the branch is early (four added).
+- Timing after routing. The cal_ref nets to the lanes came out of detailed routing 4.5 times their
+  estimated length: u_gain_ref's cal_ref[46] net was 262 fF after the tree and 6,144 um and 1,373 fF
+  routed, since its global route went down a channel beside the lanes and along the die's south edge
+  (guides from y = 14 um to 1,166 um). The route stage now repairs on the global routes
+  (flow/accordion_cal/grt_repair.tcl): electrical repair, setup with a 0.3 ns margin and hold, each
+  followed by VDD_EQ adoption, legalization of off-row group cells and an incremental global route,
+  and then two rounds of antenna repair against a ratio 20% below the rule's.
+
+Four tries of the global route step of top_r14 stopped before one ran through:
+
+- With Metal3 at 80% and Metal5 at 95% of their tracks the global route ended with 6 overflowed edges
+  (in the gap and at the region's west edge), and the stock stage's incremental route after power
+  recovery stops on any overflow (GRT-0116).
+- With a wrapper that lets every incremental route accept the overflow, the stock stage's antenna round
+  ran, and the global routes were gone after it (EST-0005 at the next parasitics estimate).
+- With Metal3 and Metal5 at 85% and 100% the global route ended with no overflow (3,544,322 um of wire,
+  3,755,793 um in top_r13), but after the stock antenna round repair_design stopped on the parasitics
+  estimate (EST-0104), as in top_r12b. The antenna repair moved into the flow's own repair.
+- Legalization after repair left three of the region's repair buffers off the rows in the keep-out
+  beside the ring, and the placement check stopped the step (DPL-0033). The repair now returns such
+  cells into the fence and legalizes again.
+
+The fifth try ran through: on global routes, setup went from -1.376 to -1.145 ns and hold from -0.170
+to -0.033 ns (slow, the route stage's margins), with 20 buffers from electrical repair and 314 from setup
+repair (522 cells resized). Hold repair inserted no buffer (RSZ-0064), since it keeps the setup margin of
+0.3 ns on paths that already miss it; two antenna rounds left one net. The detailed route,
+however, crowded the region's west edge (1,357 of 3,032 violations at x 800 to 1,000 um, y 1,100 to
+1,200 um after the fifth iteration) and fell slowly:
+
+| iteration | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 |
+|---|---|---|---|---|---|---|---|---|---|
+| violations, top_r14 | 32,987 | 17,614 | 16,007 | 5,542 | 4,093 | 3,032 | 2,537 | 2,267 | 1,902 |
+| violations, top_r13 | 27,836 | 13,902 | 12,636 | 3,097 | 1,535 | 767 | 514 | 384 | 156 |
+
+It was stopped after 93 minutes at ten threads, and its database was not saved. The extra Metal3 and
+Metal5 tracks at global route are the likely cause, since top_r13 routed the same edge clean in 57
+minutes with 80% and 95%.
+
+Run top_r14b takes the same tree and goes back to 80% and 95%, with incremental routes that accept
+the overflow and no antenna round in the repair (flow/accordion_cal/pre_route.tcl, grt_repair.tcl).
+Its global route ended with 6 overflowed edges, as expected. On global routes it read setup -2.844
+ns, hold -0.914 ns, 52 slew and 18 load misses; electrical repair (84 buffers, 20 resized) took setup
+to -1.523 ns and setup repair (280 buffers, 400 resized) to -1.316 ns before its incremental route
+(hold repair again inserted nothing),
+but after that route the estimate read setup -6.472 ns and 46 slew misses. The incremental global
+route around the overflowed edges detoured some of the repaired nets, as the ECO stage's global routes
+did on top_r12c. top_r14b was routed on regardless, to judge the supply grid and the clock tree by
+sign-off.
+
+The detailed route of top_r14b (fourteen threads, no antenna round) ended with no violation after 50
+minutes (27,619, 12,272, 2,306, 880, 559 violations in the first iterations), and the final stage
+widened 110 straps with 25,239 TopVia2 cuts (`make grt-top droute-top final-top TOP_VARIANT=r14b`).
+
+Sign-off of top_r14b, every group except drc and the function, equivalence and constraint groups
+(`signoff run signoff/accordion_cal.toml -D top_variant=r14b --only placement,macros,grid,routing,
+antenna,lvs,corners,parasitics,slack,clocks,electrical,ir,power -j 10`):
+
+| check | top_r13 | top_r14b |
+|---|---|---|
+| grid, routing, lvs, placement, macros, power | pass | pass (142.35 mW) |
+| ir, VDD | 1.41% (16.9 mV) | **0.714%** (8.56 mV), pass |
+| ir, VSS / VDD_EQ | 0.582% / 0.204% | 0.516% / 0.207% |
+| clock slew, typical | 248 ps (7 pins over) | **141 ps**, pass |
+| port-register skew, clk_adc, slow / typ / fast | 1.019 / 0.667 / 0.540 ns | 1.037 / 0.670 / 0.472 ns |
+| setup, slow, func | -2.477 ns (426 endpoints) | -5.311 ns (239 endpoints) |
+| hold, slow / fast | -0.457 / -0.313 ns | -0.596 / -0.338 ns |
+| electrical | slew 5.16 ns, 1,373 fF, fanout 16 | slew 13.15 ns, 1,942 fF, fanout 16, scan_out[18] unbuffered |
+| antenna | 34 nets | 136 nets |
+
+So the supply grid now meets the drop limit on every rail, fed only at the north taps, and the clock
+slew is met. The ungated branch of the estimate did not hold after routing: u_chop_gen0/chop_sign is
+still 1.04 ns before the mean at slow. Timing, electrical limits and antennas are worse than in
+top_r13, because the incremental global route after repair detoured the repaired nets (the same worst
+path, u_gain_ref's cal_ref into the lanes, now at -5.3 ns) and top_r14b ran no antenna round at all.
+The repair on global routes works where the global route has no overflow (top_r14), but there the
+detailed route did not converge. Both are open.
+
+Own checks on top_r14b's final database:
+
+- make check-domains: PASS, 0 misses, with the rule for antenna diodes changed in this round (a diode
+  on VDD on a VDD_EQ net is allowed, since its diodes clamp to its own rails and stay reverse-biased;
+  a VDD_EQ diode on a VDD net still fails, and the diode fault is still refused). On top_r13 the same
+  check now also reads 0 misses (17 before).
+- make check-upf: FAIL, 3 misses, the same rule by module name (125 of 22,360 u_eq_core cells on VDD,
+  47 of 338 clamp-module cells on VDD_EQ). These are repair buffers named after the module of the net
+  they were put on.
+- Flat timing, the clock report, scan shift and idle power were not run on top_r13 or top_r14b.
+
+ECO stage trials on top_r13
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ECO stage was tried on top_r13's database with sign-off's parasitics (variants r13v to r13z, four
+threads). Its repair read, with estimated wires for the changed nets, setup -1.384 ns (TNS -13.3) and
+hold +0.076 / +0.031 ns (slow / fast), with no slew, load or fanout miss (before: -2.477 ns, 63 slew,
+46 load and 5 fanout misses), by 420 cells added, 361 resized and 25 removed, after which about 1,920
+nets are routed again. None of the routes finished:
+
+- Global route of the changed nets only, five rounds: 658 overflowed edges; the detailed route fell to
+  78 violations after nine iterations and was stopped at 64 minutes (r13x).
+- Thirty rounds with the worst 30% of nets kept direct: more wire (1,520,000 um against 980,000 um)
+  and more violations in the first pass (r13y). Setup repair with no TNS target changed little (r13z).
+- Detailed route capped at nine iterations, then the 77 nets left in violations routed again along
+  their guides: 92 violations after 52 minutes, 146 after the second pass (r13w, stopped).
+
+Each detailed route of the ECO sweeps the whole die three times first (about 11, 5 and 4 minutes), and
+the violations gather between the coefficient table and the region (x 800 to 900 um, y 1,000 to
+1,300 um). The stage (flow/accordion_cal/eco.tcl) now holds the cap and the second pass, and has no
+usable result.
