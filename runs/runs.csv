@@ -46,3 +46,4 @@ top_r14,2026-12-25,1e8c644 (first tries),global route stopped four times (GRT-01
 top_r14,2026-12-25,f233efd,global route 0 overflow with repair (setup -1.145 ns and hold -0.033 ns on global routes); detailed route stopped at 1902 violations after nine iterations (93 min),-1.145,,-0.033,0,1902,,
 top_r14b,2026-12-25,5bf3d66,global route 6 overflowed edges; repair on global routes then -6.472 ns after the incremental route,-6.472,,0.006,6,,,
 top_r14b,2026-12-25,5bf3d66,signoff run (partial: no drc; grid routing lvs ir pass; VDD drop 0.714%; clock slew 141 ps; 136 antenna nets),-5.311,,-0.596,6,0,,
+top_r14b,2026-12-25,5bf3d66,signoff run --only drc (7770 violations; supply vias off grid and overlapping),,,,,7770,,

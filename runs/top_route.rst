@@ -438,6 +438,24 @@ Own checks on top_r14b's final database:
   they were put on.
 - Flat timing, the clock report, scan shift and idle power were not run on top_r13 or top_r14b.
 
+DRC of top_r14b alone (`signoff run signoff/accordion_cal.toml -D top_variant=r14b --only drc -j 3`,
+24 minutes): 7,770 violations. Nearly all lie in the supply shapes that the route stage adds, and none
+of them was judged before this run (top_r13 had no DRC run):
+
+| rule | count | where |
+|---|---|---|
+| topvia2, via1 to via4, topvia1 off the 5 nm grid | 1,000 (report limit), 768 each, 308 | cloned via stacks and tap cuts, e.g. x 2,773 um under the east taps |
+| V1.a to V4.b, TV1.a/b, TV2.a/b | 257 to 298 each, 87 to 126 | overlapping cuts where stacks meet at the taps and in the gap |
+| metal2 to metal5 off grid | 152 to 160 | the same stacks |
+| NW.b | 84 | the region's west edge (x 818 um) |
+| TM2.b, TM2.bR | 15, 13 | the south edge (y 22 um) and long straps |
+| TM1.b | 9 | gap (y 1,063 um) and under the band |
+| M2.b to M5.b | 8 to 10 | x 567 um in the gap |
+
+The Metal4 spacing along the lanes' side edges (136 M4.e in top_r12c) no longer appears. The via
+stacks that supply_spines.tcl clones onto bridges and stripes, and the cuts that supply_straps.tcl
+tiles, need snapping to the manufacturing grid and a spacing test against the cuts already there.
+
 ECO stage trials on top_r13
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

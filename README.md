@@ -40,7 +40,7 @@ Sign-off as a whole has been run on the lane (PASS) and on the routed top (FAIL,
 | top routed with the rebuilt grid | grid, routing, LVS clean | pass, pass, pass; 0 detailed-route violations; antennas 34 nets; DRC not run | top_r13, partial sign-off |
 | top timing, routed top_r13 | met | **fail**: setup -2.477 ns (slow), hold -0.457 ns (slow) and -0.313 ns (fast), output setup -0.593 ns | top_r13, partial sign-off |
 | top IR drop, north taps only, wide bridges | at most 1.1% | **pass**: VDD 0.714% (8.56 mV), VSS 0.516%, VDD_EQ 0.207% | top_r14b, signoff ir (partial run), runs/top_route.rst |
-| top routed with wide bridges and repair on global routes | grid, routing, LVS clean | pass, pass, pass; 0 detailed-route violations after 50 minutes; antennas 136 nets; DRC see below | top_r14b, partial sign-off |
+| top routed with wide bridges and repair on global routes | grid, routing, LVS clean | pass, pass, pass; 0 detailed-route violations after 50 minutes; antennas 136 nets; DRC 7,770 violations (supply vias off grid and overlapping) | top_r14b, partial sign-off and drc |
 | top clock slew and port-register skew | 150 ps; 0.5 ns | slew **141 ps (pass)**; clk_adc port skew 1.037 ns at slow, 0.670 ns at typical (fail) | top_r14b, partial sign-off |
 | top timing, routed top_r14b | met | **fail**: setup -5.311 ns (slow), hold -0.596 ns (slow) and -0.338 ns (fast), output setup -2.226 ns; electrical slew 13.15 ns, 1,942 fF | top_r14b, partial sign-off |
 | top setup on global routes after repair, no overflow | met | -1.145 ns setup, -0.033 ns hold at slow (estimate); its detailed route did not converge (1,902 violations after 93 minutes, stopped) | top_r14, runs/top_route.rst |
@@ -50,7 +50,7 @@ Open items, in order of work:
 - the ECO stage on the routed database (flow/accordion_cal/eco.tcl, `make eco-top`) repairs top_r13 to -1.384 ns setup and positive hold with estimated wires, but none of its detailed routes finished (best 92 violations after 52 minutes), so it has no usable result;
 - electrical misses (slew at the lane-pin diodes, loads up to 1,942 fF, fanout 16 at the clk_cfg root, scan_out[18] without a port buffer) and the clk_adc port-register skew (u_chop_gen0/chop_sign 1.04 ns early at slow);
 - antennas: top_r14b ran no antenna round (136 nets); in top_r13, two rounds at global route left 34 nets after detailed routing, and the detailed router's own rounds stalled at the table's east edge;
-- DRC of the routed top with the rebuilt grid;
+- DRC of the routed top: 7,770 violations on top_r14b, nearly all in the supply shapes that the route stage adds (vias off the 5 nm grid and overlapping cuts in the cloned stacks and tap cuts), plus NWell spacing at the region's west edge;
 - the UPF check's rule by module name (repair buffers named after the module of their net stand on the other rail);
 - `make signoff` (a rebuild from a clean checkout) has not been run through, and flat timing, the clock report, scan shift and idle power were not run on top_r13 or top_r14b;
 - placement and the tree use the name rule for clamp cells that the recorded runs were made with; only the route stage adopts by gate type (flow/accordion_cal/domains.tcl);
