@@ -578,7 +578,8 @@ The peak workload is a full-scale random input with all correlators running and 
 - Lanes route signals on Metal1 to Metal5 and carry their grid on Metal5 (horizontal) and TopMetal1 (vertical), with pins on TopMetal1. The turned SRAMs' Metal4 supply pins then run east to west and are reached from TopMetal1 straps.
 - The top routes signals on Metal1 to Metal5 and uses both TopMetals for power. TopMetal2 straps cross the lanes and join the lanes' TopMetal1 pins, and TopMetal1 trunks run north to south in the channels and margins.
 - VDD enters at six taps and VDD_EQ at four, with ten VSS taps among them. The taps stand in the two stretches of the strip that no SRAM covers (between the region's west edge and the ring, and between the ring and the region's east edge), eight to a stretch: VSS and VDD alternately with two VSS at the east end. Each VDD and VSS tap is a pad on the northmost TopMetal2 strap of its net (VSS at y = 1398 um, VDD at 1386 um), 110 um wide for VDD and 40 um for VSS, reaching up and down from the strap as far as TopMetal2's spacing to the next strap allows. The VDD_EQ taps are 10 um pins on the region's northmost strap (1361 um), above the second and sixth pad of each stretch. The grids themselves carry no pins, so the top's IR analysis is fed only at these taps.
-- The rows of the strip are cut two sites short of the VDD_EQ region's west edge and end at its east edge, so that no row carries rails of both domains. The coefficient table stands one row below the band, where a VDD and a VSS strap both cross its supply pins whole.
+- The rows of the strip are cut five sites short of the VDD_EQ region's west edge and end at its east edge, so that no row carries rails of both domains and the NWells of the two supplies stay 1.8 um apart. The coefficient table stands one row below the band, where a VDD and a VSS strap both cross its supply pins whole.
 - The VDD_EQ region holds no VDD or VSS grid of the core, so the lanes' current has a path of its own to the taps. Each lane supply pin that reaches the lane's north edge is carried on TopMetal1 to its net's strap in the gap between the lanes and the region, on a bridge up to 4 um wider than the pin on each side as its neighbours allow, so that it meets the strap with several rows and columns of TopVia2 cuts, the region's VSS stripes are carried down to the gap's VSS strap, and TopMetal1 spines run under every pad from its net's gap strap to the pad, between the region's and the band's own stripes. Short core stripes in the gap and the band that stand in their way are removed, and each new stripe over those rows takes their via stack down to the rails.
-- At the final stage every VDD and VSS TopMetal2 strap is widened to 6.4 um where its neighbours allow (TopMetal2 stays under its 70% density limit) and gets TopVia2 cuts wherever it crosses TopMetal1 of its net, the lanes' pins included.
+- At the final stage every VDD and VSS TopMetal2 strap is widened to 6.4 um where its neighbours allow (TopMetal2 stays under its 70% density limit), keeping 5 um from lines it runs beside, and gets TopVia2 cuts wherever it crosses TopMetal1 of its net, the lanes' pins included.
+- Every supply shape and via that the flow adds lies on the kit's 5 nm manufacturing grid, and a via or cut is left out where it would come closer than its layer's spacing to one already there.
 - No antenna diode powered by VDD_EQ may sit on a net driven from VDD, because its diode to the dead rail would pull the net down with the rail off. Antenna repair in the region uses layer changes or diodes placed in VDD rows.

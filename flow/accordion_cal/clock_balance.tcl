@@ -9,35 +9,8 @@
 set block [ord::get_db_block]
 set tree_buffer sg13g2_buf_16
 
-proc branch_root {iterm} {
-    set net [$iterm getNet]
-    set leaf [$net getName]
-    while {$net ne "NULL"} {
-        set driver NULL
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
-        if {$driver eq "NULL"} {
-            return "net $leaf"
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match *lgcp* $master]} {
-            return "gate [$inst getName]"
-        }
-        if {[string match delaybuf_* [$inst getName]]} {
-            lappend ::delayed_path [$inst getName]
-            return delayed
-        }
-        if {![string match sg13g2_buf* $master] && ![string match sg13g2_inv* $master]} {
-            return "net $leaf"
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    return "net $leaf"
-}
+# branch_root, shared with the port registers' balance on global routes
+source flow/accordion_cal/port_clock.tcl
 
 proc branch_arrivals {} {
     array set total {}

@@ -223,34 +223,14 @@ repair_design_helper
 lap "repair_design"
 
 # CLOCK ROOT FANOUT
-# repair_design leaves clock nets alone, and the clk_cfg root buffer drives 16 tree buffers against the
-# library's limit of 8. Such a buffer gets a twin beside it, fed from the same net, which takes the
-# eastern half of its loads; both halves keep one buffer stage from the root.
-set limit 8
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
-        continue
-    }
-    set net [[$inst findITerm X] getNet]
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] <= $limit} {
-        continue
-    }
-    set loads [lsort -command {apply {{a b} {expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} $loads]
-    set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_twin]
-    set twin_net [odb::dbNet_create $block [$net getName]_twin]
-    $twin_net setSigType CLOCK
-    $twin_net setNonDefaultRule [$net getNonDefaultRule]
-    $twin setLocation {*}[$inst getLocation]
-    $twin setPlacementStatus PLACED
-    [$twin findITerm A] connect [[$inst findITerm A] getNet]
-    [$twin findITerm X] connect $twin_net
-    foreach iterm [lrange $loads [expr {[llength $loads] / 2}] end] {
-        $iterm disconnect
-        $iterm connect $twin_net
-    }
-    utl::info FLW 956 "[$inst getName] shares its [llength $loads] loads with [$twin getName]"
-}
+source flow/accordion_cal/port_clock.tcl
+split_clock_roots
+
+# PORT REGISTERS' CLOCK
+# Measured here with the extracted parasitics: on global routes the chop branch read 0.23 ns early and
+# after extraction 1.0 ns (runs top_r15b and top_r14b).
+set ::port_clock_buffers 0
+balance_port_clocks eco_port_clock
 
 # TIMING REPAIR
 # Hold keeps 0.03 ns against extracted wires, less than the tree's 0.05 against estimates.

@@ -142,8 +142,9 @@ utl::info FLW 902 "VDD_EQ region holds $members cells"
 # pdngen gives a whole row to the VDD_EQ grid once the row enters the region, so the rows of the strip
 # that run from the core's west edge into the region carried VDD_EQ rails under VDD cells, with no VDD
 # via and one VDD to VDD_EQ short (run top_r12c). Each such row is cut at the region's west edge, with
-# two sites left free outside the region, so that the two rails end apart on Metal1 and no cell stands
-# across the fence. East of the region the rows end at the region's edge: the 9 um left to the core's
+# five sites left free outside the region, so that the two rails end apart on Metal1, no cell stands
+# across the fence, and the NWells of the two supplies keep 1.8 um apart (NW.b1): cells' NWell reaches
+# 0.24 um past their outline, and with two sites the NWells stood 0.48 um apart (168 NW.b, run top_r14b). East of the region the rows end at the region's edge: the 9 um left to the core's
 # edge reach no TopMetal1 trunk (PDN-0179), and hold no cell.
 proc cut_row {row pieces} {
     set block [ord::get_db_block]
@@ -162,7 +163,7 @@ proc cut_row {row pieces} {
         }
     }
 }
-set gap [expr {2 * $site_width}]
+set gap [expr {5 * $site_width}]
 set cut 0
 foreach row [$block getRows] {
     set box [$row getBBox]

@@ -28,6 +28,26 @@ proc report_route_slack {stage} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 5
 report_route_slack "global route"
 
+# CLOCK AND PORT EDITS
+# Measured on the global routes. The new cells are legalized and routed before repair: left where they
+# were made, on no site, the pin access of the first incremental route crashed (signal 11 in
+# updateDirtyPAData, first try of run top_r15b).
+source flow/accordion_cal/port_clock.tcl
+source flow/accordion_cal/port_buffers.tcl
+global_route -start_incremental
+set ::port_clock_buffers 0
+balance_port_clocks
+# A clock root over the fanout limit gets a twin for half its loads (the clk_cfg root drove 16, run
+# top_r14b).
+split_clock_roots
+# An output port that meets logic without a buffer gets one (also done before global routing).
+buffer_bare_outputs
+legalize_route_cells
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_edits.rpt
+estimate_parasitics -global_routing
+report_route_slack "after clock and port edits"
+
 # ELECTRICAL
 # As in the stock stage, the incremental route starts after repair: started before it, repair stopped on
 # the parasitics estimate (EST-0104).
@@ -45,12 +65,22 @@ report_route_slack "after electrical repair"
 
 # SETUP AND HOLD
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -match_cell_footprint -verbose
-repair_timing -hold -setup_margin 0.3 -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
-global_route -start_incremental
-adopt_eq_cells 1
-legalize_route_cells
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
+# Hold repair keeps no setup margin: with the setup margin of 0.3 ns it inserted nothing on paths that
+# already missed that margin (RSZ-0064, run top_r14).
+repair_timing -hold -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+if {[info exists ::env(GRT_REPAIR_REROUTE)] && $::env(GRT_REPAIR_REROUTE)} {
+    # Every net routed again, so that the repaired nets share the overflowed edges with the others
+    # instead of going round them.
+    adopt_eq_cells 1
+    legalize_route_cells
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
+} else {
+    global_route -start_incremental
+    adopt_eq_cells 1
+    legalize_route_cells
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
+}
 estimate_parasitics -global_routing
 report_route_slack "after timing repair"
 

@@ -10,10 +10,47 @@ source flow/accordion_cal/legalize_limit.tcl
 # ended with no overflow, but its detailed route crowded the region's west edge (1,357 of 3,032
 # violations at x 800 to 1,000 um, y 1,100 to 1,200 um after five iterations) and fell by a sixth an
 # iteration.
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.05
+set adjustments [dict create Metal2 0.4 Metal3 0.2 Metal4 0.15 Metal5 0.05]
+if {[info exists ::env(GRT_ADJUSTMENTS)]} {
+    set adjustments [dict merge $adjustments $::env(GRT_ADJUSTMENTS)]
+}
+dict for {layer adjustment} $adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+utl::info FLW 945 "global route layer adjustments: $adjustments"
+if {[info exists ::env(GRT_HOTSPOT)]} {
+    # {x0 y0 x1 y1 {layer adjustment ...}} in um
+    lassign $::env(GRT_HOTSPOT) x0 y0 x1 y1 hot
+    dict for {layer adjustment} $hot {
+        set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment $adjustment
+    }
+    utl::info FLW 946 "region adjustments over $x0 $y0 $x1 $y1 um: $hot"
+}
+
+# ROWS AT THE REGION'S WEST EDGE
+# The floorplan now leaves five sites free west of the VDD_EQ region, so that the NWells of the two
+# supplies keep 1.8 um apart (NW.b1). A placement made with two free sites gets its rows cut back here,
+# and the cells on the cut sites are legalized with the lanes' diodes below.
+set block [ord::get_db_block]
+set fence [lindex [[$block findRegion VDD_EQ] getBoundaries] 0]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_end [expr {[$fence xMin] - 5 * $site_width}]
+set shortened 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] > $row_end && [$box xMax] < [$fence xMin] && [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} {
+        set count [expr {($row_end - [$box xMin]) / [$row getSpacing]}]
+        set name [$row getName]
+        set site [$row getSite]
+        set orient [$row getOrient]
+        lassign [$row getOrigin] x y
+        set spacing [$row getSpacing]
+        odb::dbRow_destroy $row
+        odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $count $spacing
+        incr shortened
+    }
+}
+utl::info FLW 944 "$shortened rows shortened to end five sites west of the VDD_EQ region"
 
 # SUPPLY TAPS AND SPINES
 source flow/accordion_cal/supply_taps.tcl
@@ -28,6 +65,10 @@ source flow/accordion_cal/domains.tcl
 return_off_row_cells
 set ::clamp_by_gate 1
 adopt_eq_cells 1
+
+# OUTPUT PORTS WITHOUT A BUFFER
+source flow/accordion_cal/port_buffers.tcl
+buffer_bare_outputs
 
 # THE LANES' SIDE EDGES
 source flow/accordion_cal/lane_edges.tcl

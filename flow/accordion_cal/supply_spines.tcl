@@ -10,7 +10,7 @@
 # - each tap is widened into a pad that reaches as far towards the neighbouring straps as TopMetal2's
 #   spacing allows, so that the spines join it with many vias.
 # The flow sources this inside a procedure, so the state that the procedures below share is global.
-global tm1 tm2 via tm1_space tm1_shapes stubs stacks removed vias
+global tm1 tm2 via tm1_space tm1_shapes stubs stacks removed vias grid cuts skipped via_space via_outline_cache
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -18,6 +18,21 @@ set tm1 [$tech findLayer TopMetal1]
 set tm2 [$tech findLayer TopMetal2]
 set tm1_space [expr {round(1.7 * $dbu)}]
 set tm2_space [expr {round(2.1 * $dbu)}]
+# TopMetal2 lines wider than 5 um that run side by side for more than 50 um keep 5 um apart (TM2.bR):
+# the 110 um VDD pads stood 2.1 um from the straps above and below them (13 TM2.bR, run top_r14b).
+set tm2_wide_space [expr {round(5.1 * $dbu)}]
+# The kit's manufacturing grid. Every via and shape placed here lies on it: stacks copied to stripe
+# centres off it, and cuts tiled from pads off it, put about 5,000 cuts and 600 metal edges off the grid
+# and made overlapping cuts of different sizes (run top_r14b).
+set grid [expr {round(0.005 * $dbu)}]
+proc snap {value} {
+    global grid
+    return [expr {$grid * round(double($value) / $grid)}]
+}
+proc snap_up {value} {
+    global grid
+    return [expr {$grid * int(ceil(double($value) / $grid))}]
+}
 set core [$block getCoreArea]
 set fence [lindex [[$block findRegion VDD_EQ] getBoundaries] 0]
 
@@ -79,13 +94,109 @@ proc add_vias {swire via x0 y0 x1 y1} {
     set pitch [expr {round(2.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
     set half [expr {round(1.1 * [[ord::get_db_block] getDbUnitsPerMicron])}]
     set count 0
-    for {set x [expr {$x0 + $half}]} {$x + $half <= $x1} {incr x $pitch} {
-        for {set y [expr {$y0 + $half}]} {$y + $half <= $y1} {incr y $pitch} {
-            odb::dbSBox_create $swire $via $x $y STRIPE
-            incr count
+    for {set x [snap_up [expr {$x0 + $half}]]} {$x + $half <= $x1} {incr x $pitch} {
+        for {set y [snap_up [expr {$y0 + $half}]]} {$y + $half <= $y1} {incr y $pitch} {
+            incr count [place_via $swire $via $x $y]
         }
     }
     return $count
+}
+
+# VIAS ALREADY THERE
+# Each via of the supply nets north of the lanes, filed by the layer it starts on in cells of 10 um:
+# TopVia2 by its cut, the others by their whole outline. A via placed here keeps that layer's spacing
+# from all of them, so that a stack copied onto a stripe next to one of the grid's own stacks, or a cut
+# tiled where the grid already has one, is left out (overlapping cuts, run top_r14b).
+set via_space [dict create]
+foreach {layer space} {Metal1 0.3 Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.5 TopMetal1 1.1} {
+    dict set via_space $layer [expr {round($space * $dbu)}]
+}
+set via_outline_cache [dict create]
+set skipped 0
+
+# Outlines of a via placed at (x, y): {layer x0 y0 x1 y1}, one for the via.
+proc via_outline {via x y} {
+    global via_outline_cache
+    set name [$via getName]
+    if {![dict exists $via_outline_cache $name]} {
+        set bottom [[$via getBottomLayer] getName]
+        set u0 {}
+        foreach box [$via getBoxes] {
+            if {$bottom eq "TopMetal1" && [[$box getTechLayer] getType] ne "CUT"} {
+                continue
+            }
+            if {$u0 eq ""} {
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] u0 v0 u1 v1
+            } else {
+                set u0 [expr {min($u0, [$box xMin])}]
+                set v0 [expr {min($v0, [$box yMin])}]
+                set u1 [expr {max($u1, [$box xMax])}]
+                set v1 [expr {max($v1, [$box yMax])}]
+            }
+        }
+        dict set via_outline_cache $name [list $bottom $u0 $v0 $u1 $v1]
+    }
+    lassign [dict get $via_outline_cache $name] bottom u0 v0 u1 v1
+    return [list $bottom [expr {$x + $u0}] [expr {$y + $v0}] [expr {$x + $u1}] [expr {$y + $v1}]]
+}
+
+proc outline_cells {x0 y0 x1 y1} {
+    set cell [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set found {}
+    for {set i [expr {int(floor(double($x0) / $cell))}]} {$i <= int(floor(double($x1) / $cell))} {incr i} {
+        for {set j [expr {int(floor(double($y0) / $cell))}]} {$j <= int(floor(double($y1) / $cell))} {incr j} {
+            lappend found $i,$j
+        }
+    }
+    return $found
+}
+
+proc file_via {via x y} {
+    global cuts
+    lassign [via_outline $via $x $y] layer x0 y0 x1 y1
+    foreach key [outline_cells $x0 $y0 $x1 $y1] {
+        dict lappend cuts $layer,$key [list $x0 $y0 $x1 $y1]
+    }
+}
+
+proc unfile_via {via x y} {
+    global cuts
+    lassign [via_outline $via $x $y] layer x0 y0 x1 y1
+    foreach key [outline_cells $x0 $y0 $x1 $y1] {
+        if {[dict exists $cuts $layer,$key]} {
+            dict set cuts $layer,$key [lsearch -all -inline -not -exact [dict get $cuts $layer,$key] [list $x0 $y0 $x1 $y1]]
+        }
+    }
+}
+
+proc via_fits {via x y} {
+    global cuts via_space
+    lassign [via_outline $via $x $y] layer x0 y0 x1 y1
+    set space [dict get $via_space $layer]
+    foreach key [outline_cells [expr {$x0 - $space}] [expr {$y0 - $space}] [expr {$x1 + $space}] [expr {$y1 + $space}]] {
+        if {![dict exists $cuts $layer,$key]} {
+            continue
+        }
+        foreach other [dict get $cuts $layer,$key] {
+            lassign $other u0 v0 u1 v1
+            if {$u0 < $x1 + $space && $u1 > $x0 - $space && $v0 < $y1 + $space && $v1 > $y0 - $space} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# Places the via if it keeps its spacing, and files it. Returns 1 if placed.
+proc place_via {swire via x y} {
+    global skipped
+    if {![via_fits $via $x $y]} {
+        incr skipped
+        return 0
+    }
+    odb::dbSBox_create $swire $via $x $y STRIPE
+    file_via $via $x $y
+    return 1
 }
 
 set via {}
@@ -131,6 +242,30 @@ foreach name {VDD VSS} {
     }
 }
 
+# The supply vias north of the lanes' edge, filed for the spacing test.
+set cuts [dict create]
+set filed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box yMax] < $lane_top - 5 * $dbu} {
+                continue
+            }
+            set box_via [$box getBlockVia]
+            if {$box_via eq "NULL"} {
+                set box_via [$box getTechVia]
+            }
+            lassign [$box getViaXY] x y
+            file_via $box_via $x $y
+            incr filed
+        }
+    }
+}
+utl::info FLW 942 "$filed supply vias north of the lanes filed for the spacing test"
+
 # TAP PADS
 # Each tap is widened into a pad of the width that the taps were placed for, reaching to the TopMetal2
 # spacing from the nearest other net's strap above and below, and within the core.
@@ -147,17 +282,20 @@ foreach name {VDD VSS} {
         set x1 [expr {$centre + [dict get $tap_pad_width $name] / 2}]
         set bottom [$core yMin]
         set top [$core yMax]
+        set space [expr {$x1 - $x0 > 50 * $dbu ? $tm2_wide_space : $tm2_space}]
         foreach shape $tm2_shapes {
             lassign $shape other u0 v0 u1 v1
-            if {$other eq $name || $u1 + $tm2_space <= $x0 || $u0 - $tm2_space >= $x1} {
+            if {$other eq $name || $u1 + $space <= $x0 || $u0 - $space >= $x1} {
                 continue
             }
             if {$v1 <= [$box yMin]} {
-                set bottom [expr {max($bottom, $v1 + $tm2_space)}]
+                set bottom [expr {max($bottom, $v1 + $space)}]
             } elseif {$v0 >= [$box yMax]} {
-                set top [expr {min($top, $v0 - $tm2_space)}]
+                set top [expr {min($top, $v0 - $space)}]
             }
         }
+        set bottom [snap_up $bottom]
+        set top [expr {$grid * int(floor(double($top) / $grid))}]
         odb::dbBPin_destroy $bpin
         set bpin [odb::dbBPin_create $bterm]
         odb::dbBox_create $bpin $tm2 $x0 $bottom $x1 $top
@@ -224,7 +362,7 @@ foreach shape $shapes {
     if {[dict exists $stacks $name,$zone]} {
         continue
     }
-    set centre [expr {($x0 + $x1) / 2}]
+    set centre [snap [expr {($x0 + $x1) / 2}]]
     set stack {}
     foreach part [lrange $parts 1 end] {
         if {[$part isVia]} {
@@ -296,6 +434,13 @@ proc place_stripe {name x0 x1 y0 y1 {keep_others 0}} {
     }
     foreach key [lsort -unique $in_way] {
         foreach part [dict get $stubs $key] {
+            if {[$part isVia]} {
+                set part_via [$part getBlockVia]
+                if {$part_via eq "NULL"} {
+                    set part_via [$part getTechVia]
+                }
+                unfile_via $part_via {*}[$part getViaXY]
+            }
             odb::dbSBox_destroy $part
         }
         set tm1_shapes [lsearch -all -inline -not -index 6 -exact $tm1_shapes $key]
@@ -305,20 +450,34 @@ proc place_stripe {name x0 x1 y0 y1 {keep_others 0}} {
     set wire [odb::dbSWire_create $net ROUTED]
     odb::dbSBox_create $wire $tm1 $x0 $y0 $x1 $y1 STRIPE
     lappend tm1_shapes [list $name $x0 $y0 $x1 $y1 {} {}]
-    set centre [expr {($x0 + $x1) / 2}]
-    foreach part [concat [dict get $stacks $name,gap] [dict get $stacks $name,band]] {
+    # The stack goes to the stripe's centre on the grid. A rail where any via of the stack would come
+    # closer than its spacing to a via already there keeps none of it: the grid's own stack there, or
+    # the other net's, already stands in the way.
+    set centre [snap [expr {($x0 + $x1) / 2}]]
+    set parts [concat [dict get $stacks $name,gap] [dict get $stacks $name,band]]
+    set blocked {}
+    foreach part $parts {
         if {[lindex $part 0] eq "via"} {
             lassign $part - part_via dx y
-            if {$y > $y0 && $y < $y1} {
-                odb::dbSBox_create $wire $part_via [expr {$centre + $dx}] $y STRIPE
+            if {$y > $y0 && $y < $y1 && ![via_fits $part_via [expr {$centre + $dx}] $y]} {
+                lappend blocked $y
+            }
+        }
+    }
+    foreach part $parts {
+        if {[lindex $part 0] eq "via"} {
+            lassign $part - part_via dx y
+            if {$y > $y0 && $y < $y1 && $y ni $blocked} {
+                place_via $wire $part_via [expr {$centre + $dx}] $y
             }
         } else {
             lassign $part - layer dx0 v0 dx1 v1
-            if {$v0 >= $y0 && $v1 <= $y1} {
+            if {$v0 >= $y0 && $v1 <= $y1 && [llength [lmap y $blocked {expr {$y >= $v0 && $y <= $v1 ? $y : [continue]}}]] == 0} {
                 odb::dbSBox_create $wire $layer [expr {$centre + $dx0}] $v0 [expr {$centre + $dx1}] $v1 STRIPE
             }
         }
     }
+    incr ::skipped_rails [llength [lsort -unique $blocked]]
     incr vias [crossing_vias $wire $net $x0 $x1 $y0 $y1]
     return 1
 }
@@ -342,6 +501,7 @@ proc place_spines {name x0 x1 y0 y1} {
 set removed 0
 set vias 0
 set spines 0
+set ::skipped_rails 0
 foreach pad $pads {
     lassign $pad name x0 - x1 pad_top
     lassign [dict get $gap_strap $name] - strap_bottom
@@ -408,7 +568,7 @@ foreach shape $tm1_shapes {
     if {$name eq "VSS" && $key eq "" && $box ne "" && ![$box isVia] && abs($y0 - $gap_top) < $dbu \
             && $x0 >= [$fence xMin] && $x1 <= [$fence xMax] && ![dict exists $done $x0]} {
         dict set done $x0 1
-        incr extended [place_stripe VSS $x0 $x1 $strap_bottom [expr {$y0 + 1}]]
+        incr extended [place_stripe VSS $x0 $x1 $strap_bottom [expr {$y0 + $grid}]]
     }
 }
 set region_strap 0
@@ -427,3 +587,4 @@ foreach pad $pads {
 }
 utl::info FLW 936 "$extended VSS stripes of the region carried down to the gap strap, $band_spines spines over the band"
 utl::info FLW 937 "$vias TopVia2 cuts added, $removed short stripes removed"
+utl::info FLW 943 "$skipped vias and cuts left out for their spacing to vias already there, and $::skipped_rails rails of copied stacks"

@@ -12,6 +12,10 @@ set tm1 [$tech findLayer TopMetal1]
 set tm2 [$tech findLayer TopMetal2]
 set cut_layer [$tech findLayer TopVia2]
 set tm2_space [expr {round(2.1 * $dbu)}]
+# A strap wider than 5 um keeps 5 um from lines it runs beside for more than 50 um (TM2.bR, recommended):
+# at 2.1 um, 13 such places in run top_r14b. Every strap here is long, so the widening keeps that space.
+set tm2_wide_space [expr {round(5.1 * $dbu)}]
+set grid [expr {round(0.005 * $dbu)}]
 set cut_space [expr {round(1.06 * $dbu)}]
 set widest [expr {round(6.4 * $dbu)}]
 
@@ -121,19 +125,26 @@ foreach strap $tm2_shapes {
     set growth [expr {($widest - ($y1 - $y0)) / 2}]
     foreach shape $tm2_shapes {
         lassign $shape other u0 v0 u1 v1
-        if {$other eq $name || $u1 + $tm2_space <= $x0 || $u0 - $tm2_space >= $x1} {
+        # Shapes of the net's own that the strap overlaps merge with it; one beside it needs the spacing
+        # as any other (a VDD strap widened to 0.77 um from a shorter VDD strap, TM2.b, run top_r14b).
+        if {$u1 + $tm2_wide_space <= $x0 || $u0 - $tm2_wide_space >= $x1 || $shape eq $strap} {
+            continue
+        }
+        if {$other eq $name && $v1 > $y0 && $v0 < $y1} {
             continue
         }
         set shared [long_strap $shape]
         if {$v1 <= $y0} {
-            set room [expr {$shared ? ($y0 - $v1 - $tm2_space) / 2 : $y0 - $v1 - $tm2_space}]
+            set room [expr {$shared ? ($y0 - $v1 - $tm2_wide_space) / 2 : $y0 - $v1 - $tm2_wide_space}]
         } elseif {$v0 >= $y1} {
-            set room [expr {$shared ? ($v0 - $y1 - $tm2_space) / 2 : $v0 - $y1 - $tm2_space}]
+            set room [expr {$shared ? ($v0 - $y1 - $tm2_wide_space) / 2 : $v0 - $y1 - $tm2_wide_space}]
         } else {
             set room 0
         }
         set growth [expr {min($growth, $room)}]
     }
+    # On the manufacturing grid.
+    set growth [expr {$grid * int(floor(double($growth) / $grid))}]
     set bottom [expr {$y0 - $growth}]
     set top [expr {$y1 + $growth}]
     if {$growth > 0} {
@@ -182,8 +193,8 @@ foreach strap $tm2_shapes {
         # Centred in the overlap, so that a second run finds the same places taken.
         set columns [expr {($right - $left - 2 * $half) / $pitch + 1}]
         set rows [expr {($high - $low - 2 * $half) / $pitch + 1}]
-        set first_x [expr {($left + $right - ($columns - 1) * $pitch) / 2}]
-        set first_y [expr {($low + $high - ($rows - 1) * $pitch) / 2}]
+        set first_x [expr {$grid * round(($left + $right - ($columns - 1) * $pitch) / (2.0 * $grid))}]
+        set first_y [expr {$grid * round(($low + $high - ($rows - 1) * $pitch) / (2.0 * $grid))}]
         for {set column 0} {$column < $columns} {incr column} {
             for {set row 0} {$row < $rows} {incr row} {
                 set x [expr {$first_x + $column * $pitch}]

@@ -39,7 +39,11 @@ proc add_taps {net layer xs half} {
     $bterm setSigType [$net getSigType]
     $bterm setIoType INOUT
     foreach x $xs {
+        # On the 10 nm grid, so that the pad's edges, and the spines and cuts tiled from them, lie on the
+        # kit's 5 nm manufacturing grid (tap centres off it put 1,000 TopVia2 cuts off the grid, run top_r14b).
         set x [expr {min(max($x, [$strap xMin] + $half), [$strap xMax] - $half)}]
+        set step [expr {round(0.01 * [$block getDbUnitsPerMicron])}]
+        set x [expr {$step * round(double($x) / $step)}]
         set bpin [odb::dbBPin_create $bterm]
         odb::dbBox_create $bpin $layer [expr {$x - $half}] [$strap yMin] [expr {$x + $half}] [$strap yMax]
         $bpin setPlacementStatus FIRM

@@ -1,0 +1,42 @@
+# OUTPUT PORTS WITHOUT A BUFFER
+# Scan stitching after the port buffers left scan_out[18] driven straight from its chain's last register
+# (sign-off's port_buffers check, run top_r14b). Such an output gets a buffer beside its pin; the
+# caller's next legalization places it. Run again, it finds none.
+proc buffer_bare_outputs {} {
+    set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+    set bare 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+            continue
+        }
+        set name [string map {[ _ ] _} [$bterm getName]]
+        set buffer [odb::dbInst_create $block $buffer_master port_buffer_$name]
+        set port_net [odb::dbNet_create $block port_buffer_${name}_net]
+        $bterm connect $port_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $port_net
+        set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set core [$block getCoreArea]
+        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr bare
+    }
+    utl::info FLW 949 "$bare output ports without a buffer got one"
+}
