@@ -477,6 +477,7 @@ The top has three timing modes: func (equalizer on), bypass (equalizer off and i
 The lane has func and shift.
 Each reset is synchronized once at the top with asynchronous assertion and synchronous release, and the lane's rst_adc_n is timed as a synchronous input.
 The register port crosses into clk_adc through a four-phase handshake with held data, and each side aborts its transfer when it sees the other side in reset.
+At the top, clk_adc's branches are balanced behind their clock gates after the tree is built, and again where the port registers are measured: each clock gate whose port registers arrive more than 0.125 ns before the mean of all clk_adc port registers gets tree buffers ahead of its clock pin, on the global routes and, with extracted parasitics, in the ECO stage. A clock buffer that drives more than eight loads gets a twin for half of them.
 
 Scan uses mux-D flops and clock gates with a test enable.
 Chains stay within one clock domain, the lanes' chains are stitched at lane level on their own scan ports, and chains from the VDD_EQ region leave it through a clamp.

@@ -89,6 +89,11 @@ report_route_slack "after timing repair"
 # stage's antenna round (EST-0005, second try of run top_r14), and repair_design stopped on the
 # parasitics estimate after it (EST-0104, third try). The lanes' pins carry their diodes from
 # pre_route.tcl, and the rest goes to sign-off's antenna check.
+if {[info exists ::env(GRT_ANTENNA_JUMPERS)] && $::env(GRT_ANTENNA_JUMPERS) > 0} {
+    # Jumpers only: they move a net's wire up a layer near the gate and add no cell, so nothing needs
+    # a site or a supply domain.
+    repair_antennas -jumper_only -allow_congestion -iterations $::env(GRT_ANTENNA_JUMPERS) -ratio_margin 10
+}
 check_antennas -report_file $::env(REPORTS_DIR)/grt_repair_antennas.log
 if {![grt::have_routes]} {
     utl::error FLW 963 "no global routes left after repair"
