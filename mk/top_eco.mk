@@ -2,6 +2,7 @@
 # Repairs timing and electrical limits on a routed top (TOP_VARIANT) with the parasitics that sign-off
 # extracted from it (ECO_SPEF_DIR, its parasitics folder), and writes the result as the fill stage of a
 # new variant (ECO_VARIANT), from which the flow's own final report and GDS steps continue.
+# ECO_SCOPE=clock limits it to the clock edits (clock root twins, port registers' balance).
 ECO_VARIANT ?=
 ECO_SPEF_DIR ?=
 ECO_RESULTS = build/results/ihp-sg13g2/accordion_cal/$(ECO_VARIANT)

@@ -476,3 +476,52 @@ Each detailed route of the ECO sweeps the whole die three times first (about 11,
 the violations gather between the coefficient table and the region (x 800 to 900 um, y 1,000 to
 1,300 um). The stage (flow/accordion_cal/eco.tcl) now holds the cap and the second pass, and has no
 usable result.
+
+Run top_r15: supply shapes on the grid, clock and port edits, and the global-route trials
+-----------------------------------------------------------------------------------------
+
+Runs top_r15a to top_r15i start from the tree of top_r14c (top_r14b's 4_cts.odb, same netlist) and
+rebuild the global route and everything after it. What changed in the route stage, each from a
+reading of top_r14b (commits 8274b87 and 97a86ca):
+
+- DRC of the supply shapes (7,770 violations in top_r14b). The tap centres, pads, copied via stacks,
+  tiled TopVia2 cuts and strap widening now lie on the kit's 5 nm grid. Every via and cut that
+  supply_spines.tcl places is first tested against the supply vias already north of the lanes (TopVia2
+  by its cut, the others by their outline, with 0.3 to 1.1 um of spacing), and a rail of a copied stack
+  that would meet one is left out whole. Straps widen by up to 5.1 um less than their neighbours'
+  distance (TM2.bR) and count the net's own shorter straps beside them (TM2.b at y = 22 um); pads
+  wider than 50 um keep 5.1 um from other nets' straps. On top_r14b's tree the scripts place 2,349
+  spine cuts (2,888 before), leave out 197 vias and 125 rails, and an own count of Via1 to TopVia2
+  north of the lanes finds no via off the grid and no two cuts closer than their layer's spacing (0 of
+  248,166 cuts; on top_r14b's final database the same count finds 289 to 671 per layer).
+- NWell spacing at the region's west edge (168 NW.b): the cells' NWell reaches 0.24 um past their
+  outline, so two free sites left the two supplies' NWells 0.48 um apart. The floorplan now leaves five
+  sites (NWells 1.92 um apart, NW.b1 asks 1.8 um), and the route stage cuts the rows of an older
+  floorplan back (84 rows, 78 cells legalized off the cut sites).
+- Port-register skew: the route stage measures the clk_adc port registers on the global routes and puts
+  tree buffers ahead of a clock gate whose port registers are early (flow/accordion_cal/port_clock.tcl).
+  On the global routes the chop branch read only 0.19 to 0.23 ns early, where sign-off of top_r14b read
+  1.04 ns (the flow's own extraction of top_r14b read the chop registers' clock at 3.114 ns, sign-off
+  3.194 ns), so the same balance also runs in the ECO stage with extracted parasitics.
+- The clk_cfg root buffer (fanout 16) gets a twin for half its loads, scan_out[18] gets a port buffer,
+  hold repair keeps no setup margin, and the final stage renames combinational cells whose name prefix
+  names the other supply domain (172 on top_r14b's final database, whose power-intent check then
+  passes).
+
+Global-route trials (five or four threads each, make grt-top with the variables shown):
+
+| run | layer adjustments (Metal3, Metal5) and other settings | result |
+|---|---|---|
+| top_r15a | 0.15, 0.0; window x 790 to 1,010, y 1,070 to 1,230 um at 0.6/0.4/0.35/0.25 | stopped: still in the first route's overflow rounds after 13 min |
+| top_r15b | 0.2, 0.05; every net routed again after repair | first try crashed in the pin access of the first incremental route (signal 11, new cells not yet legalized); second: -2.155 ns, -2.646 ns after electrical repair, -4.144 ns and 44 slew misses after timing repair and the full route |
+| top_r15c | as top_r15a, routed again after repair | stopped with top_r15a |
+| top_r15d | 0.15, 0.0 | no overflow; -1.348 ns, after repair -1.179 ns setup, -0.030 ns hold, no slew or load miss (294 buffers, 507 resized, 6 hold buffers) |
+| top_r15e | 0.15, 0.0; window at 0.5/0.25/0.25/0.1 | stopped: still in the first route's overflow rounds after 35 min |
+| top_r15f | as top_r15d, three jumper-only antenna rounds | as top_r15d; antenna violations on global routes 144 before the rounds, 61 after (95 jumpers on 86 nets) |
+| top_r15g | as top_r15d, one free site right of each of 2,183 cells in x 818 to 1,010, y 1,066 to 1,310 um | -4.073 ns before repair, -21.517 ns and 156 slew misses after it: not used, and the padding is not in the flow |
+| top_r15h | 0.15, 0.0; window x 790 to 1,010, y 1,066 to 1,310 um at Metal3 0.2, Metal5 0.05; jumpers | stopped: still in the first route's overflow rounds after 17 min |
+| top_r15i | 0.2, 0.05 (the committed setting); jumpers | no overflow at the end; -2.155 ns, after repair -2.803 ns setup, -0.008 ns hold, 31 slew and 7 load misses; 90 jumpers, 80 antenna nets left on global routes |
+
+The window adjustments aimed at the region's west edge, where top_r14's detailed route crowded: the
+cells there stand at 74% to 78% utilization (0.58 further east), and the global route could not
+route the window with fewer tracks.

@@ -219,7 +219,12 @@ set pins_before [net_pins $cells_before]
 # Nets that repair changes are estimated from their placement, the others keep their extracted
 # parasitics. With the source left unset, repair took every changed net to have no wire at all (EST-0027).
 est::set_parasitics_src placement
-repair_design_helper
+# ECO_SCOPE=clock makes only the clock edits below (clock root twins and the port registers' balance),
+# so that few nets are routed again.
+set ::eco_repair [expr {![info exists ::env(ECO_SCOPE)] || $::env(ECO_SCOPE) ne "clock"}]
+if {$::eco_repair} {
+    repair_design_helper
+}
 lap "repair_design"
 
 # CLOCK ROOT FANOUT
@@ -235,10 +240,12 @@ balance_port_clocks eco_port_clock
 # TIMING REPAIR
 # Hold keeps 0.03 ns against extracted wires, less than the tree's 0.05 against estimates.
 set setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-lap "setup repair"
-repair_timing -hold -hold_margin 0.03 -setup_margin $setup_margin -verbose
-lap "hold repair"
+if {$::eco_repair} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+    lap "setup repair"
+    repair_timing -hold -hold_margin 0.03 -setup_margin $setup_margin -verbose
+    lap "hold repair"
+}
 report_corner_slacks "after repair, changed nets estimated"
 
 # VDD_EQ MEMBERSHIP

@@ -77,7 +77,13 @@ proc shorten_facing_ends {layer_name space} {
             if {[dict exists $moved $box] || [dict exists $moved $upper_box]} {
                 continue
             }
-            if {$other eq $net || $u1 <= $x0 || $u0 >= $x1 || $v0 < $y1 || $v0 - $y1 >= $space} {
+            if {$other eq $net || $v0 < $y1 || $v0 - $y1 >= $space} {
+                continue
+            }
+            # Ends side by side count by their corners' distance (1.58 um for stripes 0.4 um apart,
+            # four TM1.b in run top_r15i).
+            set apart [expr {max(0, $u0 - $x1, $x0 - $u1)}]
+            if {$apart * $apart + ($v0 - $y1) * ($v0 - $y1) >= $space * $space} {
                 continue
             }
             if {!$upper_is_via && ![via_within $near $other $u0 $u1 $v0 [expr {$y1 + $space}]]} {
