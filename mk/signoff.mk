@@ -3,6 +3,10 @@
 # project's own checks. Takes hours, so it stays out of CI.
 .PHONY: signoff build-all
 
+# The routed top gets the clock ECO with sign-off's own parasitics (the port registers' balance, which
+# the estimates before extraction misjudge), and sign-off and the own checks judge that variant.
+SIGNOFF_TOP_VARIANT = $(TOP_VARIANT)_clock
+
 build-all:
 	$(MAKE) place-lane
 	$(MAKE) cts-lane
@@ -14,6 +18,10 @@ build-all:
 	$(MAKE) cts-top
 	$(MAKE) route-top
 	$(MAKE) final-top
+	signoff run signoff/accordion_cal.toml -D top_variant=$(TOP_VARIANT) --only parasitics -j 8 \
+	    --out build/signoff_parasitics_$(TOP_VARIANT)
+	$(MAKE) eco-top ECO_VARIANT=$(SIGNOFF_TOP_VARIANT) ECO_SCOPE=clock \
+	    ECO_SPEF_DIR=build/signoff_parasitics_$(TOP_VARIANT)/parasitics
 
 signoff: build-all
-	scripts/signoff.sh
+	TOP_VARIANT=$(SIGNOFF_TOP_VARIANT) scripts/signoff.sh

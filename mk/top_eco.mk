@@ -19,6 +19,8 @@ eco-top:
 	    [ -r $$file ] || { echo "MISS eco-top: missing file $$file"; missing=1; }; \
 	done; [ $$missing -eq 0 ]
 	mkdir -p $(ECO_RESULTS)
+	# The synthesized netlist goes along, since sign-off's equivalence and design groups read it there.
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
 	$(ECO_FLOW) ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_RESULTS)/6_final.sdc ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 	    ECO_OUT=$(ECO_RESULTS) RUN_SCRIPT=flow/accordion_cal/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

@@ -47,3 +47,11 @@ top_r14,2026-12-25,f233efd,global route 0 overflow with repair (setup -1.145 ns 
 top_r14b,2026-12-25,5bf3d66,global route 6 overflowed edges; repair on global routes then -6.472 ns after the incremental route,-6.472,,0.006,6,,,
 top_r14b,2026-12-25,5bf3d66,signoff run (partial: no drc; grid routing lvs ir pass; VDD drop 0.714%; clock slew 141 ps; 136 antenna nets),-5.311,,-0.596,6,0,,
 top_r14b,2026-12-25,5bf3d66,signoff run --only drc (7770 violations; supply vias off grid and overlapping),,,,,7770,,
+top_r15b,2026-12-25,8274b87,global route 0.2/0.05 with every net routed again after repair (-4.144 ns and 44 slew misses on global routes),-4.144,,-0.306,0,,,
+top_r15d,2026-12-25,8274b87,global route 0.15/0.0 no overflow with repair (-1.179 ns and -0.030 ns hold on global routes); detailed route stopped at 579 violations after twelve iterations (140 min),-1.179,,-0.030,0,579,,
+top_r15g,2026-12-25,8274b87,global route as top_r15d with one free site beside 2183 cells at the region's west edge (-21.517 ns after repair; not used),-21.517,,-0.229,0,,,
+top_r15i,2026-12-25,97a86ca,global route 0.2/0.05 with repair and three jumper rounds (-2.803 ns on global routes); detailed route 0 violations (85 min at five threads),-2.803,,-0.008,0,0,,
+top_r15i,2026-12-25,97a86ca,signoff run (partial: no drc; grid routing lvs ir pass; VDD drop 0.743%; port skew 0.887 ns; 97 antenna nets),-2.215,,-0.486,0,0,514531,
+top_r15i,2026-12-25,97a86ca,signoff run --only drc (5 violations: TM1.b),,,,,5,,
+top_r15k,2026-12-25,56defb6,ECO_SCOPE=clock on top_r15i with sign-off parasitics; signoff run (partial: clocks pass with port skew 0.286 ns; 96 antenna nets),-2.343,,-0.026,0,0,514939,
+top_r15k,2026-12-25,56defb6,signoff run --only drc (0 violations),,,,,0,,

@@ -525,3 +525,88 @@ Global-route trials (five or four threads each, make grt-top with the variables 
 The window adjustments aimed at the region's west edge, where top_r14's detailed route crowded: the
 cells there stand at 74% to 78% utilization (0.58 further east), and the global route could not
 route the window with fewer tracks.
+
+The detailed route of top_r15d (ten threads) fell like top_r14's and was stopped after twelve
+iterations and 140 minutes:
+
+| iteration | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 | 11 | 12 |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| violations, top_r15d | 32,098 | 17,646 | 15,662 | 5,097 | 3,321 | 2,078 | 1,858 | 1,470 | 1,253 | 1,137 | 672 | 654 | 579 |
+| violations, top_r15i | 28,706 | 12,514 | 2,232 | 905 | 207 | 147 | 64 | 62 | 36 | 36 | 7 | 7 | 2, then 0 |
+
+At its fifth iteration 826 of top_r15d's 2,078 violations lay at x 800 to 1,000 um, y 1,000 to
+1,300 um (the region's west edge) and most of the rest in the gap, along the lanes' bridges. The
+detailed route of top_r15i (five threads) ended with no violation after 85 minutes
+(`make grt-top droute-top final-top TOP_VARIANT=r15i NUM_CORES=5 GRT_ANTENNA_JUMPERS=3`, commit 97a86ca); its final
+stage widened 107 straps with 25,125 cuts and renamed 173 cells to their supply's domain.
+
+Sign-off of top_r15i, every group except drc and the function, equivalence and constraint groups
+(`signoff run signoff/accordion_cal.toml -D top_variant=r15i --only placement,macros,grid,routing,
+antenna,lvs,corners,parasitics,slack,clocks,electrical,ir,power -j 10`), and drc alone (`--only drc -j
+4`, 16 minutes):
+
+| check | top_r14b | top_r15i |
+|---|---|---|
+| drc | 7,770 violations | **5** (TM1.b: two pairs of stripe ends 0.4 um apart under the band, one notch in the gap) |
+| grid, routing, lvs, placement, macros, power | pass | pass (142.46 mW) |
+| ir, VDD / VSS / VDD_EQ | 0.714% / 0.516% / 0.207% | 0.743% / 0.527% / 0.205% (pass) |
+| setup, slow, func | -5.311 ns (239 endpoints) | -2.215 ns (280 endpoints; u_eq_core/difference_out[52] to u_out_stage) |
+| setup, typical | -1.424 ns | met |
+| output setup, slow | -2.226 ns | -1.159 ns (dec_data[63]) |
+| hold, slow / fast | -0.596 / -0.338 ns | -0.486 / -0.289 ns (chop_sign to u_gain_ref's scan input) |
+| port-register skew, clk_adc, slow | 1.037 ns | 0.887 ns (the chop registers) |
+| clock slew, typical | 141 ps | 103 ps |
+| electrical | slew 13.15 ns, 1,942 fF, fanout 16, scan_out[18] | slew 7.86 ns (u_ctrl_regs/place7218, the lanes' pin diodes), 1,639 fF; fanout and port buffers pass |
+| antenna | 136 nets | 97 nets |
+
+The eq_core path is a chain of small cells on long wires between the region and the band: the
+difference register's Q (sdfrbpq_1) drives 182 fF, a buf_2 520 fF, an a21oi_1, the clamp's nand2_2 and
+inv_1 and three cells of out_stage 110 to 210 fF each, about 1 ns a stage at slow. The flow's repair on
+global routes read the whole design at -1.179 ns to -2.803 ns, and the paths that sign-off finds worst
+are those whose routed wires came out longest.
+
+ECO stage on top_r15i
+^^^^^^^^^^^^^^^^^^^^^
+
+Two ECOs ran on top_r15i's database with sign-off's parasitics (ECO_SPEF_DIR=build/signoff_top_r15i/
+parasitics). Read with those, the ECO stage's timer agreed with sign-off (slow setup -2.215 ns, hold
+-0.486 ns) and measured the chop registers 0.87 ns before the mean of clk_adc's port registers.
+
+- top_r15k (ECO_SCOPE=clock, four threads): nine tree buffers ahead of the chop gate and one ahead of
+  the equalizer's gate; eleven nets routed again, no detailed-route violation left; the final stage
+  then shortened the two pairs of stripe ends and raised the one bridge (commit 56defb6).
+- top_r15j (the whole ECO, seven threads): electrical, setup and hold repair with the same clock edits,
+  292 cells added, 233 resized, 12 removed, -1.452 ns setup and positive hold with the changed nets
+  estimated; 1,263 nets routed again.
+
+Sign-off of top_r15k (same groups as top_r15i, eight threads):
+
+| check | top_r15i | top_r15k |
+|---|---|---|
+| port-register skew, clk_adc, slow / typical / fast | 0.887 / 0.568 / - ns | **0.286 / 0.223 / 0.174 ns (pass)** |
+| clocks (the whole group) | open | **pass**; only the stale pending row is left |
+| hold, slow / fast | -0.486 / -0.289 ns | met / -0.026 ns (one endpoint, u_eq_bypass to u_eq_core) |
+| setup, slow, func | -2.215 ns | -2.343 ns (266 endpoints, same eq_core path) |
+| output setup, slow | -1.159 ns | -1.059 ns |
+| ir, VDD | 0.743% | 0.744% (pass) |
+| grid, routing, lvs, placement, macros, power | pass | pass (142.69 mW) |
+| electrical, antenna | as top_r15i | as top_r15i (96 nets) |
+
+DRC of top_r15k alone (`signoff run signoff/accordion_cal.toml -D top_variant=r15k --only drc -j 3`,
+21 minutes): **no violation** of the deck's 862 rules; the GDS holds every shape and cell of the
+database. The pending drc row is removed. Sign-off groups of top_r15k that pass: placement, macros,
+grid, routing, lvs, corners, parasitics, clocks, ir, power and drc. Open: slack, electrical, antenna.
+
+Own checks on top_r15k's final database (`make check-domains check-upf clock-top check-scan-top
+timing-flat TOP_VARIANT=r15k`):
+
+- check-domains: PASS, 0 misses (the buffer, bypass and diode faults refused).
+- check-upf: PASS (the sense, elements and syntax faults refused); on top_r15i too.
+- clock-top: PASS (the open clock pin refused). At slow, clk_adc's 3,339 top registers take 3.810 to
+  4.812 ns (mean 4.093), the lanes' registers stand 1.09 to 1.22 ns before that mean, and the top
+  SRAMs' clocks lead their registers by 0.030 ns (table) and -0.070 ns (ring).
+- check-scan-top: PASS, 5 chains shifted (105, 571, 571, 1,098 and 1,099 flops), the swapped chain
+  refused.
+- timing-flat: FAIL, 5 misses: func and bypass setup -2.352 ns at slow (TNS -436.4 and -418.3 ns, the
+  worst through a lane's pins), hold -0.031 ns at fast; shift met (+5.455 ns setup).
+- Idle power was not run on top_r15k.

@@ -12,7 +12,7 @@ source scripts/steps.sh
 
 # SIGN-OFF COMMAND
 step signoff-lane signoff run signoff/cal_lane.toml -j 8
-step signoff-top signoff run signoff/accordion_cal.toml -j 8
+step signoff-top signoff run signoff/accordion_cal.toml -D top_variant="${TOP_VARIANT:-base}" -j 8
 
 # OWN CHECKS
 step check-floorplan make check-floorplan

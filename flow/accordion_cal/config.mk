@@ -74,6 +74,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # the stock stage: after the stock repair's diodes and jumpers, repair_design stopped on the parasitics
 # estimate (EST-0104, runs top_r12b and top_r14).
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+# The flow's own repair ends with three jumper-only antenna rounds (no cells, so no site or supply domain
+# is needed): 144 violations on global routes became 61 in run top_r15f and 80 were left in top_r15i.
+export GRT_ANTENNA_JUMPERS ?= 3
 # No antenna rounds after detailed routing: in run top_r13 the first pass ended with no violation, and
 # after the round's 53 diodes the second pass stayed at 99 shorts between the table and the region for
 # eight stubborn iterations (about 10 minutes each). The antennas that are left go to sign-off's check.

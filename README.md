@@ -4,9 +4,9 @@ Accordion-CAL is the background offset, gain and bandwidth-mismatch calibrator b
 Four hardened lane partitions (cal_lane) correct offset and gain and find the chop alignment of each sub-ADC, and the top level (accordion_cal) runs a time-varying equalizer on a switched supply (VDD_EQ) across the interleaved stream.
 The block takes and delivers four 12-bit samples per cycle (560 MS/s) with a fixed latency of 12 cycles, and holds ten SRAM macros.
 
-![Final top level, run top_r14b: cells, macros, the VDD_EQ region and keep-outs (wires not drawn)](doc/images/top_routed.png)
+![Final top level, run top_r15k: cells, macros, the VDD_EQ region and keep-outs](doc/images/top_routed.png)
 
-The design is **not signed off**. The lane passes its whole sign-off (SIGNOFF PASS, run lane_r6, recorded in runs/signoff.csv). The top was routed to GDS with no detailed-route violation (run top_r12c), and its first whole sign-off run fails: setup -2.355 ns and hold -0.316 ns at slow, a VDD grid that is not in one piece, one VDD to VDD_EQ short, 32% VSS drop and electrical misses (runs/top_route.rst; the misses stand in signoff/pending). Run top_r13 rebuilds the top's supply grid from the floorplan on (rows cut at the region's edge, the table's VDD vias, tap pads, bridges and spines from the lanes to the taps, wide straps) and routes to GDS with no violation; its sign-off without DRC passes grid, routing and LVS, VSS and VDD_EQ drop within 1.1%, and fails VDD drop (1.41%), antennas (34 nets), timing and electrical limits (runs/top_route.rst). Run top_r14b adds wide bridges from the lanes' supply pins, clock-gate and leaf buffers in the tree, and repair on the global routes; its sign-off without DRC passes grid, routing, LVS, the drop on every rail (VDD 0.714%) and the clock slew, and fails timing (setup -5.311 ns, since the incremental global route after repair detoured the repaired nets), electrical limits, port-register skew and antennas (136 nets) (runs/top_route.rst). The RTL is frozen (doc/plan.rst, RTL freeze). Every open item is listed below.
+The design is **not signed off**. The lane passes its whole sign-off (SIGNOFF PASS, run lane_r6, recorded in runs/signoff.csv). The top was routed to GDS with no detailed-route violation (run top_r12c), and its first whole sign-off run fails: setup -2.355 ns and hold -0.316 ns at slow, a VDD grid that is not in one piece, one VDD to VDD_EQ short, 32% VSS drop and electrical misses (runs/top_route.rst; the misses stand in signoff/pending). Run top_r13 rebuilds the top's supply grid from the floorplan on (rows cut at the region's edge, the table's VDD vias, tap pads, bridges and spines from the lanes to the taps, wide straps) and routes to GDS with no violation; its sign-off without DRC passes grid, routing and LVS, VSS and VDD_EQ drop within 1.1%, and fails VDD drop (1.41%), antennas (34 nets), timing and electrical limits (runs/top_route.rst). Run top_r14b adds wide bridges from the lanes' supply pins, clock-gate and leaf buffers in the tree, and repair on the global routes; its sign-off without DRC passes grid, routing, LVS, the drop on every rail (VDD 0.714%) and the clock slew, and fails timing (setup -5.311 ns, since the incremental global route after repair detoured the repaired nets), electrical limits, port-register skew and antennas (136 nets) (runs/top_route.rst). Run top_r15i puts the route stage's supply shapes on the manufacturing grid with a spacing test, cuts the rows five sites short of the region and adds jumper antenna rounds and clock and port edits on the global routes; its DRC falls from 7,770 violations to 5. Run top_r15k, the clock ECO on it with sign-off's parasitics and the final stage's TopMetal1 fixes, passes DRC (0 violations), the whole clocks group (port-register skew 0.286 ns), grid, routing, LVS, IR drop on every rail, placement, macros and power. The top still fails setup (-2.343 ns at slow on the eq_core to out_stage path), one fast hold endpoint (-0.026 ns), electrical limits and antennas (96 nets) (runs/top_route.rst). The RTL is frozen (doc/plan.rst, RTL freeze). Every open item is listed below.
 
 ## Targets and results
 
@@ -33,8 +33,8 @@ Sign-off as a whole has been run on the lane (PASS) and on the routed top (FAIL,
 | four-state reset and power cycle | no unknown output; match within 2,000 cycles | pass, pass | `make check-reset-x check-powercycle-x` at fab5cce |
 | idle standard-cell power | at most 15% of full load | 8.31% (synthesized top netlist with the routed top's SPEF where names match, routed lanes, typical corner, 78.7% of pins traced; an estimate). The routed top's own netlist did not build in the activity bench (Verilator internal error in V3Localize) | top_r12c, `make idle-power TOP_VARIANT=r12b POWER_TOP_NETLIST=...1_2_yosys.v` |
 | flat timing across the hierarchy | met | **fail**: func and bypass setup -2.357 ns at slow, hold -0.109 ns (slow) and -0.085 ns (fast), extracted SPEF of the routed top and lanes | top_r12c, `make timing-flat TOP_VARIANT=r12b` |
-| scan shift through every chain | every chain whole | lane 4 chains (lane_r6); routed top 5 chains shifted (105, 571, 571, 1,098, 1,099 flops), both faults refused | `make check-scan-lane`, `make check-scan-top TOP_VARIANT=r12b` (top_r12c) |
-| isolation and power domains | every VDD_EQ net into VDD through a clamp | check-domains **pass** (0 misses; a VDD diode on a VDD_EQ net is now allowed, a VDD_EQ diode on a VDD net is not); the UPF check **fails** by module name (3 misses: 125 u_eq_core repair buffers on VDD, 47 clamp-module buffers on VDD_EQ) | top_r14b, `make check-domains check-upf TOP_VARIANT=r14b` |
+| scan shift through every chain | every chain whole | lane 4 chains (lane_r6); routed top 5 chains shifted (105, 571, 571, 1,098, 1,099 flops), the swapped-chain fault refused | `make check-scan-lane`, `make check-scan-top TOP_VARIANT=r15k` (top_r15k) |
+| isolation and power domains | every VDD_EQ net into VDD through a clamp | check-domains **pass** (0 misses); the UPF check **passes** since the final stage renames cells to the domain of their supply (173 on top_r15i) | top_r15i and top_r15k, `make check-domains check-upf TOP_VARIANT=r15k` |
 | top IR drop, north taps only (1.1%) | at most 1.1% | **fail**: VSS 32.4% (389 mV); VDD not judged, since its grid is cut | top_r12c, signoff ir |
 | top IR drop with the rebuilt supply grid | at most 1.1% | **fail**: VDD 1.41% (16.9 mV); VSS and VDD_EQ pass. Own estimate beforehand: VDD 0.63%, VSS 0.28% | top_r13, signoff ir (partial run), runs/top_route.rst |
 | top routed with the rebuilt grid | grid, routing, LVS clean | pass, pass, pass; 0 detailed-route violations; antennas 34 nets; DRC not run | top_r13, partial sign-off |
@@ -44,15 +44,19 @@ Sign-off as a whole has been run on the lane (PASS) and on the routed top (FAIL,
 | top clock slew and port-register skew | 150 ps; 0.5 ns | slew **141 ps (pass)**; clk_adc port skew 1.037 ns at slow, 0.670 ns at typical (fail) | top_r14b, partial sign-off |
 | top timing, routed top_r14b | met | **fail**: setup -5.311 ns (slow), hold -0.596 ns (slow) and -0.338 ns (fast), output setup -2.226 ns; electrical slew 13.15 ns, 1,942 fF | top_r14b, partial sign-off |
 | top setup on global routes after repair, no overflow | met | -1.145 ns setup, -0.033 ns hold at slow (estimate); its detailed route did not converge (1,902 violations after 93 minutes, stopped) | top_r14, runs/top_route.rst |
+| top DRC with the supply shapes on the grid | no violation | top_r15i: 5 (TM1.b), from 7,770 on top_r14b; top_r15k, whose final stage shortens the two stripe pairs and fills the notch: **0 (pass)**, 862 rules | top_r15i and top_r15k, `signoff run --only drc` |
+| top routed, route stage with jumpers | grid, routing, LVS clean | pass, pass, pass; 0 detailed-route violations (85 minutes at five threads); antennas 97 nets; IR VDD 0.743%, VSS 0.527%, VDD_EQ 0.205% | top_r15i, partial sign-off |
+| top clocks after the clock ECO | clock slew 150 ps, port-register skew 0.5 ns | **pass**: slew 103 ps, clk_adc port skew 0.286 ns (slow), 0.223 ns (typical), 0.174 ns (fast) | top_r15k, partial sign-off |
+| top timing after the clock ECO | met | **fail**: setup -2.343 ns (slow, 266 endpoints; typical met), output setup -1.059 ns, hold met at slow and -0.026 ns at fast (one endpoint); electrical slew 7.86 ns, 1,639 fF | top_r15k, partial sign-off |
+| flat timing across the hierarchy, after the clock ECO | met | **fail**: func and bypass setup -2.352 ns at slow, hold -0.031 ns at fast; shift met | top_r15k, `make timing-flat TOP_VARIANT=r15k` |
+| top clock report after the clock ECO | no miss | pass: clk_adc insertion 3.810 to 4.812 ns at slow, the lanes' registers 1.09 to 1.22 ns before the top's mean, top SRAM leads 0.030 and -0.070 ns | top_r15k, `make clock-top TOP_VARIANT=r15k` |
 
 Open items, in order of work:
-- the top's timing after routing: repair on global routes needs a global route without overflow, but with the extra Metal3 and Metal5 tracks that give one (top_r14) the detailed route crowds the region's west edge and does not converge; with overflow (top_r14b) the incremental route after repair detours the repaired nets (setup -5.311 ns, the cal_ref nets into the lanes); hold repair there inserts nothing while setup misses its margin; the eq_core difference path misses by about 1.1 ns in every estimate; the top's two SRAMs have no clock lead;
-- the ECO stage on the routed database (flow/accordion_cal/eco.tcl, `make eco-top`) repairs top_r13 to -1.384 ns setup and positive hold with estimated wires, but none of its detailed routes finished (best 92 violations after 52 minutes), so it has no usable result;
-- electrical misses (slew at the lane-pin diodes, loads up to 1,942 fF, fanout 16 at the clk_cfg root, scan_out[18] without a port buffer) and the clk_adc port-register skew (u_chop_gen0/chop_sign 1.04 ns early at slow);
-- antennas: top_r14b ran no antenna round (136 nets); in top_r13, two rounds at global route left 34 nets after detailed routing, and the detailed router's own rounds stalled at the table's east edge;
-- DRC of the routed top: 7,770 violations on top_r14b, nearly all in the supply shapes that the route stage adds (vias off the 5 nm grid and overlapping cuts in the cloned stacks and tap cuts), plus NWell spacing at the region's west edge;
-- the UPF check's rule by module name (repair buffers named after the module of their net stand on the other rail);
-- `make signoff` (a rebuild from a clean checkout) has not been run through, and flat timing, the clock report, scan shift and idle power were not run on top_r13 or top_r14b;
+- the top's setup after routing: -2.343 ns at slow on top_r15k, worst on the eq_core difference path into out_stage (small cells on long wires between the region and the band, about 1 ns a stage), and in bypass on u_lane2's bus_rdata into u_ctrl_regs (-2.110 ns); output setup on dec_data[63] (-1.059 ns); one fast hold endpoint (-0.026 ns). The ECO stage's whole repair (top_r15j) reached -1.452 ns with estimated wires; its routed result is in runs/top_route.rst;
+- the route stage's two settings: with Metal3 and Metal5 at 85% and 100% of their tracks, repair on global routes reaches about -1.2 ns but the detailed route crowds the region's west edge (top_r14 and top_r15d, stopped at 1,902 and 579 violations), where the cells stand at 74% to 78% utilization; with 80% and 95% the detailed route converges (top_r15i, 85 minutes) and the estimate after repair reads -2.8 ns;
+- electrical misses (slew up to 7.86 ns at u_ctrl_regs/place7218 and the lanes' pin diodes, loads up to 1,639 fF) and antennas (96 nets after three jumper rounds; diodes are not placed by the route stage's repair);
+- the top SRAMs' clock lead (R10): 0.030 ns (table) and -0.070 ns (ring) at slow on top_r15k;
+- `make signoff` (a rebuild from a clean checkout, now with the clock ECO) has not been run through, and idle power was not run on the current routed top;
 - placement and the tree use the name rule for clamp cells that the recorded runs were made with; only the route stage adopts by gate type (flow/accordion_cal/domains.tcl);
 - the pa5 placement hooks (commit fab5cce), which failed detailed placement with the new RTL.
 
