@@ -609,4 +609,8 @@ timing-flat TOP_VARIANT=r15k`):
   refused.
 - timing-flat: FAIL, 5 misses: func and bypass setup -2.352 ns at slow (TNS -436.4 and -418.3 ns, the
   worst through a lane's pins), hold -0.031 ns at fast; shift met (+5.455 ns setup).
-- Idle power was not run on top_r15k.
+- idle-power: PASS, 8.31% of full load (limit 15%), the synthesized top
+  netlist with top_r15k's SPEF where names match and the routed lanes, typical corner, 78.7% of pins
+  traced (`make idle-power TOP_VARIANT=r15k POWER_TOP_NETLIST=build/results/ihp-sg13g2/accordion_cal/
+  r15k/1_2_yosys.v POWER_THREADS=4`); the idle window inside a frame was refused. It is an estimate,
+  not the routed netlist's own activity.

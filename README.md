@@ -31,7 +31,7 @@ Sign-off as a whole has been run on the lane (PASS) and on the routed top (FAIL,
 | coverage, lines and branches | 90% | passed at both levels | `signoff run --only coverage` (CI) |
 | mutants, all and control | 85% of 30, 70% of 20 | top 26/30 and 15/20 at fab5cce; lane 26/30, 17/20 | `signoff run --only mutants` |
 | four-state reset and power cycle | no unknown output; match within 2,000 cycles | pass, pass | `make check-reset-x check-powercycle-x` at fab5cce |
-| idle standard-cell power | at most 15% of full load | 8.31% (synthesized top netlist with the routed top's SPEF where names match, routed lanes, typical corner, 78.7% of pins traced; an estimate). The routed top's own netlist did not build in the activity bench (Verilator internal error in V3Localize) | top_r12c, `make idle-power TOP_VARIANT=r12b POWER_TOP_NETLIST=...1_2_yosys.v` |
+| idle standard-cell power | at most 15% of full load | 8.31% (synthesized top netlist with the routed top's SPEF where names match, routed lanes, typical corner, 78.7% of pins traced; an estimate), the same on top_r12c and top_r15k; the idle window inside a frame refused. The routed top's own netlist did not build in the activity bench on top_r12c (Verilator internal error in V3Localize) and was not tried on top_r15k | top_r15k, `make idle-power TOP_VARIANT=r15k POWER_TOP_NETLIST=...r15k/1_2_yosys.v` |
 | flat timing across the hierarchy | met | **fail**: func and bypass setup -2.357 ns at slow, hold -0.109 ns (slow) and -0.085 ns (fast), extracted SPEF of the routed top and lanes | top_r12c, `make timing-flat TOP_VARIANT=r12b` |
 | scan shift through every chain | every chain whole | lane 4 chains (lane_r6); routed top 5 chains shifted (105, 571, 571, 1,098, 1,099 flops), the swapped-chain fault refused | `make check-scan-lane`, `make check-scan-top TOP_VARIANT=r15k` (top_r15k) |
 | isolation and power domains | every VDD_EQ net into VDD through a clamp | check-domains **pass** (0 misses); the UPF check **passes** since the final stage renames cells to the domain of their supply (173 on top_r15i) | top_r15i and top_r15k, `make check-domains check-upf TOP_VARIANT=r15k` |
@@ -56,7 +56,7 @@ Open items, in order of work:
 - the route stage's two settings: with Metal3 and Metal5 at 85% and 100% of their tracks, repair on global routes reaches about -1.2 ns but the detailed route crowds the region's west edge (top_r14 and top_r15d, stopped at 1,902 and 579 violations), where the cells stand at 74% to 78% utilization; with 80% and 95% the detailed route converges (top_r15i, 85 minutes) and the estimate after repair reads -2.8 ns;
 - electrical misses (slew up to 7.86 ns at u_ctrl_regs/place7218 and the lanes' pin diodes, loads up to 1,639 fF) and antennas (96 nets after three jumper rounds; diodes are not placed by the route stage's repair);
 - the top SRAMs' clock lead (R10): 0.030 ns (table) and -0.070 ns (ring) at slow on top_r15k;
-- `make signoff` (a rebuild from a clean checkout, now with the clock ECO) has not been run through, and idle power was not run on the current routed top;
+- `make signoff` (a rebuild from a clean checkout, now with the clock ECO) has not been run through, and idle power on the current top is still an estimate from the synthesized netlist;
 - placement and the tree use the name rule for clamp cells that the recorded runs were made with; only the route stage adopts by gate type (flow/accordion_cal/domains.tcl);
 - the pa5 placement hooks (commit fab5cce), which failed detailed placement with the new RTL.
 
