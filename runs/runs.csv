@@ -55,3 +55,4 @@ top_r15i,2026-12-25,97a86ca,signoff run (partial: no drc; grid routing lvs ir pa
 top_r15i,2026-12-25,97a86ca,signoff run --only drc (5 violations: TM1.b),,,,,5,,
 top_r15k,2026-12-25,56defb6,ECO_SCOPE=clock on top_r15i with sign-off parasitics; signoff run (partial: clocks pass with port skew 0.286 ns; 96 antenna nets),-2.343,,-0.026,0,0,514939,
 top_r15k,2026-12-25,56defb6,signoff run --only drc (0 violations),,,,,0,,
+top_r15j,2026-12-25,56defb6,whole ECO on top_r15i (-1.452 ns with changed nets estimated); detailed route 84 violations after eight iterations then 173 in the second pass (stopped),-1.452,,0.033,,173,,

@@ -614,3 +614,10 @@ timing-flat TOP_VARIANT=r15k`):
   traced (`make idle-power TOP_VARIANT=r15k POWER_TOP_NETLIST=build/results/ihp-sg13g2/accordion_cal/
   r15k/1_2_yosys.v POWER_THREADS=4`); the idle window inside a frame was refused. It is an estimate,
   not the routed netlist's own activity.
+
+The whole ECO, top_r15j, did not finish. Its detailed route of the 1,263 changed nets (seven threads)
+fell to 26,612, 3,789, 656, 210, 116, 95, 93 and 84 violations over eight iterations (86 minutes,
+the stage's cap), and the second pass over the 43 nets left in violations stood at 857, 184 and 173
+violations after three iterations; it was stopped there and nothing from it is signed off. Its repair
+(292 cells added, 233 resized, 12 removed) had read -1.452 ns setup and positive hold at both corners
+with the changed nets estimated.

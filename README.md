@@ -52,7 +52,7 @@ Sign-off as a whole has been run on the lane (PASS) and on the routed top (FAIL,
 | top clock report after the clock ECO | no miss | pass: clk_adc insertion 3.810 to 4.812 ns at slow, the lanes' registers 1.09 to 1.22 ns before the top's mean, top SRAM leads 0.030 and -0.070 ns | top_r15k, `make clock-top TOP_VARIANT=r15k` |
 
 Open items, in order of work:
-- the top's setup after routing: -2.343 ns at slow on top_r15k, worst on the eq_core difference path into out_stage (small cells on long wires between the region and the band, about 1 ns a stage), and in bypass on u_lane2's bus_rdata into u_ctrl_regs (-2.110 ns); output setup on dec_data[63] (-1.059 ns); one fast hold endpoint (-0.026 ns). The ECO stage's whole repair (top_r15j) reached -1.452 ns with estimated wires; its routed result is in runs/top_route.rst;
+- the top's setup after routing: -2.343 ns at slow on top_r15k, worst on the eq_core difference path into out_stage (small cells on long wires between the region and the band, about 1 ns a stage), and in bypass on u_lane2's bus_rdata into u_ctrl_regs (-2.110 ns); output setup on dec_data[63] (-1.059 ns); one fast hold endpoint (-0.026 ns). The ECO stage's whole repair (top_r15j) reached -1.452 ns with estimated wires, but its detailed route of the 1,263 changed nets stood at 84 violations after eight iterations and was stopped in its second pass;
 - the route stage's two settings: with Metal3 and Metal5 at 85% and 100% of their tracks, repair on global routes reaches about -1.2 ns but the detailed route crowds the region's west edge (top_r14 and top_r15d, stopped at 1,902 and 579 violations), where the cells stand at 74% to 78% utilization; with 80% and 95% the detailed route converges (top_r15i, 85 minutes) and the estimate after repair reads -2.8 ns;
 - electrical misses (slew up to 7.86 ns at u_ctrl_regs/place7218 and the lanes' pin diodes, loads up to 1,639 fF) and antennas (96 nets after three jumper rounds; diodes are not placed by the route stage's repair);
 - the top SRAMs' clock lead (R10): 0.030 ns (table) and -0.070 ns (ring) at slow on top_r15k;
