@@ -57,6 +57,7 @@ Open items, in order of work:
 - electrical misses (slew up to 7.86 ns at u_ctrl_regs/place7218 and the lanes' pin diodes, loads up to 1,639 fF) and antennas (96 nets after three jumper rounds; diodes are not placed by the route stage's repair);
 - the top SRAMs' clock lead (R10): 0.030 ns (table) and -0.070 ns (ring) at slow on top_r15k;
 - `make signoff` (a rebuild from a clean checkout, now with the clock ECO) has not been run through, and idle power on the current top is still an estimate from the synthesized netlist;
+- the recorded top runs start from top_r13's placement and top_r14c's tree: the floorplan's five-site row cut and the corner rule for TopMetal1 ends now stand in the floorplan scripts too, but a top built from a fresh floorplan with them has not been routed (the route and final stages apply both to the older placement);
 - placement and the tree use the name rule for clamp cells that the recorded runs were made with; only the route stage adopts by gate type (flow/accordion_cal/domains.tcl);
 - the pa5 placement hooks (commit fab5cce), which failed detailed placement with the new RTL.
 
