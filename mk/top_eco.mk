@@ -2,7 +2,10 @@
 # Repairs timing and electrical limits on a routed top (TOP_VARIANT) with the parasitics that sign-off
 # extracted from it (ECO_SPEF_DIR, its parasitics folder), and writes the result as the fill stage of a
 # new variant (ECO_VARIANT), from which the flow's own final report and GDS steps continue.
-# ECO_SCOPE=clock limits it to the clock edits (clock root twins, port registers' balance).
+# ECO_SCOPE=clock limits it to the clock edits (clock root twins, port registers' balance);
+# ECO_SCOPE=electrical adds electrical and hold repair; ECO_SCOPE=all (the default) adds setup repair.
+# ECO_ANTENNA_DIODES=1 puts a diode at each pin where check_antennas finds a violation on the routed
+# database. ECO_DRT_END_ITER caps the detailed route's iterations (8 unless given).
 ECO_VARIANT ?=
 ECO_SPEF_DIR ?=
 ECO_RESULTS = build/results/ihp-sg13g2/accordion_cal/$(ECO_VARIANT)

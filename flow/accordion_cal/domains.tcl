@@ -67,10 +67,23 @@ proc place_in_fence {inst x y} {
     set x [expr {$x - [$master getWidth] / 2}]
     set y [expr {$y - [$master getHeight] / 2}]
 
-    # Below the ring and its keep-out, where the ring's own pins pull it.
-    foreach macro [$block getInsts] {
+    # Below the ring and its keep-out, where the ring's own pins pull it. Only a macro inside the fence
+    # counts: with every macro counted, the lanes below the fence sent each cell placed here at an x over a
+    # lane to the fence's southern row (1,237 group cells in its southern 34 um on top_r15k). The macros are
+    # looked up once a session.
+    if {![info exists ::fence_macros]} {
+        set ::fence_macros {}
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {[[$inst getMaster] isBlock] && [$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax]
+                && [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} {
+                lappend ::fence_macros $inst
+            }
+        }
+    }
+    foreach macro $::fence_macros {
         set box [$macro getBBox]
-        if {[[$macro getMaster] isBlock] && [$box xMin] < $x && $x < [$box xMax] && $y > [$box yMin] - 4 * [$site getHeight]} {
+        if {[$box xMin] < $x && $x < [$box xMax] && $y > [$box yMin] - 4 * [$site getHeight]} {
             set y [expr {[$box yMin] - 4 * [$site getHeight]}]
         }
     }
@@ -234,4 +247,93 @@ proc return_off_row_cells {} {
     if {[llength $left]} {
         utl::warn FLW 924 "[llength $left] other cells off the rows: [lrange $left 0 9]"
     }
+}
+
+# A cell that joins no group but stands inside the fence (a repair buffer on an always-on net that
+# crosses the region) is put just outside the fence, on the side (north strip, band below, west of it or
+# the strip east of it) nearest to its pins in sum, before legalization. Left to legalization, such
+# buffers went to the nearest free site, up to 550 um away: on top_r15k wire7912, the buffer ahead of
+# output dec_data[63], stood in the band at x 1931 um for a port at x 1343 um on the north edge.
+proc place_outside_fence {names} {
+    set block [ord::get_db_block]
+    set fence [lindex [[$block findRegion VDD_EQ] getBoundaries] 0]
+    set core [$block getCoreArea]
+    set site [[lindex [$block getRows] 0] getSite]
+    set moved 0
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst getGroup] ne "NULL"} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMax] <= [$fence xMin] || [$box xMin] >= [$fence xMax]
+            || [$box yMax] <= [$fence yMin] || [$box yMin] >= [$fence yMax]} {
+            continue
+        }
+        set points {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[$other getInst] ne $inst} {
+                    set other_box [[$other getInst] getBBox]
+                    lappend points [expr {([$other_box xMin] + [$other_box xMax]) / 2}] \
+                        [expr {([$other_box yMin] + [$other_box yMax]) / 2}]
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                set bterm_box [$bterm getBBox]
+                lappend points [expr {([$bterm_box xMin] + [$bterm_box xMax]) / 2}] \
+                    [expr {([$bterm_box yMin] + [$bterm_box yMax]) / 2}]
+            }
+        }
+        if {![llength $points]} {
+            continue
+        }
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        set sum_x 0
+        set sum_y 0
+        foreach {x y} $points {
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [expr {[llength $points] / 2}]
+        set mid_x [expr {min(max($sum_x / $count, [$fence xMin]), [$fence xMax] - $width)}]
+        set mid_y [expr {min(max($sum_y / $count, [$fence yMin]), [$fence yMax] - $height)}]
+        # Each side with the direction in which its position is rounded to the site grid (away from the
+        # fence).
+        set candidates [list \
+            $mid_x [$fence yMax] 0 1 \
+            $mid_x [expr {[$fence yMin] - $height}] 0 0 \
+            [expr {[$fence xMin] - $width}] $mid_y 0 0 \
+            [$fence xMax] $mid_y 1 0]
+        set best {}
+        set best_cost {}
+        foreach {x y up_x up_y} $candidates {
+            set step_x [$site getWidth]
+            set step_y [$site getHeight]
+            set x [expr {[$core xMin] + $step_x * (($x - [$core xMin] + $up_x * ($step_x - 1)) / $step_x)}]
+            set y [expr {[$core yMin] + $step_y * (($y - [$core yMin] + $up_y * ($step_y - 1)) / $step_y)}]
+            if {$x < [$core xMin] || $x + $width > [$core xMax] || $y < [$core yMin] || $y + $height > [$core yMax]} {
+                continue
+            }
+            set cost 0
+            foreach {px py} $points {
+                incr cost [expr {abs($px - $x - $width / 2) + abs($py - $y - $height / 2)}]
+            }
+            if {$best_cost eq "" || $cost < $best_cost} {
+                set best_cost $cost
+                set best [list $x $y]
+            }
+        }
+        if {![llength $best]} {
+            continue
+        }
+        $inst setLocation {*}$best
+        incr moved
+    }
+    utl::info FLW 968 "$moved always-on cells inside the fence put beside it, nearest their pins"
 }

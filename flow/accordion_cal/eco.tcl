@@ -92,6 +92,61 @@ proc join_fence_cells {names} {
     utl::info FLW 953 "$joined new cells inside the fence join the VDD_EQ group"
 }
 
+# ANTENNA DIODES
+# check_antennas on the routed database (the check that sign-off runs) names the gate pins where a net
+# breaks an antenna rule. Each such pin gets a diode (sg13g2_antennanp) on its cell's place, in its cell's
+# group; a pin of an SRAM gets one in the row band below the macro's keep-out, under the pin. The nets
+# then differ in their pins and are routed again with the others that the ECO changes.
+proc add_antenna_diodes {report} {
+    set block [ord::get_db_block]
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    check_antennas -report_file $report
+    set stream [open $report]
+    set pairs {}
+    set net ""
+    set pin ""
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^Net: (\S+)} $line match name]} {
+            set net [string map {\\ {}} $name]
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line match name]} {
+            set pin $name
+        } elseif {[string match *(VIOLATED)* $line]} {
+            lappend pairs [list $net $pin]
+        }
+    }
+    close $stream
+    set pairs [lsort -unique $pairs]
+    set added 0
+    foreach pair $pairs {
+        lassign $pair net_name pin
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        set net [$block findNet $net_name]
+        if {$inst eq "NULL" || $net eq "NULL"} {
+            utl::error FLW 969 "antenna report names $pin on $net_name, which the database does not hold"
+        }
+        if {[[$inst getMaster] isBlock]} {
+            set pin_box [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getBBox]
+            set x [$pin_box xMin]
+            set y [expr {[[$inst getBBox] yMin] - 4 * $row_height}]
+            set group [expr {[string match u_eq_core/* [$inst getName]] ? [$block findGroup VDD_EQ] : "NULL"}]
+        } else {
+            lassign [$inst getLocation] x y
+            set group [$inst getGroup]
+        }
+        set cell [odb::dbInst_create $block $diode eco_diode_$added]
+        if {$group ne "NULL"} {
+            $group addInst $cell
+        }
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+        incr added
+    }
+    utl::info FLW 970 "$added antenna diodes at [llength $pairs] pins where check_antennas found a violation"
+}
+
 # Legalizes the cells that differ from the given states, with every other placed cell locked. Where a
 # changed cell finds no free site (the five rows north of the fence between the two SRAMs' bands are
 # full), the locked cells around it are freed and legalization runs again with a wider reach each time.
@@ -215,13 +270,25 @@ remove_fillers
 set cells_before [cell_states]
 set pins_before [net_pins $cells_before]
 
+# ECO_ANTENNA_DIODES=1 adds a diode at each pin where the routed nets break an antenna rule.
+if {[info exists ::env(ECO_ANTENNA_DIODES)] && $::env(ECO_ANTENNA_DIODES)} {
+    add_antenna_diodes $::env(REPORTS_DIR)/6_eco_antennas_before.log
+    lap "antenna diodes"
+}
+
 # ELECTRICAL REPAIR
 # Nets that repair changes are estimated from their placement, the others keep their extracted
 # parasitics. With the source left unset, repair took every changed net to have no wire at all (EST-0027).
 est::set_parasitics_src placement
 # ECO_SCOPE=clock makes only the clock edits below (clock root twins and the port registers' balance),
-# so that few nets are routed again.
-set ::eco_repair [expr {![info exists ::env(ECO_SCOPE)] || $::env(ECO_SCOPE) ne "clock"}]
+# so that few nets are routed again; ECO_SCOPE=electrical adds electrical and hold repair but no setup
+# repair; ECO_SCOPE=all (the default) repairs all three.
+set ::eco_scope [expr {[info exists ::env(ECO_SCOPE)] && $::env(ECO_SCOPE) ne "" ? $::env(ECO_SCOPE) : "all"}]
+if {$::eco_scope ni {clock electrical all}} {
+    utl::error FLW 966 "ECO_SCOPE is $::eco_scope, not one of clock, electrical or all"
+}
+set ::eco_repair [expr {$::eco_scope ne "clock"}]
+utl::info FLW 967 "ECO scope: $::eco_scope"
 if {$::eco_repair} {
     repair_design_helper
 }
@@ -240,9 +307,11 @@ balance_port_clocks eco_port_clock
 # TIMING REPAIR
 # Hold keeps 0.03 ns against extracted wires, less than the tree's 0.05 against estimates.
 set setup_margin $::env(SETUP_SLACK_MARGIN)
-if {$::eco_repair} {
+if {$::eco_scope eq "all"} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
     lap "setup repair"
+}
+if {$::eco_repair} {
     repair_timing -hold -hold_margin 0.03 -setup_margin $setup_margin -verbose
     lap "hold repair"
 }
@@ -254,6 +323,7 @@ set new_cells [lmap name [dict keys $cells_repaired] {expr {[dict exists $cells_
 set ::clamp_by_gate 1
 join_fence_cells $new_cells
 adopt_eq_cells 1
+place_outside_fence $new_cells
 
 # LEGALIZATION OF NEW AND CHANGED CELLS
 # Legalization leaves group cells that repair put into the keep-out beside the ring where they are;
@@ -322,7 +392,8 @@ lap "global route"
 # seventh iteration did not help either (r13v, 67 violations, then over 12 minutes in one guide-tile
 # iteration).
 set drc_report $::env(REPORTS_DIR)/6_eco_route_drc.rpt
-set route_args [list -output_drc $drc_report -droute_end_iter 8 -verbose 1 -drc_report_iter_step 5]
+set end_iter [expr {[info exists ::env(ECO_DRT_END_ITER)] ? $::env(ECO_DRT_END_ITER) : 8}]
+set route_args [list -output_drc $drc_report -droute_end_iter $end_iter -verbose 1 -drc_report_iter_step 5]
 file delete $drc_report
 route_eco {*}$route_args
 lap "detailed route"

@@ -66,6 +66,20 @@ return_off_row_cells
 set ::clamp_by_gate 1
 adopt_eq_cells 1
 
+# GROUP CELLS FAR FROM THEIR NEIGHBOURS
+# GRT_RECENTRE=1 moves the VDD_EQ group's combinational cells to the median of their neighbours before
+# global routing (flow/accordion_cal/recentre.tcl); always-on cells stay, since the strips west of and
+# around the fence are full (with them, legalization moved cells up to 672 um).
+if {[info exists ::env(GRT_RECENTRE)] && $::env(GRT_RECENTRE)} {
+    source flow/accordion_cal/recentre.tcl
+    recentre_cells 3 30 12 1
+    detailed_placement
+    if {[llength [off_row_cells]]} {
+        return_off_row_cells
+        detailed_placement
+    }
+}
+
 # OUTPUT PORTS WITHOUT A BUFFER
 source flow/accordion_cal/port_buffers.tcl
 buffer_bare_outputs
