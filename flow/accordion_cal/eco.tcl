@@ -108,7 +108,8 @@ proc add_antenna_diodes {report} {
     set pin ""
     foreach line [split [read $stream] \n] {
         if {[regexp {^Net: (\S+)} $line match name]} {
-            set net [string map {\\ {}} $name]
+            # The report keeps the database's escapes (bus_wdata\[25\]), which findNet wants too.
+            set net $name
         } elseif {[regexp {^\s+Pin:\s+(\S+)} $line match name]} {
             set pin $name
         } elseif {[string match *(VIOLATED)* $line]} {
@@ -150,14 +151,14 @@ proc add_antenna_diodes {report} {
 # Legalizes the cells that differ from the given states, with every other placed cell locked. Where a
 # changed cell finds no free site (the five rows north of the fence between the two SRAMs' bands are
 # full), the locked cells around it are freed and legalization runs again with a wider reach each time.
-proc legalize_changed {states} {
+proc legalize_changed {states {free {}}} {
     set block [ord::get_db_block]
     set site [[lindex [$block getRows] 0] getSite]
     set micron [$block getDbUnitsPerMicron]
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $states $name]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $states $name] && $name ni $free
             && [dict get $states $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -202,6 +203,35 @@ proc legalize_changed {states} {
         $inst setPlacementStatus PLACED
     }
     utl::info FLW 961 "legalized with [llength $locked] of $total unchanged cells held in place"
+}
+
+# A resized cell that legalization moved far (no site for the larger cell near its own) takes its old
+# master back and is legalized again from its old place, which new cells may have taken meanwhile: on
+# top_r16b the output stage's dec_data[13] flop, sized up, went 700 um (x plus y) from its row north of
+# the fence into the west strip, and its clock pin's slew rose to 561 ps. With a limit of 20 um, 115
+# cells went back on top_r15k and the second legalization found no site near the full strips (DPL-0036
+# after four tries).
+proc revert_far_resizes {states limit_um} {
+    set block [ord::get_db_block]
+    set limit [expr {$limit_um * [$block getDbUnitsPerMicron]}]
+    set reverted {}
+    dict for {name state} $states {
+        lassign $state master x y orient
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] eq $master} {
+            continue
+        }
+        lassign [$inst getLocation] now_x now_y
+        if {abs($now_x - $x) + abs($now_y - $y) <= $limit} {
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        lappend reverted $name
+    }
+    utl::info FLW 971 "[llength $reverted] resized cells moved over $limit_um um by legalization take their old master back"
+    return $reverted
 }
 
 # Routes, and when some pins find no access (DRT-1231, also on nets that the ECO did not touch), takes
@@ -332,6 +362,10 @@ legalize_changed $cells_before
 if {[llength [off_row_cells]]} {
     return_off_row_cells
     legalize_changed $cells_before
+}
+set reverted [revert_far_resizes $cells_before 100]
+if {[llength $reverted]} {
+    legalize_changed $cells_before $reverted
 }
 check_placement -verbose
 
