@@ -56,3 +56,7 @@ top_r15i,2026-12-25,97a86ca,signoff run --only drc (5 violations: TM1.b),,,,,5,,
 top_r15k,2026-12-25,56defb6,ECO_SCOPE=clock on top_r15i with sign-off parasitics; signoff run (partial: clocks pass with port skew 0.286 ns; 96 antenna nets),-2.343,,-0.026,0,0,514939,
 top_r15k,2026-12-25,56defb6,signoff run --only drc (0 violations),,,,,0,,
 top_r15j,2026-12-25,56defb6,whole ECO on top_r15i (-1.452 ns with changed nets estimated); detailed route 84 violations after eight iterations then 173 in the second pass (stopped),-1.452,,0.033,,173,,
+top_r16a,2026-12-25,working tree before 21748e2 (scopes and beside-fence buffers; no diodes or revert),whole ECO (ECO_SCOPE=all) on top_r15k with sign-off parasitics; detailed route of 1261 nets 0 violations after 25 iterations (71 min); signoff run (partial: hold and output setup met; clock slew 222 ps at 11 pins; 109 antenna nets),-1.598,-47.58,0.023,,0,520432,
+top_r16b,2026-12-25,working tree before 21748e2 (scopes and beside-fence buffers; no diodes or revert),ECO_SCOPE=electrical on top_r15k with sign-off parasitics; detailed route of 669 nets 0 violations after 15 iterations (55 min); signoff run (partial: output setup -0.270 ns; clock slew 561 ps at 11 pins; 108 antenna nets),-1.634,-84.14,-0.033,,0,518957,
+top_r17a,2026-12-25,21748e2,route stage on top_r15i's tree with median recentring of VDD_EQ group cells (-1.371 ns after repair on global routes); detailed route 0 violations after 14 iterations (26 min at eight threads),-1.371,,-0.062,0,0,,
+top_r17a,2026-12-25,21748e2,signoff run (partial: port skew 0.883 ns; chop_sign hold -0.492 ns; 73 antenna nets; wire 2883802 um),-2.835,-66.46,-0.492,0,0,514667,

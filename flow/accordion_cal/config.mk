@@ -77,6 +77,11 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # The flow's own repair ends with three jumper-only antenna rounds (no cells, so no site or supply domain
 # is needed): 144 violations on global routes became 61 in run top_r15f and 80 were left in top_r15i.
 export GRT_ANTENNA_JUMPERS ?= 3
+# The VDD_EQ group's combinational cells go to the median of their neighbours before global routing
+# (flow/accordion_cal/recentre.tcl): on top_r15i's tree, setup after repair on global routes read
+# -1.371 ns with it (top_r17a) against -2.803 ns without (top_r15i), and the detailed route converged in
+# 26 minutes at eight threads.
+export GRT_RECENTRE ?= 1
 # No antenna rounds after detailed routing: in run top_r13 the first pass ended with no violation, and
 # after the round's 53 diodes the second pass stayed at 99 shorts between the table and the region for
 # eight stubborn iterations (about 10 minutes each). The antennas that are left go to sign-off's check.

@@ -68,9 +68,9 @@ proc place_in_fence {inst x y} {
     set y [expr {$y - [$master getHeight] / 2}]
 
     # Below the ring and its keep-out, where the ring's own pins pull it. Only a macro inside the fence
-    # counts: with every macro counted, the lanes below the fence sent each cell placed here at an x over a
-    # lane to the fence's southern row (1,237 group cells in its southern 34 um on top_r15k). The macros are
-    # looked up once a session.
+    # counts: with every macro counted, the lanes below the fence sent each cell placed here at an x over
+    # a lane to the fence's southern row (1,237 group cells with their middles within 34 um of it on
+    # top_r15k). The macros are looked up once a session.
     if {![info exists ::fence_macros]} {
         set ::fence_macros {}
         foreach inst [$block getInsts] {
@@ -217,7 +217,7 @@ proc off_row_cells {} {
     return $off
 }
 
-proc return_off_row_cells {} {
+proc return_off_row_cells {{rows_below 6}} {
     set block [ord::get_db_block]
     set group [$block findGroup VDD_EQ]
     set site [[lindex [$block getRows] 0] getSite]
@@ -231,12 +231,16 @@ proc return_off_row_cells {} {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        # A cell in the keep-out beside the ring's north end counts as well: top_r17c's wire10202 stood
+        # at y 1,379.7 um, east of the ring and above its top edge, and was put back where it stood.
+        set fence [lindex [[$block findRegion VDD_EQ] getBoundaries] 0]
         foreach macro [$block getInsts] {
             set outline [$macro getBBox]
-            if {[[$macro getMaster] isBlock] && [$outline xMin] - [$site getWidth] * 20 < [$box xMax]
-                && [$box xMin] < [$outline xMax] + [$site getWidth] * 20 && $y > [$outline yMin] - 6 * [$site getHeight]
-                && $y < [$outline yMax]} {
-                set y [expr {[$outline yMin] - 6 * [$site getHeight]}]
+            if {[[$macro getMaster] isBlock] && [$outline yMin] >= [$fence yMin] && [$outline yMax] <= [$fence yMax]
+                && [$outline xMin] - [$site getWidth] * 20 < [$box xMax]
+                && [$box xMin] < [$outline xMax] + [$site getWidth] * 20 && $y > [$outline yMin] - $rows_below * [$site getHeight]
+                && $y < [$outline yMax] + 6 * [$site getHeight]} {
+                set y [expr {[$outline yMin] - $rows_below * [$site getHeight]}]
                 set x [expr {min(max($x, [$outline xMin]), [$outline xMax])}]
             }
         }

@@ -207,8 +207,8 @@ proc legalize_changed {states {free {}}} {
 
 # A resized cell that legalization moved far (no site for the larger cell near its own) takes its old
 # master back and is legalized again from its old place, which new cells may have taken meanwhile: on
-# top_r16b the output stage's dec_data[13] flop, sized up, went 700 um (x plus y) from its row north of
-# the fence into the west strip, and its clock pin's slew rose to 561 ps. With a limit of 20 um, 115
+# top_r16b the output stage's dec_data[13] flop, sized up, went 700 um (x plus y) from its row north
+# of the fence into the west strip, and its clock pin's slew rose to 561 ps. With a limit of 20 um, 115
 # cells went back on top_r15k and the second legalization found no site near the full strips (DPL-0036
 # after four tries).
 proc revert_far_resizes {states limit_um} {
@@ -359,12 +359,19 @@ place_outside_fence $new_cells
 # Legalization leaves group cells that repair put into the keep-out beside the ring where they are;
 # those go back into the fence and are legalized again.
 legalize_changed $cells_before
-if {[llength [off_row_cells]]} {
-    return_off_row_cells
-    legalize_changed $cells_before
-}
 set reverted [revert_far_resizes $cells_before 100]
 if {[llength $reverted]} {
+    legalize_changed $cells_before $reverted
+}
+# Off-row cells are looked for after the last legalization, and go back further below the ring each
+# time: after the reverted cells' legalization, two repair buffers of u_eq_core stood off the rows, and
+# after one return six rows below the ring still did (DPL-0033 in check_placement, first two tries of
+# top_r17c).
+foreach rows_below {6 12 18} {
+    if {![llength [off_row_cells]]} {
+        break
+    }
+    return_off_row_cells $rows_below
     legalize_changed $cells_before $reverted
 }
 check_placement -verbose

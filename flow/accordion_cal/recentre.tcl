@@ -1,7 +1,7 @@
 # CELLS FAR FROM THEIR NEIGHBOURS
-# The placement leaves about 3,300 of the VDD_EQ group's 21,400 cells more than 60 um from the middle of
-# the cells that they connect to, 1,300 of them in the fence's four southern rows (placement of run
-# top_r13, as routed in top_r15i). Repair buffers stand among them: on top_r15k the difference_out[51]
+# The placement leaves 3,337 of the VDD_EQ group's 21,357 cells more than 60 um from the middle of the
+# cells that they connect to, 1,321 of them within 34 um of the fence's southern edge (placement of run
+# top_r13, as routed in top_r15i; place_in_fence sent them there). Repair buffers stand among them: on top_r15k the difference_out[51]
 # path of u_eq_core ran from logic at y 1,200 to 1,340 um down to buffers at y 1,066 to 1,074 um and
 # back six times, and its wires made most of its 1.45 ns miss after repair. Each combinational cell
 # whose signal nets are small goes to the median of its neighbours' positions, three times over so that
