@@ -3,9 +3,10 @@
 # project's own checks. Takes hours, so it stays out of CI.
 .PHONY: signoff build-all
 
-# The routed top gets the clock ECO with sign-off's own parasitics (the port registers' balance, which
-# the estimates before extraction misjudge), and sign-off and the own checks judge that variant.
-SIGNOFF_TOP_VARIANT = $(TOP_VARIANT)_clock
+# The routed top gets the whole ECO with sign-off's own parasitics (the port registers' balance, which
+# the estimates before extraction misjudge, electrical, setup and hold repair, and antenna diodes), and
+# sign-off and the own checks judge that variant.
+SIGNOFF_TOP_VARIANT = $(TOP_VARIANT)_eco
 
 build-all:
 	$(MAKE) place-lane
@@ -20,7 +21,7 @@ build-all:
 	$(MAKE) final-top
 	signoff run signoff/accordion_cal.toml -D top_variant=$(TOP_VARIANT) --only parasitics -j 8 \
 	    --out build/signoff_parasitics_$(TOP_VARIANT)
-	$(MAKE) eco-top ECO_VARIANT=$(SIGNOFF_TOP_VARIANT) ECO_SCOPE=clock \
+	$(MAKE) eco-top ECO_VARIANT=$(SIGNOFF_TOP_VARIANT) ECO_SCOPE=all ECO_ANTENNA_DIODES=1 ECO_DRT_END_ITER=64 \
 	    ECO_SPEF_DIR=build/signoff_parasitics_$(TOP_VARIANT)/parasitics
 
 signoff: build-all

@@ -337,8 +337,16 @@ balance_port_clocks eco_port_clock
 # TIMING REPAIR
 # Hold keeps 0.03 ns against extracted wires, less than the tree's 0.05 against estimates.
 set setup_margin $::env(SETUP_SLACK_MARGIN)
+# Setup repair strung up to 30 single-drive buffers in series on top_r17c's paths into u_eq_core's
+# slope_q (-1.407 ns estimated, -3.789 ns after routing): as after the tree (flow/accordion_cal/clock.tcl),
+# the chains are taken out and repair runs again without buffering. Only the chains that this repair
+# made go: taking out every chain (466 buffers, most from the route stage) left -2.167 ns after routing
+# on top_r17d.
 if {$::eco_scope eq "all"} {
+    source flow/accordion_cal/rebuffer_chains.tcl
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+    remove_rebuffer_chains $cells_before
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -verbose
     lap "setup repair"
 }
 if {$::eco_repair} {

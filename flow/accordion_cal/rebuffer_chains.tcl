@@ -3,11 +3,12 @@
 # after the tree of run top_r10 one multiplier path ran through 40 rebuffer cells (buf_1) and missed by
 # 2.7 ns. Every rebuffer cell that drives exactly one other rebuffer cell, or is driven by one, belongs
 # to such a chain, and the chains are taken out before repair runs again.
-proc remove_rebuffer_chains {} {
+# With a dictionary of cell names (the ECO stage's cells before repair), the cells named there stay.
+proc remove_rebuffer_chains {{old {}}} {
     set block [ord::get_db_block]
     set chain {}
     foreach inst [$block getInsts] {
-        if {![string match *rebuffer* [$inst getName]]} {
+        if {![string match *rebuffer* [$inst getName]] || [dict exists $old [$inst getName]]} {
             continue
         }
         set in [[$inst findITerm A] getNet]
