@@ -60,3 +60,6 @@ top_r16a,2026-12-25,working tree before 21748e2 (scopes and beside-fence buffers
 top_r16b,2026-12-25,working tree before 21748e2 (scopes and beside-fence buffers; no diodes or revert),ECO_SCOPE=electrical on top_r15k with sign-off parasitics; detailed route of 669 nets 0 violations after 15 iterations (55 min); signoff run (partial: output setup -0.270 ns; clock slew 561 ps at 11 pins; 108 antenna nets),-1.634,-84.14,-0.033,,0,518957,
 top_r17a,2026-12-25,21748e2,route stage on top_r15i's tree with median recentring of VDD_EQ group cells (-1.371 ns after repair on global routes); detailed route 0 violations after 14 iterations (26 min at eight threads),-1.371,,-0.062,0,0,,
 top_r17a,2026-12-25,21748e2,signoff run (partial: port skew 0.883 ns; chop_sign hold -0.492 ns; 73 antenna nets; wire 2883802 um),-2.835,-66.46,-0.492,0,0,514667,
+top_r17b,2026-12-25,d5140e6,ECO_SCOPE=clock on top_r17a with sign-off parasitics; signoff run (partial: port skew 0.304 ns; clock slew 165 ps at 8 pins; 73 antenna nets),-2.717,-66.06,-0.044,,0,515076,
+top_r17c,2026-12-25,d5140e6,whole ECO with 77 antenna diodes on top_r17a; detailed route of 1452 nets 0 violations after 8 iterations; signoff run (partial: hold met; 30-buffer rebuffer chain on the worst path; 25 antenna nets),-3.800,-61.34,0.031,,0,522823,
+top_r17d,2026-12-25,d5140e6 plus chain removal,whole ECO with diodes and every rebuffer chain taken out on top_r17a; detailed route of 1113 nets 0 violations after 8 iterations; signoff run (partial: hold met; output setup -0.030 ns; clock slew 163 ps at 7 pins; 20 antenna nets),-2.192,-35.41,0.026,,0,519334,

@@ -341,3 +341,20 @@ proc place_outside_fence {names} {
     }
     utl::info FLW 968 "$moved always-on cells inside the fence put beside it, nearest their pins"
 }
+
+# An antenna diode (sg13g2_antennanp) on a net, placed at (x, y) and in the given group (or NULL), for
+# legalization to follow.
+proc create_diode {name net x y group} {
+    set block [ord::get_db_block]
+    if {[$block findInst $name] ne "NULL"} {
+        utl::error FLW 980 "a cell named $name is already in the database"
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] $name]
+    if {$group ne "NULL"} {
+        $group addInst $inst
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    return $inst
+}

@@ -99,7 +99,6 @@ proc join_fence_cells {names} {
 # then differ in their pins and are routed again with the others that the ECO changes.
 proc add_antenna_diodes {report} {
     set block [ord::get_db_block]
-    set diode [[ord::get_db] findMaster sg13g2_antennanp]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     check_antennas -report_file $report
     set stream [open $report]
@@ -119,6 +118,7 @@ proc add_antenna_diodes {report} {
     close $stream
     set pairs [lsort -unique $pairs]
     set added 0
+    set index 0
     foreach pair $pairs {
         lassign $pair net_name pin
         set split [string last / $pin]
@@ -136,13 +136,11 @@ proc add_antenna_diodes {report} {
             lassign [$inst getLocation] x y
             set group [$inst getGroup]
         }
-        set cell [odb::dbInst_create $block $diode eco_diode_$added]
-        if {$group ne "NULL"} {
-            $group addInst $cell
+        # A database that an ECO made already holds diodes of this name.
+        while {[$block findInst eco_diode_$index] ne "NULL"} {
+            incr index
         }
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-        [$cell findITerm A] connect $net
+        create_diode eco_diode_$index $net $x $y $group
         incr added
     }
     utl::info FLW 970 "$added antenna diodes at [llength $pairs] pins where check_antennas found a violation"

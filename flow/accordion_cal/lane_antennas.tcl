@@ -9,15 +9,10 @@ set site [[lindex [$block getRows] 0] getSite]
 set row_height [$site getHeight]
 set added 0
 
+source flow/accordion_cal/domains.tcl
 proc place_diode {name net x y {group NULL}} {
-    upvar block block diode diode added added
-    set inst [odb::dbInst_create $block $diode $name]
-    if {$group ne "NULL"} {
-        $group addInst $inst
-    }
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
+    upvar added added
+    create_diode $name $net $x $y $group
     incr added
 }
 
