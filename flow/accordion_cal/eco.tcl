@@ -131,10 +131,17 @@ proc add_antenna_diodes {report} {
             set pin_box [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getBBox]
             set x [$pin_box xMin]
             set y [expr {[[$inst getBBox] yMin] - 4 * $row_height}]
-            set group [expr {[string match u_eq_core/* [$inst getName]] ? [$block findGroup VDD_EQ] : "NULL"}]
         } else {
             lassign [$inst getLocation] x y
-            set group [$inst getGroup]
+        }
+        # The diode takes the supply of the net's driver: on VDD_EQ it would pull an always-on net down
+        # while VDD_EQ is off (check-domains on top_r17e, whose diode on load_coef[7] took its gate's
+        # group). An always-on diode at a gate inside the fence goes beside the fence with the other
+        # always-on cells (place_outside_fence).
+        set group [$block findGroup VDD_EQ]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![equalizer_cell [$driver getInst] $group]} {
+            set group NULL
         }
         # A database that an ECO made already holds diodes of this name.
         while {[$block findInst eco_diode_$index] ne "NULL"} {
