@@ -64,7 +64,10 @@ proc join_fence_cells {names} {
     foreach name $names {
         set inst [$block findInst $name]
         set box [$inst getBBox]
-        if {[$inst getGroup] ne "NULL" || [$box xMin] < [$fence xMin] || [$box xMax] > [$fence xMax]
+        # An antenna diode already has its driver's group (add_antenna_diodes): having no output, it
+        # would join here whatever its net (top_r17f's diode on the always-on load_coef[7]).
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getName] eq "sg13g2_antennanp"
+            || [$box xMin] < [$fence xMin] || [$box xMax] > [$fence xMax]
             || [$box yMin] < [$fence yMin] || [$box yMax] > [$fence yMax]} {
             continue
         }
@@ -134,13 +137,14 @@ proc add_antenna_diodes {report} {
         } else {
             lassign [$inst getLocation] x y
         }
-        # The diode takes the supply of the net's driver: on VDD_EQ it would pull an always-on net down
-        # while VDD_EQ is off (check-domains on top_r17e, whose diode on load_coef[7] took its gate's
-        # group). An always-on diode at a gate inside the fence goes beside the fence with the other
-        # always-on cells (place_outside_fence).
+        # The diode joins the VDD_EQ group only where the net's driver is in it: on VDD_EQ it would pull
+        # an always-on net down while VDD_EQ is off (check-domains on top_r17e, whose diode on
+        # load_coef[7] took its gate's group). An always-on diode on a switched net is allowed. One at a
+        # gate inside the fence goes beside the fence with the other always-on cells
+        # (place_outside_fence).
         set group [$block findGroup VDD_EQ]
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![equalizer_cell [$driver getInst] $group]} {
+        if {$driver eq "NULL" || [[$driver getInst] getGroup] ne $group} {
             set group NULL
         }
         # A database that an ECO made already holds diodes of this name.
