@@ -63,3 +63,5 @@ top_r17a,2026-12-25,21748e2,signoff run (partial: port skew 0.883 ns; chop_sign 
 top_r17b,2026-12-25,d5140e6,ECO_SCOPE=clock on top_r17a with sign-off parasitics; signoff run (partial: port skew 0.304 ns; clock slew 165 ps at 8 pins; 73 antenna nets),-2.717,-66.06,-0.044,,0,515076,
 top_r17c,2026-12-25,d5140e6,whole ECO with 77 antenna diodes on top_r17a; detailed route of 1452 nets 0 violations after 8 iterations; signoff run (partial: hold met; 30-buffer rebuffer chain on the worst path; 25 antenna nets),-3.800,-61.34,0.031,,0,522823,
 top_r17d,2026-12-25,d5140e6 plus chain removal,whole ECO with diodes and every rebuffer chain taken out on top_r17a; detailed route of 1113 nets 0 violations after 8 iterations; signoff run (partial: hold met; output setup -0.030 ns; clock slew 163 ps at 7 pins; 20 antenna nets),-2.192,-35.41,0.026,,0,519334,
+top_r17e,2026-12-25,4bb3966,whole ECO with 77 antenna diodes and its own rebuffer chains taken out on top_r17a; detailed route of 1056 nets 0 violations after 5 iterations; signoff run (partial) as top_r17f; drc alone 0 violations; check-domains 1 miss (diode on VDD_EQ on an always-on net),-1.993,-34.01,0.027,,0,520170,
+top_r17f,2026-12-25,8e47805,as top_r17e (same routing); signoff run (partial: hold met at every corner; port skew 0.305 ns; output setup -0.152 ns; clock slew 164 ps at 8 pins; 21 antenna nets); check-domains 1 miss; timing-flat -1.973 ns and -0.024 ns hold,-1.993,-34.01,0.027,,0,520170,
