@@ -65,3 +65,5 @@ top_r17c,2026-12-25,d5140e6,whole ECO with 77 antenna diodes on top_r17a; detail
 top_r17d,2026-12-25,d5140e6 plus chain removal,whole ECO with diodes and every rebuffer chain taken out on top_r17a; detailed route of 1113 nets 0 violations after 8 iterations; signoff run (partial: hold met; output setup -0.030 ns; clock slew 163 ps at 7 pins; 20 antenna nets),-2.192,-35.41,0.026,,0,519334,
 top_r17e,2026-12-25,4bb3966,whole ECO with 77 antenna diodes and its own rebuffer chains taken out on top_r17a; detailed route of 1056 nets 0 violations after 5 iterations; signoff run (partial) as top_r17f; drc alone 0 violations; check-domains 1 miss (diode on VDD_EQ on an always-on net),-1.993,-34.01,0.027,,0,520170,
 top_r17f,2026-12-25,8e47805,as top_r17e (same routing); signoff run (partial: hold met at every corner; port skew 0.305 ns; output setup -0.152 ns; clock slew 164 ps at 8 pins; 21 antenna nets); check-domains 1 miss; timing-flat -1.973 ns and -0.024 ns hold,-1.993,-34.01,0.027,,0,520170,
+top_r17g,2026-12-25,aab351d,whole ECO with 77 antenna diodes on their drivers' supply on top_r17a; detailed route of 1056 nets 0 violations after 6 iterations; signoff run (partial: hold met at every corner; port skew 0.310 ns; output setup -0.126 ns; clock slew 162 ps at 7 pins; 26 antenna nets); check-domains pass; timing-flat -2.015 ns and -0.024 ns hold,-2.035,-36.57,0.029,,0,520170,
+top_r17g,2026-12-25,aab351d,signoff run --only drc (0 violations),,,,,0,,

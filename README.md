@@ -4,9 +4,9 @@ Accordion-CAL is the background offset, gain and bandwidth-mismatch calibrator b
 Four hardened lane partitions (cal_lane) correct offset and gain and find the chop alignment of each sub-ADC, and the top level (accordion_cal) runs a time-varying equalizer on a switched supply (VDD_EQ) across the interleaved stream.
 The block takes and delivers four 12-bit samples per cycle (560 MS/s) with a fixed latency of 12 cycles, and holds ten SRAM macros.
 
-![Final top level, run top_r17f: cells, macros, the VDD_EQ region and keep-outs](doc/images/top_routed.png)
+![Final top level, run top_r17g: cells, macros, the VDD_EQ region and keep-outs](doc/images/top_routed.png)
 
-The design is **not signed off**. The lane passes its whole sign-off (SIGNOFF PASS, run lane_r6, recorded in runs/signoff.csv). The top was routed to GDS with no detailed-route violation (run top_r12c), and its first whole sign-off run fails: setup -2.355 ns and hold -0.316 ns at slow, a VDD grid that is not in one piece, one VDD to VDD_EQ short, 32% VSS drop and electrical misses (runs/top_route.rst; the misses stand in signoff/pending). Run top_r13 rebuilds the top's supply grid from the floorplan on (rows cut at the region's edge, the table's VDD vias, tap pads, bridges and spines from the lanes to the taps, wide straps) and routes to GDS with no violation; its sign-off without DRC passes grid, routing and LVS, VSS and VDD_EQ drop within 1.1%, and fails VDD drop (1.41%), antennas (34 nets), timing and electrical limits (runs/top_route.rst). Run top_r14b adds wide bridges from the lanes' supply pins, clock-gate and leaf buffers in the tree, and repair on the global routes; its sign-off without DRC passes grid, routing, LVS, the drop on every rail (VDD 0.714%) and the clock slew, and fails timing (setup -5.311 ns, since the incremental global route after repair detoured the repaired nets), electrical limits, port-register skew and antennas (136 nets) (runs/top_route.rst). Run top_r15i puts the route stage's supply shapes on the manufacturing grid with a spacing test, cuts the rows five sites short of the region and adds jumper antenna rounds and clock and port edits on the global routes; its DRC falls from 7,770 violations to 5. Run top_r15k, the clock ECO on it with sign-off's parasitics and the final stage's TopMetal1 fixes, passes DRC (0 violations), the whole clocks group (port-register skew 0.286 ns), grid, routing, LVS, IR drop on every rail, placement, macros and power. The top still fails setup (-2.343 ns at slow on the eq_core to out_stage path), one fast hold endpoint (-0.026 ns), electrical limits and antennas (96 nets) (runs/top_route.rst). Run top_r17a routes the same tree again after moving the equalizer's cells to the median of their neighbours (a fence rule had left 1,321 of them on the fence's southern rows), with no detailed-route violation in 26 minutes; run top_r17f is the whole ECO on it with sign-off's parasitics (clock balance, electrical, setup and hold repair, 77 antenna diodes). Its sign-off without DRC passes hold at every corner, port-register skew (0.305 ns), grid, routing, LVS, IR drop (VDD 0.797%), placement, macros and power (141.9 mW), and DRC passes alone on the same routing (top_r17e); it fails setup (-1.993 ns at slow, 56 endpoints, on u_eq_core's slope path; typical met), output setup (-0.152 ns), clock slew on one leaf net (164 ps), electrical limits at 21 pins and antennas (21 nets) (runs/top_route.rst). The RTL is frozen (doc/plan.rst, RTL freeze). Every open item is listed below.
+The design is **not signed off**. The lane passes its whole sign-off (SIGNOFF PASS, run lane_r6, recorded in runs/signoff.csv). The top was routed to GDS with no detailed-route violation (run top_r12c), and its first whole sign-off run fails: setup -2.355 ns and hold -0.316 ns at slow, a VDD grid that is not in one piece, one VDD to VDD_EQ short, 32% VSS drop and electrical misses (runs/top_route.rst; the misses stand in signoff/pending). Run top_r13 rebuilds the top's supply grid from the floorplan on (rows cut at the region's edge, the table's VDD vias, tap pads, bridges and spines from the lanes to the taps, wide straps) and routes to GDS with no violation; its sign-off without DRC passes grid, routing and LVS, VSS and VDD_EQ drop within 1.1%, and fails VDD drop (1.41%), antennas (34 nets), timing and electrical limits (runs/top_route.rst). Run top_r14b adds wide bridges from the lanes' supply pins, clock-gate and leaf buffers in the tree, and repair on the global routes; its sign-off without DRC passes grid, routing, LVS, the drop on every rail (VDD 0.714%) and the clock slew, and fails timing (setup -5.311 ns, since the incremental global route after repair detoured the repaired nets), electrical limits, port-register skew and antennas (136 nets) (runs/top_route.rst). Run top_r15i puts the route stage's supply shapes on the manufacturing grid with a spacing test, cuts the rows five sites short of the region and adds jumper antenna rounds and clock and port edits on the global routes; its DRC falls from 7,770 violations to 5. Run top_r15k, the clock ECO on it with sign-off's parasitics and the final stage's TopMetal1 fixes, passes DRC (0 violations), the whole clocks group (port-register skew 0.286 ns), grid, routing, LVS, IR drop on every rail, placement, macros and power. The top still fails setup (-2.343 ns at slow on the eq_core to out_stage path), one fast hold endpoint (-0.026 ns), electrical limits and antennas (96 nets) (runs/top_route.rst). Run top_r17a routes the same tree again after moving the equalizer's cells to the median of their neighbours (a fence rule had left 1,321 of them on the fence's southern rows), with no detailed-route violation in 26 minutes; run top_r17g is the whole ECO on it with sign-off's parasitics (clock balance, electrical, setup and hold repair, 77 antenna diodes). Its sign-off without DRC passes hold at every corner, port-register skew (0.310 ns), grid, routing, LVS, IR drop (VDD 0.798%), the power domains, placement, macros and power (141.9 mW), and DRC passes alone; it fails setup (-2.035 ns at slow, 57 endpoints, on u_eq_core's slope path; typical met), output setup (-0.126 ns), clock slew on one leaf net (162 ps), electrical limits at 15 pins and antennas (26 nets) (runs/top_route.rst). The RTL is frozen (doc/plan.rst, RTL freeze). Every open item is listed below.
 
 ## Targets and results
 
@@ -51,19 +51,19 @@ Sign-off as a whole has been run on the lane (PASS) and on the routed top (FAIL,
 | flat timing across the hierarchy, after the clock ECO | met | **fail**: func and bypass setup -2.352 ns at slow, hold -0.031 ns at fast; shift met | top_r15k, `make timing-flat TOP_VARIANT=r15k` |
 | top clock report after the clock ECO | no miss | pass: clk_adc insertion 3.810 to 4.812 ns at slow, the lanes' registers 1.09 to 1.22 ns before the top's mean, top SRAM leads 0.030 and -0.070 ns | top_r15k, `make clock-top TOP_VARIANT=r15k` |
 | top routed with recentring of the equalizer's cells | detailed route clean | 0 violations after 14 iterations (26 minutes at eight threads); setup after repair on global routes -1.371 ns (top_r15i: -2.803 ns); wire 2,883,802 um (top_r15i: 3,223,166 um) | top_r17a, runs/top_route.rst |
-| top timing after the whole ECO | met | **fail**: setup -1.993 ns (slow, func and bypass, 56 endpoints, TNS -34.0 ns; typical +1.397 ns), output setup -0.152 ns (1 endpoint); **hold met** at slow, typical and fast (+0.027 ns) | top_r17f, partial sign-off |
-| top clocks after the whole ECO | clock slew 150 ps, port-register skew 0.5 ns | port skew **0.305 ns (pass)**; slew **164 ps at 8 pins of one leaf net (fail)** | top_r17f, partial sign-off |
-| top electrical and antennas after the whole ECO | no miss | **fail**: slew 12 pins (up to 5.01 ns), load 9 pins (up to 440 fF); antennas 21 nets (73 before the ECO's diodes) | top_r17f, partial sign-off |
-| top DRC after the whole ECO | no violation | **0 (pass)**, 862 rules | top_r17e (the same routing as top_r17f), `signoff run --only drc` |
-| power domains after the whole ECO | every VDD_EQ net into VDD through a clamp; no switched diode on an always-on net | **fail**: check-domains 1 miss (an antenna diode on VDD_EQ on the always-on load_coef[7]; fixed in the stage since, top_r17g); check-upf pass | top_r17f, `make check-domains check-upf` |
-| flat timing across the hierarchy, after the whole ECO | met | **fail**: func and bypass setup -1.973 ns at slow, hold -0.024 ns at fast; shift met | top_r17f, `make timing-flat` |
-| top clock report and scan after the whole ECO | no miss; every chain whole | clock-top pass (SRAM leads 0.040 ns table, -0.139 ns ring at slow); check-scan-top pass, 5 chains | top_r17f, `make clock-top check-scan-top` |
+| top timing after the whole ECO | met | **fail**: setup -2.035 ns (slow, func and bypass, 57 endpoints, TNS -36.6 ns; typical +1.411 ns), output setup -0.126 ns (1 endpoint); **hold met** at slow, typical and fast (+0.029 ns) | top_r17g, partial sign-off |
+| top clocks after the whole ECO | clock slew 150 ps, port-register skew 0.5 ns | port skew **0.310 ns (pass)**; slew **162 ps at 7 pins of one leaf net (fail)** | top_r17g, partial sign-off |
+| top electrical and antennas after the whole ECO | no miss | **fail**: slew 10 pins (up to 4.42 ns), load 5 pins (up to 442 fF); antennas 26 nets (73 before the ECO's diodes) | top_r17g, partial sign-off |
+| top DRC after the whole ECO | no violation | **0 (pass)**, 862 rules | top_r17g (and top_r17e), `signoff run --only drc` |
+| power domains after the whole ECO | every VDD_EQ net into VDD through a clamp; no switched diode on an always-on net | check-domains **pass** (0 misses; top_r17e and top_r17f had 1, an ECO diode on VDD_EQ on the always-on load_coef[7]); check-upf pass | top_r17g, `make check-domains check-upf` |
+| flat timing across the hierarchy, after the whole ECO | met | **fail**: func and bypass setup -2.015 ns at slow, hold -0.024 ns at fast; shift met | top_r17g, `make timing-flat` |
+| top clock report and scan after the whole ECO | no miss; every chain whole | clock-top pass (SRAM leads 0.041 ns table, -0.132 ns ring at slow); check-scan-top pass, 5 chains | top_r17g, `make clock-top check-scan-top` |
 
 Open items, in order of work:
-- the top's setup after routing: -1.993 ns at slow on top_r17f (56 endpoints, capture_data into u_eq_core's slope_q and the eq_core difference path: long wires between cells of one datapath inside the fence), output setup on dec_data[34] (-0.152 ns). Placement leaves about 3,300 of the equalizer's cells far from their neighbours; the route stage now recentres them, but the placement and tree stages, which also use the corrected fence rule, have not been rerun;
-- one clock leaf net (clknet_leaf_24_pipe_clk) whose buffer stands in the west strip and whose registers stand north of the fence: 164 ps of slew at 8 pins; 25 leaf buffers have loads over 300 um away;
-- electrical misses (12 slew pins, the worst on a lane pin's diode, 5.01 ns; 9 load pins, up to 440 fF at dec_data[34]) and antennas (21 nets after one round of the ECO's diodes);
-- the top SRAMs' clock lead (R10): 0.040 ns (table) and -0.139 ns (ring) at slow; hold at the SRAM pins passes;
+- the top's setup after routing: -2.035 ns at slow on top_r17g (57 endpoints, capture_data into u_eq_core's slope_q and the eq_core difference path: long wires between cells of one datapath inside the fence), output setup on dec_data[34] (-0.126 ns). Placement leaves about 3,300 of the equalizer's cells far from their neighbours; the route stage now recentres them, but the placement and tree stages, which also use the corrected fence rule, have not been rerun;
+- one clock leaf net (clknet_leaf_24_pipe_clk) whose buffer stands in the west strip and whose registers stand north of the fence: 162 ps of slew at 7 pins; 25 leaf buffers have loads over 300 um away;
+- electrical misses (10 slew pins, the worst on a lane pin's diode, 4.42 ns; 5 load pins, up to 442 fF at dec_data[34]) and antennas (26 nets after one round of the ECO's diodes);
+- the top SRAMs' clock lead (R10): 0.041 ns (table) and -0.132 ns (ring) at slow on top_r17g; hold at the SRAM pins passes;
 - the ECO stage's repair estimates its changed nets from placement, so that sign-off reads worse than the stage's estimate (top_r17e: -1.620 ns estimated, -1.993 ns at sign-off); the logs of top_r16a and top_r16b hold their last sections twice, since the stage's script file was rewritten while they read it;
 - `make signoff` (a rebuild from a clean checkout, now with the whole ECO and antenna diodes) has not been run through, and idle power on the current top is still an estimate from the synthesized netlist;
 - the recorded top runs start from top_r13's placement and top_r14c's tree: the floorplan's five-site row cut and the corner rule for TopMetal1 ends now stand in the floorplan scripts too, but a top built from a fresh floorplan with them has not been routed (the route and final stages apply both to the older placement);
