@@ -42,12 +42,22 @@ export MAKE_TRACKS = flow/lib/tracks.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# Routability-driven placement inflates cells until a group's target density passes this bound. At the
+# default of 0.99 the VDD_EQ group's target reached 0.98 and the placer diverged (GPL-0305, run top_r18a);
+# at 0.85 it stops earlier (final placement area +21%, run top_r18c). Without routability-driven
+# placement (+4%) the strip north of the fence filled up and the tree's legalization failed there
+# (DPL-0036, run top_r18b).
+export GLOBAL_PLACEMENT_ARGS = -routability_max_density 0.85
 export POST_GLOBAL_PLACE_TCL = flow/accordion_cal/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = flow/accordion_cal/eq_cells.tcl
 # Global placement spills some logic into the channels beside the 1,000 um tall lanes, from where the
 # nearest free row can lie 1,000 um away (in microns here).
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 1100}
 export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/accordion_cal/eq_repair.tcl
+# ORFS's improvement step after legalization left cells off their sites under the ring's keep-out
+# (run top_r18b): it runs in the flow's own hook instead, followed by a second legalization.
+export ENABLE_DPO = 0
+export POST_DETAIL_PLACE_TCL = flow/accordion_cal/detail_place.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8

@@ -253,6 +253,23 @@ proc return_off_row_cells {{rows_below 6}} {
     }
 }
 
+# Legalizes the whole placement, then sends group cells that stand off the rows or in a keep-out back
+# into the fence, further below the ring each round, and legalizes again. The legalizer takes the rows
+# under the ring's keep-out for free sites (run top_r18b); check_placement does not.
+proc legalize_clear_of_keepouts {} {
+    detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+    foreach rows_below {6 12 18} {
+        set off [llength [off_row_cells]]
+        utl::info FLW 982 "$off cells off the rows or in a keep-out after legalization"
+        if {!$off} {
+            return
+        }
+        return_off_row_cells $rows_below
+        detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+    }
+    utl::warn FLW 983 "[llength [off_row_cells]] cells still off the rows or in a keep-out after three returns"
+}
+
 # A cell that joins no group but stands inside the fence (a repair buffer on an always-on net that
 # crosses the region) is put just outside the fence, on the side (north strip, band below, west of it or
 # the strip east of it) nearest to its pins in sum, before legalization. Left to legalization, such

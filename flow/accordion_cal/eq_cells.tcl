@@ -54,3 +54,10 @@ foreach inst [$block getInsts] {
     incr moved
 }
 utl::info FLW 907 "$moved capture flops placed under the region"
+
+# CELLS IN THE RING'S KEEP-OUT
+# Legalization put 14 of the ring's repair buffers and ties into the two rows under the ring that its
+# keep-out covers, and check_placement then refused them (DPL-0033, run top_r18b). The placement is
+# legalized here first, and group cells left in a keep-out go back below it (legalize_clear_of_keepouts
+# in flow/accordion_cal/domains.tcl), so that ORFS's own legalization finds them placed.
+legalize_clear_of_keepouts
