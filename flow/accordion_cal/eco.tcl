@@ -155,6 +155,7 @@ proc add_antenna_diodes {report} {
         incr added
     }
     utl::info FLW 970 "$added antenna diodes at [llength $pairs] pins where check_antennas found a violation"
+    return $added
 }
 
 # Legalizes the cells that differ from the given states, with every other placed cell locked. Where a
@@ -474,9 +475,66 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     lap "detailed route, pass $pass"
 }
 
+# FURTHER ANTENNA ROUNDS
+# The nets that the ECO routes again can break an antenna rule where they did not before: on top_r17g
+# 23 of the 26 nets left after the first round were new. ECO_ANTENNA_ROUNDS=N (1 unless given) adds
+# diodes N-1 more times at the pins that check_antennas names on the routed result, legalizes them with
+# every other cell held, and routes the nets whose pins changed again. Each round costs a detailed route.
+set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] && $::env(ECO_ANTENNA_ROUNDS) ne "" ? $::env(ECO_ANTENNA_ROUNDS) : 1}]
+if {![info exists ::env(ECO_ANTENNA_DIODES)] || !$::env(ECO_ANTENNA_DIODES)} {
+    set antenna_rounds 0
+}
+for {set round 2} {$round <= $antenna_rounds} {incr round} {
+    set round_states [cell_states]
+    set round_pins [net_pins $round_states]
+    if {![add_antenna_diodes $::env(REPORTS_DIR)/6_eco_antennas_round$round.log]} {
+        break
+    }
+    legalize_changed $round_states
+    foreach rows_below {6 12 18} {
+        if {![llength [off_row_cells]]} {
+            break
+        }
+        return_off_row_cells $rows_below
+        legalize_changed $round_states
+    }
+    check_placement -verbose
+    set round_nets {}
+    dict for {name pins} [net_pins [cell_states]] {
+        if {[dict exists $round_pins $name] && [dict get $round_pins $name] eq $pins} {
+            continue
+        }
+        set net [$block findNet $name]
+        lappend round_nets $net
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        grt::add_net_to_route $net
+    }
+    utl::info FLW 984 "antenna round $round: [llength $round_nets] nets changed pins and are routed again"
+    global_route -congestion_iterations 5 -allow_congestion -verbose \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_round$round.rpt
+    file delete $drc_report
+    route_eco {*}$route_args
+    set names [marker_nets $drc_report]
+    if {[llength $names]} {
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        utl::warn FLW 965 "antenna round $round: [llength $names] nets in the remaining violations are routed again"
+        file delete $drc_report
+        route_eco {*}$route_args -no_pin_access
+    }
+    lap "antenna round $round"
+}
+
 # ANTENNAS
-# No repair here: each round would cost another whole detailed route. The flow's route stage also
-# repairs antennas only at global route, and r13 itself leaves 34 nets in check_antennas.
+# No repair here beyond the diode rounds above: each round costs another whole detailed route. The
+# flow's route stage also repairs antennas only at global route, and r13 itself leaves 34 nets in
+# check_antennas.
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 utl::info FLW 964 "[llength [marker_nets $drc_report]] nets left in routing violations"
 if {![design_is_routed]} {
