@@ -80,6 +80,13 @@ if {[info exists ::env(GRT_RECENTRE)] && $::env(GRT_RECENTRE)} {
     }
 }
 
+# PIN-DENSE SPOTS OUTSIDE THE FENCE
+# Cells outside the fence in 25 um bins with over 0.22 signal pins per square micron spread out by one
+# site on each side (flow/accordion_cal/spread_hotspots.tcl): on top_r18c's tree, 833 cells in 15 bins
+# before and 403 in 8 after, largest move 91 um.
+source flow/accordion_cal/spread_hotspots.tcl
+spread_dense_bins 25 0.22
+
 # OUTPUT PORTS WITHOUT A BUFFER
 source flow/accordion_cal/port_buffers.tcl
 buffer_bare_outputs
