@@ -67,3 +67,9 @@ top_r17e,2026-12-25,4bb3966,whole ECO with 77 antenna diodes and its own rebuffe
 top_r17f,2026-12-25,8e47805,as top_r17e (same routing); signoff run (partial: hold met at every corner; port skew 0.305 ns; output setup -0.152 ns; clock slew 164 ps at 8 pins; 21 antenna nets); check-domains 1 miss; timing-flat -1.973 ns and -0.024 ns hold,-1.993,-34.01,0.027,,0,520170,
 top_r17g,2026-12-25,aab351d,whole ECO with 77 antenna diodes on their drivers' supply on top_r17a; detailed route of 1056 nets 0 violations after 6 iterations; signoff run (partial: hold met at every corner; port skew 0.310 ns; output setup -0.126 ns; clock slew 162 ps at 7 pins; 26 antenna nets); check-domains pass; timing-flat -2.015 ns and -0.024 ns hold,-2.035,-36.57,0.029,,0,520170,
 top_r17g,2026-12-25,aab351d,signoff run --only drc (0 violations),,,,,0,,
+lane_r7,2026-12-26,2f5ffeb,lane rebuilt from synthesis by make signoff in a fresh clone (sharing this machine's cache through the then-committed build link); signoff run (whole): SIGNOFF PASS (30 checks),0.418,0.000,0.003,0,0,271585,63.3
+top_r17h,2026-12-26,e605b05,ECO_SCOPE=clock with two antenna-diode rounds on top_r17g (26 then 2 diodes; 0 antenna nets by check_antennas); signoff run (partial: antenna pass; lvs pass once lane_r7 was signed off; power 141.85 mW; IR VDD 0.80%),-2.033,-37.82,0.033,,0,520323,
+top_r17h,2026-12-26,e605b05,signoff run --only drc (0 violations),,,,,0,,
+top_r18a,2026-12-26,2f5ffeb,placement from synthesis with the corrected fence rule: global placement diverged (GPL-0305; VDD_EQ group target density 0.982),,,,,,,
+top_r18b,2026-12-26,2f5ffeb plus placement mends,GPL_ROUTABILITY_DRIVEN=0: placement area +4.3%; DPL-0033 under the ring's keep-out then DPL-0036 in the tree's legalization north of the fence,,,,,,,
+top_r18c,2026-12-26,0b4ccc4,routability max density 0.85: placement +0.040 ns; global route 0 overflow with repair (-0.882 ns and +0.008 ns hold on global routes); detailed route stopped at 214 violations after 15 iterations (2 h at eight threads),-0.882,,0.008,0,214,,

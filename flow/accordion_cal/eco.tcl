@@ -293,6 +293,26 @@ proc marker_nets {report} {
     return [lsort -unique $names]
 }
 
+# Takes up the wires of the nets named in the detailed route's violation report and routes them again
+# along their guides. Returns 0 when the report names no net.
+proc reroute_marker_nets {drc_report route_args label} {
+    set block [ord::get_db_block]
+    set names [marker_nets $drc_report]
+    if {![llength $names]} {
+        return 0
+    }
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::warn FLW 965 "$label: [llength $names] nets in the remaining violations are routed again"
+    file delete $drc_report
+    route_eco {*}$route_args -no_pin_access
+    return 1
+}
+
 set ::eco_start [clock seconds]
 set ::lap_start $::eco_start
 
@@ -459,19 +479,9 @@ lap "detailed route"
 
 # NETS LEFT IN VIOLATIONS
 for {set pass 1} {$pass <= 2} {incr pass} {
-    set names [marker_nets $drc_report]
-    if {![llength $names]} {
+    if {![reroute_marker_nets $drc_report $route_args "pass $pass"]} {
         break
     }
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    utl::warn FLW 965 "pass $pass: [llength $names] nets in the remaining violations are routed again"
-    file delete $drc_report
-    route_eco {*}$route_args -no_pin_access
     lap "detailed route, pass $pass"
 }
 
@@ -516,18 +526,7 @@ for {set round 2} {$round <= $antenna_rounds} {incr round} {
         -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_round$round.rpt
     file delete $drc_report
     route_eco {*}$route_args
-    set names [marker_nets $drc_report]
-    if {[llength $names]} {
-        foreach name $names {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        utl::warn FLW 965 "antenna round $round: [llength $names] nets in the remaining violations are routed again"
-        file delete $drc_report
-        route_eco {*}$route_args -no_pin_access
-    }
+    reroute_marker_nets $drc_report $route_args "antenna round $round"
     lap "antenna round $round"
 }
 

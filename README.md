@@ -4,7 +4,9 @@ Accordion-CAL is the background offset, gain and bandwidth-mismatch calibrator b
 Four hardened lane partitions (cal_lane) correct offset and gain and find the chop alignment of each sub-ADC, and the top level (accordion_cal) runs a time-varying equalizer on a switched supply (VDD_EQ) across the interleaved stream.
 The block takes and delivers four 12-bit samples per cycle (560 MS/s) with a fixed latency of 12 cycles, and holds ten SRAM macros.
 
-![Final top level, run top_r17g: cells, macros, the VDD_EQ region and keep-outs](doc/images/top_routed.png)
+![Final top level, run top_r17h: cells, macros, the VDD_EQ region and keep-outs](doc/images/top_routed.png)
+
+![Top placement made again with the corrected fence rule, run top_r18c: the pin-dense spot at the fence's west edge under the coefficient table is where its detailed route stalled](doc/images/top_placed.png)
 
 The design is **not signed off**. The lane passes its whole sign-off (SIGNOFF PASS, run lane_r6, recorded in runs/signoff.csv, and again as rebuilt from synthesis in run lane_r7, which every top run from top_r17h on reads). The top was routed to GDS with no detailed-route violation (run top_r12c), and its first whole sign-off run fails: setup -2.355 ns and hold -0.316 ns at slow, a VDD grid that is not in one piece, one VDD to VDD_EQ short, 32% VSS drop and electrical misses (runs/top_route.rst; the misses stand in signoff/pending). Run top_r13 rebuilds the top's supply grid from the floorplan on (rows cut at the region's edge, the table's VDD vias, tap pads, bridges and spines from the lanes to the taps, wide straps) and routes to GDS with no violation; its sign-off without DRC passes grid, routing and LVS, VSS and VDD_EQ drop within 1.1%, and fails VDD drop (1.41%), antennas (34 nets), timing and electrical limits (runs/top_route.rst). Run top_r14b adds wide bridges from the lanes' supply pins, clock-gate and leaf buffers in the tree, and repair on the global routes; its sign-off without DRC passes grid, routing, LVS, the drop on every rail (VDD 0.714%) and the clock slew, and fails timing (setup -5.311 ns, since the incremental global route after repair detoured the repaired nets), electrical limits, port-register skew and antennas (136 nets) (runs/top_route.rst). Run top_r15i puts the route stage's supply shapes on the manufacturing grid with a spacing test, cuts the rows five sites short of the region and adds jumper antenna rounds and clock and port edits on the global routes; its DRC falls from 7,770 violations to 5. Run top_r15k, the clock ECO on it with sign-off's parasitics and the final stage's TopMetal1 fixes, passes DRC (0 violations), the whole clocks group (port-register skew 0.286 ns), grid, routing, LVS, IR drop on every rail, placement, macros and power. The top still fails setup (-2.343 ns at slow on the eq_core to out_stage path), one fast hold endpoint (-0.026 ns), electrical limits and antennas (96 nets) (runs/top_route.rst). Run top_r17a routes the same tree again after moving the equalizer's cells to the median of their neighbours (a fence rule had left 1,321 of them on the fence's southern rows), with no detailed-route violation in 26 minutes; run top_r17g is the whole ECO on it with sign-off's parasitics (clock balance, electrical, setup and hold repair, 77 antenna diodes). Its sign-off without DRC passes hold at every corner, port-register skew (0.310 ns), grid, routing, LVS, IR drop (VDD 0.798%), placement, macros and power (141.9 mW), and DRC passes alone; the project's power-domain, UPF, clock-report and scan checks pass; it fails setup (-2.035 ns at slow, 57 endpoints, on u_eq_core's slope path; typical met), output setup (-0.126 ns), clock slew on one leaf net (162 ps), electrical limits at 15 pins and antennas (26 nets) (runs/top_route.rst). Run top_r17h adds a second round of antenna diodes to top_r17g: antennas and DRC then pass (0 nets, 0 violations), and with them grid, routing, LVS, IR drop, placement, macros, corners, parasitics and power; setup (-2.033 ns at slow), clock slew at 7 pins and electrical limits at 14 pins stay open (runs/top_route.rst). Run top_r18c places the top again from synthesis with the corrected fence rule: setup after repair on global routes reads -0.882 ns (top_r17a: -1.371 ns), but its detailed route stalled at 214 violations in pin-dense spots west of the fence; run top_r18d spreads that spot before global routing (runs/top_route.rst). The RTL is frozen (doc/plan.rst, RTL freeze). Every open item is listed below.
 
