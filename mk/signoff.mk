@@ -21,7 +21,7 @@ build-all:
 	$(MAKE) final-top
 	signoff run signoff/accordion_cal.toml -D top_variant=$(TOP_VARIANT) --only parasitics -j 8 \
 	    --out build/signoff_parasitics_$(TOP_VARIANT)
-	$(MAKE) eco-top ECO_VARIANT=$(SIGNOFF_TOP_VARIANT) ECO_SCOPE=all ECO_ANTENNA_DIODES=1 ECO_ANTENNA_ROUNDS=2 ECO_DRT_END_ITER=64 \
+	$(MAKE) eco-top ECO_VARIANT=$(SIGNOFF_TOP_VARIANT) ECO_SCOPE=all ECO_ANTENNA_DIODES=1 ECO_ANTENNA_ROUNDS=1 ECO_DRT_END_ITER=64 \
 	    ECO_SPEF_DIR=build/signoff_parasitics_$(TOP_VARIANT)/parasitics
 
 signoff: build-all

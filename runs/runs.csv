@@ -73,3 +73,7 @@ top_r17h,2026-12-26,e605b05,signoff run --only drc (0 violations),,,,,0,,
 top_r18a,2026-12-26,2f5ffeb,placement from synthesis with the corrected fence rule: global placement diverged (GPL-0305; VDD_EQ group target density 0.982),,,,,,,
 top_r18b,2026-12-26,2f5ffeb plus placement mends,GPL_ROUTABILITY_DRIVEN=0: placement area +4.3%; DPL-0033 under the ring's keep-out then DPL-0036 in the tree's legalization north of the fence,,,,,,,
 top_r18c,2026-12-26,0b4ccc4,routability max density 0.85: placement +0.040 ns; global route 0 overflow with repair (-0.882 ns and +0.008 ns hold on global routes); detailed route stopped at 214 violations after 15 iterations (2 h at eight threads),-0.882,,0.008,0,214,,
+top_r18d,2026-12-26,ff9293d,route stage on top_r18c's tree with pin-dense bins spread (-1.663 ns and -0.045 ns hold after repair on global routes; 0 overflow); detailed route 0 violations after 21 iterations (45 min at ten threads),-1.663,,-0.045,0,0,,
+top_r18d,2026-12-26,ff9293d,signoff run (partial: clocks pass with slew 85 ps and port skew 0.396 ns; hold -0.481 ns slow; 48 antenna nets; IR VDD 0.83%; wire 2672265 um),-2.756,-50.84,-0.481,0,0,512403,
+top_r18d,2026-12-26,ff9293d,signoff run --only drc (0 violations),,,,,0,,
+top_r18e,2026-12-26,fd03a7a,whole ECO with two antenna rounds on top_r18d (-2.088 ns setup and +0.033 ns hold estimated; 962 nets routed clean); second round's legalization stopped with DPL-0036 (no database),-2.088,-5.815,0.033,,,,

@@ -65,6 +65,7 @@ Sign-off as a whole has been run on the lane (PASS) and on the routed top (FAIL,
 | top timing, clocks and electrical after two diode rounds | met; 150 ps; no miss | **fail**: setup -2.033 ns (slow, 59 endpoints, TNS -37.8 ns; typical +1.403 ns), output setup -0.136 ns; hold met (+0.033 ns fast); port skew 0.317 ns (pass); clock slew 163 ps at 7 pins; slew 8 pins (up to 4.33 ns), load 6 pins (up to 443 fF) | top_r17h, partial sign-off |
 | own checks after two diode rounds | pass | check-domains, check-upf, clock-top (SRAM leads 0.041 / -0.132 ns at slow), check-scan-top (5 chains) **pass**; timing-flat **fail** (setup -2.012 ns at slow, hold -0.029 ns at fast) | top_r17h, `make -k check-domains check-upf clock-top check-scan-top timing-flat` |
 | top placed again with the corrected fence rule | setup met after repair on global routes | placement +0.040 ns (estimates, ideal clocks); **-0.882 ns** after repair on global routes (top_r17a: -1.371 ns), 0 overflow; detailed route stalled at 214 violations after 15 iterations, stopped (pin-dense spots west of the fence) | top_r18c, runs/top_route.rst |
+| top routed from the new placement, spread pin-dense spots | detailed route clean; SIGNOFF PASS | 0 violations after 21 iterations (45 minutes at ten threads); before any ECO: clocks group **pass** (slew 85 ps, port skew 0.396 ns), DRC **0**, grid, routing, LVS, IR (VDD 0.83%), power (141.06 mW) pass; setup -2.756 ns, hold -0.481 ns (slow), 48 antenna nets, electrical 16 slew / 33 load pins; wire 2,672,265 um | top_r18d, partial sign-off and `--only drc` |
 
 Open items, in order of work:
 - the top's setup after routing: -2.033 ns at slow on top_r17h (59 endpoints, capture_data into u_eq_core's slope_q and the eq_core difference path: long wires between cells of one datapath inside the fence), output setup on dec_data[34] (-0.136 ns). top_r17h still stands on top_r13's placement; the placement made again with the corrected fence rule (top_r18c) reads -0.882 ns after repair on global routes, but has not been routed to the end;
