@@ -87,11 +87,13 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # The flow's own repair ends with three jumper-only antenna rounds (no cells, so no site or supply domain
 # is needed): 144 violations on global routes became 61 in run top_r15f and 80 were left in top_r15i.
 export GRT_ANTENNA_JUMPERS ?= 3
-# The VDD_EQ group's combinational cells go to the median of their neighbours before global routing
-# (flow/accordion_cal/recentre.tcl): on top_r15i's tree, setup after repair on global routes read
-# -1.371 ns with it (top_r17a) against -2.803 ns without (top_r15i), and the detailed route converged in
-# 26 minutes at eight threads.
-export GRT_RECENTRE ?= 1
+# GRT_RECENTRE=1 moves the VDD_EQ group's combinational cells to the median of their neighbours before
+# global routing (flow/accordion_cal/recentre.tcl). It served top_r13's placement, whose group cells the
+# old fence rule had left on the southern row: on top_r15i's tree, setup after repair on global routes
+# read -1.371 ns with it (top_r17a) against -2.803 ns without (top_r15i). On a placement made with the
+# corrected rule it pulls chains apart (cells moved a millimetre from their neighbours on top_r18c):
+# on top_r18c's tree, -1.663 ns with it (top_r18d) against +0.011 ns without (top_r18g). Off by default.
+export GRT_RECENTRE ?= 0
 # No antenna rounds after detailed routing: in run top_r13 the first pass ended with no violation, and
 # after the round's 53 diodes the second pass stayed at 99 shorts between the table and the region for
 # eight stubborn iterations (about 10 minutes each). The antennas that are left go to sign-off's check.

@@ -69,7 +69,8 @@ adopt_eq_cells 1
 # GROUP CELLS FAR FROM THEIR NEIGHBOURS
 # GRT_RECENTRE=1 moves the VDD_EQ group's combinational cells to the median of their neighbours before
 # global routing (flow/accordion_cal/recentre.tcl); always-on cells stay, since the strips west of and
-# around the fence are full (with them, legalization moved cells up to 672 um).
+# around the fence are full (with them, legalization moved cells up to 672 um). Off by default since
+# top_r18g (flow/accordion_cal/config.mk).
 if {[info exists ::env(GRT_RECENTRE)] && $::env(GRT_RECENTRE)} {
     source flow/accordion_cal/recentre.tcl
     recentre_cells 3 30 12 1
