@@ -8,7 +8,7 @@ The block takes and delivers four 12-bit samples per cycle (560 MS/s) with a fix
 
 ![Top placement made again with the corrected fence rule, run top_r18c: the pin-dense spot at the fence's west edge under the coefficient table is where its detailed route stalled](doc/images/top_placed.png)
 
-The design is **not signed off**. The lane passes its whole sign-off (SIGNOFF PASS, run lane_r6, recorded in runs/signoff.csv, and again as rebuilt from synthesis in run lane_r7, which every top run from top_r17h on reads). The top was routed to GDS with no detailed-route violation (run top_r12c), and its first whole sign-off run fails: setup -2.355 ns and hold -0.316 ns at slow, a VDD grid that is not in one piece, one VDD to VDD_EQ short, 32% VSS drop and electrical misses (runs/top_route.rst; the misses stand in signoff/pending). Run top_r13 rebuilds the top's supply grid from the floorplan on (rows cut at the region's edge, the table's VDD vias, tap pads, bridges and spines from the lanes to the taps, wide straps) and routes to GDS with no violation; its sign-off without DRC passes grid, routing and LVS, VSS and VDD_EQ drop within 1.1%, and fails VDD drop (1.41%), antennas (34 nets), timing and electrical limits (runs/top_route.rst). Run top_r14b adds wide bridges from the lanes' supply pins, clock-gate and leaf buffers in the tree, and repair on the global routes; its sign-off without DRC passes grid, routing, LVS, the drop on every rail (VDD 0.714%) and the clock slew, and fails timing (setup -5.311 ns, since the incremental global route after repair detoured the repaired nets), electrical limits, port-register skew and antennas (136 nets) (runs/top_route.rst). Run top_r15i puts the route stage's supply shapes on the manufacturing grid with a spacing test, cuts the rows five sites short of the region and adds jumper antenna rounds and clock and port edits on the global routes; its DRC falls from 7,770 violations to 5. Run top_r15k, the clock ECO on it with sign-off's parasitics and the final stage's TopMetal1 fixes, passes DRC (0 violations), the whole clocks group (port-register skew 0.286 ns), grid, routing, LVS, IR drop on every rail, placement, macros and power. The top still fails setup (-2.343 ns at slow on the eq_core to out_stage path), one fast hold endpoint (-0.026 ns), electrical limits and antennas (96 nets) (runs/top_route.rst). Run top_r17a routes the same tree again after moving the equalizer's cells to the median of their neighbours (a fence rule had left 1,321 of them on the fence's southern rows), with no detailed-route violation in 26 minutes; run top_r17g is the whole ECO on it with sign-off's parasitics (clock balance, electrical, setup and hold repair, 77 antenna diodes). Its sign-off without DRC passes hold at every corner, port-register skew (0.310 ns), grid, routing, LVS, IR drop (VDD 0.798%), placement, macros and power (141.9 mW), and DRC passes alone; the project's power-domain, UPF, clock-report and scan checks pass; it fails setup (-2.035 ns at slow, 57 endpoints, on u_eq_core's slope path; typical met), output setup (-0.126 ns), clock slew on one leaf net (162 ps), electrical limits at 15 pins and antennas (26 nets) (runs/top_route.rst). Run top_r17h adds a second round of antenna diodes to top_r17g: antennas and DRC then pass (0 nets, 0 violations), and with them grid, routing, LVS, IR drop, placement, macros, corners, parasitics and power; setup (-2.033 ns at slow), clock slew at 7 pins and electrical limits at 14 pins stay open (runs/top_route.rst). Run top_r18c places the top again from synthesis with the corrected fence rule: setup after repair on global routes reads -0.882 ns (top_r17a: -1.371 ns), but its detailed route stalled at 214 violations in pin-dense spots west of the fence. Run top_r18d spreads those spots before global routing and routes clean in 45 minutes; before any ECO it passes the clocks group, DRC, grid, routing, LVS and IR drop, and its whole ECO (top_r18f) reaches setup -2.271 ns, hold -0.062 ns at fast, clock slew 189 ps and 26 antenna nets, so that top_r17h stays the reference for the open items (runs/top_route.rst). The RTL is frozen (doc/plan.rst, RTL freeze). Every open item is listed below.
+The design is **not signed off**. The lane passes its whole sign-off (SIGNOFF PASS, run lane_r6, recorded in runs/signoff.csv, and again as rebuilt from synthesis in run lane_r7, which every top run from top_r17h on reads). The top was routed to GDS with no detailed-route violation (run top_r12c), and its first whole sign-off run fails: setup -2.355 ns and hold -0.316 ns at slow, a VDD grid that is not in one piece, one VDD to VDD_EQ short, 32% VSS drop and electrical misses (runs/top_route.rst; the misses stand in signoff/pending). Run top_r13 rebuilds the top's supply grid from the floorplan on (rows cut at the region's edge, the table's VDD vias, tap pads, bridges and spines from the lanes to the taps, wide straps) and routes to GDS with no violation; its sign-off without DRC passes grid, routing and LVS, VSS and VDD_EQ drop within 1.1%, and fails VDD drop (1.41%), antennas (34 nets), timing and electrical limits (runs/top_route.rst). Run top_r14b adds wide bridges from the lanes' supply pins, clock-gate and leaf buffers in the tree, and repair on the global routes; its sign-off without DRC passes grid, routing, LVS, the drop on every rail (VDD 0.714%) and the clock slew, and fails timing (setup -5.311 ns, since the incremental global route after repair detoured the repaired nets), electrical limits, port-register skew and antennas (136 nets) (runs/top_route.rst). Run top_r15i puts the route stage's supply shapes on the manufacturing grid with a spacing test, cuts the rows five sites short of the region and adds jumper antenna rounds and clock and port edits on the global routes; its DRC falls from 7,770 violations to 5. Run top_r15k, the clock ECO on it with sign-off's parasitics and the final stage's TopMetal1 fixes, passes DRC (0 violations), the whole clocks group (port-register skew 0.286 ns), grid, routing, LVS, IR drop on every rail, placement, macros and power. The top still fails setup (-2.343 ns at slow on the eq_core to out_stage path), one fast hold endpoint (-0.026 ns), electrical limits and antennas (96 nets) (runs/top_route.rst). Run top_r17a routes the same tree again after moving the equalizer's cells to the median of their neighbours (a fence rule had left 1,321 of them on the fence's southern rows), with no detailed-route violation in 26 minutes; run top_r17g is the whole ECO on it with sign-off's parasitics (clock balance, electrical, setup and hold repair, 77 antenna diodes). Its sign-off without DRC passes hold at every corner, port-register skew (0.310 ns), grid, routing, LVS, IR drop (VDD 0.798%), placement, macros and power (141.9 mW), and DRC passes alone; the project's power-domain, UPF, clock-report and scan checks pass; it fails setup (-2.035 ns at slow, 57 endpoints, on u_eq_core's slope path; typical met), output setup (-0.126 ns), clock slew on one leaf net (162 ps), electrical limits at 15 pins and antennas (26 nets) (runs/top_route.rst). Run top_r17h adds a second round of antenna diodes to top_r17g: antennas and DRC then pass (0 nets, 0 violations), and with them grid, routing, LVS, IR drop, placement, macros, corners, parasitics and power; setup (-2.033 ns at slow), clock slew at 7 pins and electrical limits at 14 pins stay open (runs/top_route.rst). Run top_r18c places the top again from synthesis with the corrected fence rule: setup after repair on global routes reads -0.882 ns (top_r17a: -1.371 ns), but its detailed route stalled at 214 violations in pin-dense spots west of the fence. Run top_r18d spreads those spots before global routing and routes clean in 45 minutes; before any ECO it passes the clocks group, DRC, grid, routing, LVS and IR drop, and its whole ECO (top_r18f) reaches setup -2.271 ns, hold -0.062 ns at fast, clock slew 189 ps and 26 antenna nets, so that top_r17h stays the reference for the open items. The route stage's recentring, made for the old placement, pulled the new placement's chains apart: without it (run top_r18g) top_r18c's tree meets setup and hold on global routes after repair (+0.011 ns, +0.002 ns), and it is now off by default; top_r18g has not been routed further (runs/top_route.rst). The RTL is frozen (doc/plan.rst, RTL freeze). Every open item is listed below.
 
 ## Targets and results
 
@@ -67,10 +67,11 @@ Sign-off as a whole has been run on the lane (PASS) and on the routed top (FAIL,
 | top placed again with the corrected fence rule | setup met after repair on global routes | placement +0.040 ns (estimates, ideal clocks); **-0.882 ns** after repair on global routes (top_r17a: -1.371 ns), 0 overflow; detailed route stalled at 214 violations after 15 iterations, stopped (pin-dense spots west of the fence) | top_r18c, runs/top_route.rst |
 | top routed from the new placement, spread pin-dense spots | detailed route clean; SIGNOFF PASS | 0 violations after 21 iterations (45 minutes at ten threads); before any ECO: clocks group **pass** (slew 85 ps, port skew 0.396 ns), DRC **0**, grid, routing, LVS, IR (VDD 0.83%), power (141.06 mW) pass; setup -2.756 ns, hold -0.481 ns (slow), 48 antenna nets, electrical 16 slew / 33 load pins; wire 2,672,265 um | top_r18d, partial sign-off and `--only drc` |
 | top after the whole ECO on the new placement | SIGNOFF PASS | **fail**: setup -2.271 ns (slow, 56 endpoints, TNS -34.3 ns), hold -0.062 ns (fast, 33 endpoints), clock slew 189 ps at 8 pins, electrical 7 slew / 14 load pins, 26 antenna nets; output setup met; grid, routing, LVS, IR (VDD 0.84%), power (141.55 mW) pass | top_r18f, partial sign-off |
+| top global route on the new placement without recentring | met after repair | **+0.011 ns setup, +0.002 ns hold** (estimates on global routes), 0 overflow, 27 antenna nets; not routed further | top_r18g, runs/top_route.rst |
 
 Open items, in order of work:
 - the top's setup after routing: -2.033 ns at slow on top_r17h (59 endpoints, capture_data into u_eq_core's slope_q and the eq_core difference path: long wires between cells of one datapath inside the fence), output setup on dec_data[34] (-0.136 ns). top_r17h still stands on top_r13's placement; the placement made again with the corrected fence rule (top_r18c) reads -0.882 ns after repair on global routes, but has not been routed to the end;
-- the new placement's equalizer paths: on top_r18d the worst setup path (coef_top to coef_sum) runs through group cells a millimetre from their neighbours on either side of the ring, after recentring; not yet traced. The route stage's spreading of pin-dense spots (which let top_r18d route clean where top_r18c stalled at 214 violations) moved the worst endpoint after repair on global routes from -0.882 to -1.663 ns;
+- route top_r18g (the new placement without recentring, met on global routes) to GDS, take it through the whole ECO and sign-off; it is the first top whose global route meets timing. On top_r18d the worst setup path ran through group cells that recentring had moved a millimetre from their neighbours;
 - the ECO's second antenna-diode round can stop the stage when its legalization finds no site (DPL-0036 on top_r18e); make signoff keeps one round, which leaves 26 antenna nets on top_r18f;
 - one clock leaf net (clknet_leaf_24_pipe_clk) whose buffer stands in the west strip and whose registers stand north of the fence: 163 ps of slew at 7 pins on top_r17h;
 - electrical misses on top_r17h: 8 slew pins (the worst on a lane pin's diode, 4.33 ns) and 6 load pins (up to 443 fF at dec_data[34]);
