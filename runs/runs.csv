@@ -79,3 +79,4 @@ top_r18d,2026-12-26,ff9293d,signoff run --only drc (0 violations),,,,,0,,
 top_r18e,2026-12-26,fd03a7a,whole ECO with two antenna rounds on top_r18d (-2.088 ns setup and +0.033 ns hold estimated; 962 nets routed clean); second round's legalization stopped with DPL-0036 (no database),-2.088,-5.815,0.033,,,,
 top_r18f,2026-12-26,fd03a7a,whole ECO with one antenna round on top_r18d; signoff run (partial: output setup met; hold -0.062 ns fast; clock slew 189 ps at 8 pins; port skew 0.386 ns; 26 antenna nets; IR VDD 0.84%),-2.271,-34.28,-0.062,,0,517480,
 top_r18g,2026-12-26,3dc467e,route stage on top_r18c's tree with GRT_RECENTRE=0 and the spreading (global route 0 overflow; +0.011 ns setup and +0.002 ns hold after repair on global routes); not routed further,0.011,,0.002,0,,,
+top_r18f,2026-12-26,fd03a7a,signoff run --only drc (0 violations),,,,,0,,

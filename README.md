@@ -66,7 +66,7 @@ Sign-off as a whole has been run on the lane (PASS) and on the routed top (FAIL,
 | own checks after two diode rounds | pass | check-domains, check-upf, clock-top (SRAM leads 0.041 / -0.132 ns at slow), check-scan-top (5 chains) **pass**; timing-flat **fail** (setup -2.012 ns at slow, hold -0.029 ns at fast) | top_r17h, `make -k check-domains check-upf clock-top check-scan-top timing-flat` |
 | top placed again with the corrected fence rule | setup met after repair on global routes | placement +0.040 ns (estimates, ideal clocks); **-0.882 ns** after repair on global routes (top_r17a: -1.371 ns), 0 overflow; detailed route stalled at 214 violations after 15 iterations, stopped (pin-dense spots west of the fence) | top_r18c, runs/top_route.rst |
 | top routed from the new placement, spread pin-dense spots | detailed route clean; SIGNOFF PASS | 0 violations after 21 iterations (45 minutes at ten threads); before any ECO: clocks group **pass** (slew 85 ps, port skew 0.396 ns), DRC **0**, grid, routing, LVS, IR (VDD 0.83%), power (141.06 mW) pass; setup -2.756 ns, hold -0.481 ns (slow), 48 antenna nets, electrical 16 slew / 33 load pins; wire 2,672,265 um | top_r18d, partial sign-off and `--only drc` |
-| top after the whole ECO on the new placement | SIGNOFF PASS | **fail**: setup -2.271 ns (slow, 56 endpoints, TNS -34.3 ns), hold -0.062 ns (fast, 33 endpoints), clock slew 189 ps at 8 pins, electrical 7 slew / 14 load pins, 26 antenna nets; output setup met; grid, routing, LVS, IR (VDD 0.84%), power (141.55 mW) pass | top_r18f, partial sign-off |
+| top after the whole ECO on the new placement | SIGNOFF PASS | DRC **0**; **fail**: setup -2.271 ns (slow, 56 endpoints, TNS -34.3 ns), hold -0.062 ns (fast, 33 endpoints), clock slew 189 ps at 8 pins, electrical 7 slew / 14 load pins, 26 antenna nets; output setup met; grid, routing, LVS, IR (VDD 0.84%), power (141.55 mW) pass | top_r18f, partial sign-off and `--only drc` |
 | top global route on the new placement without recentring | met after repair | **+0.011 ns setup, +0.002 ns hold** (estimates on global routes), 0 overflow, 27 antenna nets; not routed further | top_r18g, runs/top_route.rst |
 
 Open items, in order of work:
