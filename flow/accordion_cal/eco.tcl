@@ -158,10 +158,29 @@ proc add_antenna_diodes {report} {
     return $added
 }
 
+# True for a cell that drives a clock net or is a register.
+proc clock_or_register {inst} {
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+        return 1
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Legalizes the cells that differ from the given states, with every other placed cell locked. Where a
 # changed cell finds no free site (the five rows north of the fence between the two SRAMs' bands are
 # full), the locked cells around it are freed and legalization runs again with a wider reach each time.
-proc legalize_changed {states {free {}}} {
+# With drop_diodes set, antenna diodes that find no site from the second try on (80 um) are removed
+# instead, and their nets keep the violation, which check_antennas and sign-off then report: in the
+# second diode round of top_r18e, freeing the cells around three such diodes moved a flop and a clock
+# buffer that then found no site either, and the stage stopped (DPL-0036).
+proc legalize_changed {states {free {}} {drop_diodes 0}} {
     set block [ord::get_db_block]
     set site [[lindex [$block getRows] 0] getSite]
     set micron [$block getDbUnitsPerMicron]
@@ -175,22 +194,119 @@ proc legalize_changed {states {free {}}} {
         }
     }
     set total [llength $locked]
-    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set all_locked $locked
+    set start [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {PLACED LOCKED}} {
+            dict set start [$inst getName] [$inst getLocation]
+        }
+    }
+    # The reach grows with each try, so that a cell goes far only where no site is near: with the
+    # placer's limit from the first try, a buffer that setup repair put between two cells of
+    # u_ctrl_regs's read mux in the full band south of the fence went 600 um away (top_r18h,
+    # u_ctrl_regs/wire8934), and its path lost 2.4 ns against the estimate.
+    # Locked cells near a cell without a site are freed only for the second try (up to 80 um); for the
+    # later ones they are held again where they stand. Freed under the placer's whole reach, an inverter
+    # of u_eq_clamp went from the band south of the fence to the core's south edge, 1,050 um away
+    # (top_r18i, u_eq_clamp/_201_, -3.46 ns), as had a clock buffer on top_r18f and lane-pin diodes on
+    # an earlier version of this procedure. A new buffer or diode that finds no site within 160 um is
+    # taken out again, and a resized cell takes its old master back (below).
+    set limits {{40 40} {80 80} {160 160} {500 1100}}
+    set neighbours_move {0 1 0 0}
+    for {set attempt 1} {$attempt <= [llength $limits]} {incr attempt} {
         utl::teeStringBegin
-        set failed [catch {detailed_placement} message]
+        set failed [catch {detailed_placement -max_displacement [lindex $limits [expr {$attempt - 1}]]} message]
         set output [utl::teeStringEnd]
         if {!$failed} {
             break
         }
         set stuck [regexp -all -inline {DPL-0035\]\s+(\S+)} $output]
-        if {![llength $stuck] || $attempt == 4} {
+        set stuck_names [lmap {match name} $stuck {set name}]
+        if {$drop_diodes && $attempt > 1 && [llength $stuck_names]
+            && [llength [lsearch -all -inline -not -glob $stuck_names eco_diode_*]] == 0} {
+            foreach name $stuck_names {
+                odb::dbInst_destroy [$block findInst $name]
+            }
+            utl::warn FLW 987 "[llength $stuck_names] antenna diodes found no site and were removed: $stuck_names"
+            incr ::diodes_dropped [llength $stuck_names]
+            incr attempt -1
+            continue
+        }
+        # A resized cell that finds no site takes its old master back where it stood, and legalization
+        # runs again without freeing its neighbours: on top_r18h four output-stage flops sized up in the
+        # full rows north of the fence found no site, and the registers around them stay held.
+        set reverted {}
+        foreach name $stuck_names {
+            if {![dict exists $states $name]} {
+                continue
+            }
+            lassign [dict get $states $name] master x y orient
+            set inst [$block findInst $name]
+            if {[[$inst getMaster] getName] ne $master} {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                $inst setOrient $orient
+                $inst setLocation $x $y
+                lappend reverted $name
+            }
+        }
+        if {[llength $reverted]} {
+            utl::warn FLW 988 "[llength $reverted] resized cells found no site and take their old master back: $reverted"
+            incr attempt -1
+            continue
+        }
+        if {$attempt == 3} {
+            set taken {}
+            set dropped {}
+            foreach name $stuck_names {
+                if {[dict exists $states $name]} {
+                    continue
+                }
+                if {[string match eco_diode_* $name]} {
+                    odb::dbInst_destroy [$block findInst $name]
+                    lappend dropped $name
+                    continue
+                }
+                set cell [get_cells -quiet $name]
+                if {[llength $cell] == 1 && [get_property [get_property $cell liberty_cell] is_buffer]} {
+                    lappend taken $name
+                }
+            }
+            if {[llength $taken]} {
+                # remove_buffers with no name strips every buffer, so it is called only with names.
+                remove_buffers {*}$taken
+            }
+            if {[llength $taken] || [llength $dropped]} {
+                utl::warn FLW 990 "[llength $taken] new buffers and [llength $dropped] antenna diodes found no site\
+                    within 160 um and were taken out: $taken $dropped"
+                incr ::eco_cells_taken_out [expr {[llength $taken] + [llength $dropped]}]
+                incr attempt -1
+                continue
+            }
+        }
+        if {![llength $stuck] || $attempt == [llength $limits]} {
             error $message
+        }
+        if {![lindex $neighbours_move $attempt]} {
+            foreach inst $all_locked {
+                $inst setPlacementStatus LOCKED
+            }
+            set locked $all_locked
+            utl::warn FLW 960 "[llength $stuck] cells found no site within [lindex $limits [expr {$attempt - 1}]] um,\
+                every unchanged cell held for the next try"
+            continue
         }
         set reach [expr {$attempt * 25 * $micron}]
         set rows [expr {$attempt * 3 * [$site getHeight]}]
         set boxes [lmap {match name} $stuck {[$block findInst $name] getBBox}]
         set held {}
         foreach inst $locked {
+            # Clock-tree cells, registers and diodes stay held: freed, they were moved up to 794 um on
+            # top_r18f (clkbuf_leaf_51_eq_clk_regs went 700 um from its registers and its leaf net's
+            # slew rose to 189 ps); a diode serves the pin beside it.
+            if {[clock_or_register $inst] || [string match *_diode_* [$inst getName]]} {
+                lappend held $inst
+                continue
+            }
             set box [$inst getBBox]
             set near 0
             foreach cell $boxes {
@@ -206,13 +322,37 @@ proc legalize_changed {states {free {}}} {
                 lappend held $inst
             }
         }
-        utl::warn FLW 960 "[llength $boxes] cells found no site, [expr {[llength $locked] - [llength $held]}] locked cells around them freed"
+        utl::warn FLW 960 "[llength $boxes] cells found no site within [lindex $limits [expr {$attempt - 1}]] um,\
+            [expr {[llength $locked] - [llength $held]}] locked cells around them freed"
         set locked $held
     }
-    foreach inst $locked {
+    foreach inst $all_locked {
         $inst setPlacementStatus PLACED
     }
     utl::info FLW 961 "legalized with [llength $locked] of $total unchanged cells held in place"
+    # How far the legalization moved the cells that it was free to move.
+    set moves {}
+    dict for {name location} $start {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        lassign $location x y
+        lassign [$inst getLocation] now_x now_y
+        set distance [expr {(abs($now_x - $x) + abs($now_y - $y)) / double($micron)}]
+        if {$distance > 20} {
+            lappend moves [list $name $distance]
+        }
+    }
+    set moves [lsort -real -decreasing -index 1 $moves]
+    set far 0
+    foreach move $moves {
+        if {[lindex $move 1] > 100} {
+            incr far
+        }
+    }
+    utl::info FLW 989 "legalization moved [llength $moves] cells over 20 um and $far over 100 um;\
+        the farthest: [lmap move [lrange $moves 0 4] {format {%s %.0f um} {*}$move}]"
 }
 
 # A resized cell that legalization moved far (no site for the larger cell near its own) takes its old
@@ -329,6 +469,7 @@ lap "loading"
 remove_fillers
 set cells_before [cell_states]
 set pins_before [net_pins $cells_before]
+set ::eco_cells_taken_out 0
 
 # ECO_ANTENNA_DIODES=1 adds a diode at each pin where the routed nets break an antenna rule.
 if {[info exists ::env(ECO_ANTENNA_DIODES)] && $::env(ECO_ANTENNA_DIODES)} {
@@ -382,6 +523,11 @@ if {$::eco_scope eq "all"} {
 if {$::eco_repair} {
     repair_timing -hold -hold_margin 0.03 -setup_margin $setup_margin -verbose
     lap "hold repair"
+    # Hold repair can leave a buffer over the fanout limit (u_gain_ref/hold9085 drove 9 pins against 8
+    # on the top that make signoff built from a clean checkout at 5f517a8), so electrical repair runs
+    # once more.
+    repair_design_helper
+    lap "repair_design after hold repair"
 }
 report_corner_slacks "after repair, changed nets estimated"
 
@@ -425,7 +571,8 @@ dict for {name state} $cells_after {
     }
 }
 set removed [llength [lmap name [dict keys $cells_before] {expr {[dict exists $cells_after $name] ? [continue] : $name}}]]
-utl::info FLW 957 "ECO cells: $added added, $resized resized, $removed removed"
+utl::info FLW 957 "ECO cells: $added added, $resized resized, $removed removed\
+    ($::eco_cells_taken_out new buffers and diodes taken out again for want of a site)"
 lap "legalization"
 
 # WIRES OF CHANGED NETS
@@ -490,6 +637,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 # 23 of the 26 nets left after the first round were new. ECO_ANTENNA_ROUNDS=N (1 unless given) adds
 # diodes N-1 more times at the pins that check_antennas names on the routed result, legalizes them with
 # every other cell held, and routes the nets whose pins changed again. Each round costs a detailed route.
+set ::diodes_dropped 0
 set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] && $::env(ECO_ANTENNA_ROUNDS) ne "" ? $::env(ECO_ANTENNA_ROUNDS) : 1}]
 if {![info exists ::env(ECO_ANTENNA_DIODES)] || !$::env(ECO_ANTENNA_DIODES)} {
     set antenna_rounds 0
@@ -500,13 +648,13 @@ for {set round 2} {$round <= $antenna_rounds} {incr round} {
     if {![add_antenna_diodes $::env(REPORTS_DIR)/6_eco_antennas_round$round.log]} {
         break
     }
-    legalize_changed $round_states
+    legalize_changed $round_states {} 1
     foreach rows_below {6 12 18} {
         if {![llength [off_row_cells]]} {
             break
         }
         return_off_row_cells $rows_below
-        legalize_changed $round_states
+        legalize_changed $round_states {} 1
     }
     check_placement -verbose
     set round_nets {}
@@ -521,7 +669,8 @@ for {set round 2} {$round <= $antenna_rounds} {incr round} {
         }
         grt::add_net_to_route $net
     }
-    utl::info FLW 984 "antenna round $round: [llength $round_nets] nets changed pins and are routed again"
+    utl::info FLW 984 "antenna round $round: [llength $round_nets] nets changed pins and are routed again,\
+        $::diodes_dropped diodes removed for want of a site so far"
     global_route -congestion_iterations 5 -allow_congestion -verbose \
         -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_round$round.rpt
     file delete $drc_report
