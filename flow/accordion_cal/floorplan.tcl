@@ -64,14 +64,20 @@ foreach lane $lanes {
 set strip_bottom [expr {[$core yMin] + $south_margin + $lane_height}]
 
 # TOP STRIP
-# A VDD band of six rows along the north edge holds the lane capture register, the clamps, the bypass and the
-# output stage. Below it the VDD_EQ region holds the equalizer and its ring over the east 71% of the strip.
-# The equalizer alone fills about 70% of the region, so the band is kept to what its cells need. The coefficient table stands west of it on VDD, above the register port.
-# The region's edges lie on rails of VSS, which both domains share. Six VDD rows run under the region,
+# A VDD band of six rows along the north edge holds the lane capture register, the clamps, the bypass and
+# the output stage. Below it the VDD_EQ region holds the equalizer and its ring over the east 71% of the
+# strip. The coefficient table stands west of it on VDD, above the register port.
+# The region's edges lie on rails of VSS, which both domains share. Eight VDD rows run under the region,
 # so that the rails over the channels stay whole and a pair of TopMetal2 straps fits between the lanes
-# and the region.
-set region_bottom [ground_edge [expr {$strip_bottom + 6 * $row_height}]]
-set band_bottom [ground_edge [expr {[$core yMax] - 6 * $row_height}]]
+# and the region; they hold the lanes' bus and capture logic. With six rows there, the band stood 85 to
+# 100% full over the lanes' pins after the ECO (run top_r18h), and the ECO's legalization put new
+# buffers up to 600 um from where repair had placed them. Two more rows take about 15,000 um2 from the
+# region, whose cells filled about 67% of it. Two more rows in the north band as well moved both SRAMs
+# down and overflowed global routing under the table's east end (48, run top_r19a).
+set south_rows 8
+set north_rows 6
+set region_bottom [ground_edge [expr {$strip_bottom + $south_rows * $row_height}]]
+set band_bottom [ground_edge [expr {[$core yMax] - $north_rows * $row_height}]]
 set region_west [site_edge [expr {[$core xMin] + [$core dx] * 29 / 100}]]
 set region_east [site_edge [expr {[$core xMax] - [dbu 10.0]}]]
 
