@@ -80,3 +80,11 @@ top_r18e,2026-12-26,fd03a7a,whole ECO with two antenna rounds on top_r18d (-2.08
 top_r18f,2026-12-26,fd03a7a,whole ECO with one antenna round on top_r18d; signoff run (partial: output setup met; hold -0.062 ns fast; clock slew 189 ps at 8 pins; port skew 0.386 ns; 26 antenna nets; IR VDD 0.84%),-2.271,-34.28,-0.062,,0,517480,
 top_r18g,2026-12-26,3dc467e,route stage on top_r18c's tree with GRT_RECENTRE=0 and the spreading (global route 0 overflow; +0.011 ns setup and +0.002 ns hold after repair on global routes); not routed further,0.011,,0.002,0,,,
 top_r18f,2026-12-26,fd03a7a,signoff run --only drc (0 violations),,,,,0,,
+top_r18g,2026-12-26,5f517a8,detailed route (21 iterations to 0) and final; signoff run (partial: setup -1.843 ns slow; output setup -0.449 ns; hold -0.457 ns slow / -0.178 ns fast; clocks pass; 38 antenna nets; electrical 6 slew / 21 load),-1.843,-24.30,-0.457,,0,510224,
+top_r18h,2026-12-26,30f06cf,whole ECO with two diode rounds on top_r18g (registers and clock cells held; resized cells without a site reverted); signoff run (partial: clocks pass; output setup met; hold -0.008 ns slow / -0.006 ns fast; 3 antenna nets; electrical 8 slew / 11 load; IR VDD 0.82%),-2.326,-24.26,-0.008,,0,514531,
+top_r18h,2026-12-26,30f06cf,signoff run --only drc (0 violations),,,,,0,,
+top_r18i,2026-12-26,30f06cf,whole ECO on top_r18h with top_r18h's parasitics and growing reach with freed neighbours at every try (a clamp inverter moved 1050 um); stage extraction only (53 slew violations); not signed off,-3.459,-21.88,-0.010,,,,
+lane_s1,2026-12-26,5f517a8,make signoff from a clean checkout (NUM_CORES=4; empty build and HOME): lane from synthesis; signoff run (whole): SIGNOFF PASS,0.425,0.000,0.007,0,0,271534,63.3
+top_s1,2026-12-26,5f517a8,make signoff from a clean checkout: top from synthesis through the whole ECO (one diode round; variant base_eco); signoff run (whole: 25 passed; antenna 25 nets; slack and electrical open; DRC 0; LVS pass; hold met),-1.513,-19.06,0.030,0,0,514669,85.1
+top_r19a,2026-12-26,30f06cf,eight rows in both VDD bands; place and tree (+0.002 ns after repair); global route overflow 48 under the table and repair stopped (EST-0104),,,,48,,,
+top_r19b,2026-12-26,d3dcd1a,eight rows over the lanes and six in the north band; global route 0 overflow (-0.692 ns before repair; +0.043 ns setup and -0.022 ns hold after repair),0.043,,-0.022,0,,,
