@@ -198,7 +198,7 @@ proc legalize_changed {states {free {}} {drop_diodes 0}} {
     set start [dict create]
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] in {PLACED LOCKED}} {
-            dict set start [$inst getName] [$inst getLocation]
+            dict set start [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
         }
     }
     # The reach grows with each try, so that a cell goes far only where no site is near: with the
@@ -287,7 +287,15 @@ proc legalize_changed {states {free {}} {drop_diodes 0}} {
             error $message
         }
         if {![lindex $neighbours_move $attempt]} {
+            # A failed legalization can leave the freed cells overlapping; they go back to where they
+            # stood before it, which was legal, and are held there (three overlaps in check_placement
+            # after the second diode round on top_s1's ECO, DPL-0033).
             foreach inst $all_locked {
+                if {[$inst getPlacementStatus] ne "LOCKED"} {
+                    lassign [dict get $start [$inst getName]] x y orient
+                    $inst setOrient $orient
+                    $inst setLocation $x $y
+                }
                 $inst setPlacementStatus LOCKED
             }
             set locked $all_locked
@@ -530,6 +538,12 @@ if {$::eco_repair} {
     lap "repair_design after hold repair"
 }
 report_corner_slacks "after repair, changed nets estimated"
+
+# PORTS WITHOUT A BUFFER
+# Repair can take out the buffer or delay cell that stood between a port and logic.
+source flow/accordion_cal/port_buffers.tcl
+buffer_bare_outputs
+buffer_bare_inputs
 
 # VDD_EQ MEMBERSHIP
 set cells_repaired [cell_states]

@@ -40,8 +40,9 @@ balance_port_clocks
 # A clock root over the fanout limit gets a twin for half its loads (the clk_cfg root drove 16, run
 # top_r14b).
 split_clock_roots
-# An output port that meets logic without a buffer gets one (also done before global routing).
+# A port that meets logic without a buffer gets one (also done before global routing).
 buffer_bare_outputs
+buffer_bare_inputs
 legalize_route_cells
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_edits.rpt

@@ -40,3 +40,45 @@ proc buffer_bare_outputs {} {
     }
     utl::info FLW 949 "$bare output ports without a buffer got one"
 }
+
+# INPUT PORTS WITHOUT A BUFFER
+# Scan stitching ends a chain's input at its first register, so scan_in[19] met u_eq_core's
+# difference_q[68] straight where hold repair put no delay cell on it (sign-off's port_buffers check,
+# run top_r19b). Such an input gets a buffer beside its pin that takes every load of the port's net; the
+# caller's next legalization places it. Run again, it finds none.
+proc buffer_bare_inputs {} {
+    set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+    set bare 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set logic 0
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![string match sg13g2_buf* $master] && ![string match sg13g2_inv* $master]
+                && ![string match sg13g2_dlygate* $master]} {
+                set logic 1
+            }
+        }
+        if {!$logic} {
+            continue
+        }
+        set name [string map {[ _ ] _} [$bterm getName]]
+        set buffer [odb::dbInst_create $block $buffer_master port_buffer_$name]
+        set port_net [odb::dbNet_create $block port_buffer_${name}_net]
+        $bterm connect $port_net
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm X] connect $net
+        set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set core [$block getCoreArea]
+        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr bare
+    }
+    utl::info FLW 992 "$bare input ports that met logic without a buffer got one"
+}

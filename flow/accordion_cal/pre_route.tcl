@@ -88,9 +88,10 @@ if {[info exists ::env(GRT_RECENTRE)] && $::env(GRT_RECENTRE)} {
 source flow/accordion_cal/spread_hotspots.tcl
 spread_dense_bins 25 0.22
 
-# OUTPUT PORTS WITHOUT A BUFFER
+# PORTS WITHOUT A BUFFER
 source flow/accordion_cal/port_buffers.tcl
 buffer_bare_outputs
+buffer_bare_inputs
 
 # THE LANES' SIDE EDGES
 source flow/accordion_cal/lane_edges.tcl
