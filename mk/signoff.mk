@@ -5,7 +5,9 @@
 
 # The routed top gets the whole ECO with sign-off's own parasitics (the port registers' balance, which
 # the estimates before extraction misjudge, electrical, setup and hold repair, and antenna diodes), and
-# sign-off and the own checks judge that variant.
+# sign-off and the own checks judge that variant. Two diode rounds: on make signoff's top at 5f517a8 one
+# round left 25 antenna nets (top_s1), two rounds 8 (top_s1_eco4), and a diode without a site no longer
+# stops the stage.
 SIGNOFF_TOP_VARIANT = $(TOP_VARIANT)_eco
 
 build-all:
@@ -21,7 +23,7 @@ build-all:
 	$(MAKE) final-top
 	signoff run signoff/accordion_cal.toml -D top_variant=$(TOP_VARIANT) --only parasitics -j 8 \
 	    --out build/signoff_parasitics_$(TOP_VARIANT)
-	$(MAKE) eco-top ECO_VARIANT=$(SIGNOFF_TOP_VARIANT) ECO_SCOPE=all ECO_ANTENNA_DIODES=1 ECO_ANTENNA_ROUNDS=1 ECO_DRT_END_ITER=64 \
+	$(MAKE) eco-top ECO_VARIANT=$(SIGNOFF_TOP_VARIANT) ECO_SCOPE=all ECO_ANTENNA_DIODES=1 ECO_ANTENNA_ROUNDS=2 ECO_DRT_END_ITER=64 \
 	    ECO_SPEF_DIR=build/signoff_parasitics_$(TOP_VARIANT)/parasitics
 
 signoff: build-all

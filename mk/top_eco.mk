@@ -6,9 +6,9 @@
 # ECO_SCOPE=electrical adds electrical and hold repair; ECO_SCOPE=all (the default) adds setup repair.
 # ECO_ANTENNA_DIODES=1 puts a diode at each pin where check_antennas finds a violation on the routed
 # database; ECO_ANTENNA_ROUNDS=2 checks the routed result again and adds a second round of diodes (run
-# top_r17h: 26 nets to 2, then 0). The second round's legalization can find no site (DPL-0036 after the
-# whole ECO of run top_r18e, which stopped), so make signoff keeps one round. ECO_DRT_END_ITER caps the
-# detailed route's iterations (8 unless given).
+# top_r17h: 26 nets to 2, then 0). A diode of the second round that finds no site is removed (the
+# second round's legalization stopped the whole ECO of run top_r18e, DPL-0036). ECO_DRT_END_ITER caps
+# the detailed route's iterations (8 unless given).
 ECO_VARIANT ?=
 ECO_SPEF_DIR ?=
 ECO_RESULTS = build/results/ihp-sg13g2/accordion_cal/$(ECO_VARIANT)

@@ -88,3 +88,6 @@ lane_s1,2026-12-26,5f517a8,make signoff from a clean checkout (NUM_CORES=4; empt
 top_s1,2026-12-26,5f517a8,make signoff from a clean checkout: top from synthesis through the whole ECO (one diode round; variant base_eco); signoff run (whole: 25 passed; antenna 25 nets; slack and electrical open; DRC 0; LVS pass; hold met),-1.513,-19.06,0.030,0,0,514669,85.1
 top_r19a,2026-12-26,30f06cf,eight rows in both VDD bands; place and tree (+0.002 ns after repair); global route overflow 48 under the table and repair stopped (EST-0104),,,,48,,,
 top_r19b,2026-12-26,d3dcd1a,eight rows over the lanes and six in the north band; global route 0 overflow (-0.692 ns before repair; +0.043 ns setup and -0.022 ns hold after repair),0.043,,-0.022,0,,,
+top_r19b,2026-12-26,d3dcd1a,detailed route (12 iterations to 0) and final; signoff run (partial: setup -2.218 ns slow; hold -0.069 / -0.079 ns; clocks pass; 40 antenna nets; electrical 2 slew / 10 load and scan_in[19] without a buffer; IR VDD 0.85%; 137.7 mW),-2.218,-41.32,-0.079,0,0,,
+top_s1_eco3,2026-12-26,30f06cf,whole ECO with two diode rounds on top_s1's routed top; the second round's check_placement found three overlaps (DPL-0033) and stopped the stage (no database),,,,,,,
+top_s1_eco4,2026-12-26,e52f85f,whole ECO with two diode rounds on top_s1's routed top (eco.tcl without the port-buffer step); signoff run (partial: antenna 8 nets; hold met; clocks pass; electrical 9 slew / 10 load; IR VDD 0.82%; 141.0 mW),-1.580,-19.81,0.027,,0,,
