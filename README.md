@@ -16,6 +16,7 @@ The RTL is frozen (doc/plan.rst, RTL freeze). Every run is recorded in runs/ (ru
 ## Targets and results
 
 Figures come from the runs named in the last column (runs/runs.csv, runs/*.rst); top_s1 and lane_s1 are the whole `signoff run` of each level inside `make signoff` from a clean checkout at 5f517a8.
+runs/signoff.csv is written by `signoff run --record` (the top's figures from top_s1, recorded with `--only placement,routing,power,slack,exceptions`), and the record group compares each run with it.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -54,7 +55,6 @@ Open items, in order of work:
 - flat timing: hold -0.230 ns at slow on a scan path inside the top that sign-off of the top alone reads as met, and hold at fast inside the lanes a few picoseconds worse than their views say;
 - the top SRAMs' clock lead (R10) is not built at the top (0.023 / -0.277 ns at slow);
 - the idle-power check does not run on a routed netlist (Verilator internal error);
-- runs/signoff.csv still holds top_r12c's top figures, so the record group fails on top_s1 until it is recorded again;
 - placement and the tree use the name rule for clamp cells that the recorded runs were made with; only the route stage adopts by gate type (flow/accordion_cal/domains.tcl);
 - the pa5 placement hooks (commit fab5cce), which failed detailed placement with the new RTL.
 
