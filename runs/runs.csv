@@ -91,3 +91,6 @@ top_r19b,2026-12-26,d3dcd1a,eight rows over the lanes and six in the north band;
 top_r19b,2026-12-26,d3dcd1a,detailed route (12 iterations to 0) and final; signoff run (partial: setup -2.218 ns slow; hold -0.069 / -0.079 ns; clocks pass; 40 antenna nets; electrical 2 slew / 10 load and scan_in[19] without a buffer; IR VDD 0.85%; 137.7 mW),-2.218,-41.32,-0.079,0,0,,
 top_s1_eco3,2026-12-26,30f06cf,whole ECO with two diode rounds on top_s1's routed top; the second round's check_placement found three overlaps (DPL-0033) and stopped the stage (no database),,,,,,,
 top_s1_eco4,2026-12-26,e52f85f,whole ECO with two diode rounds on top_s1's routed top (eco.tcl without the port-buffer step); signoff run (partial: antenna 8 nets; hold met; clocks pass; electrical 9 slew / 10 load; IR VDD 0.82%; 141.0 mW),-1.580,-19.81,0.027,,0,,
+top_r19c,2026-12-26,e52f85f,whole ECO with two diode rounds on top_r19b (eco.tcl without the port-buffer step); signoff run (partial: hold met; clocks pass; 4 antenna nets; electrical 9 slew / 9 load; IR VDD 0.85%; 137.9 mW); recorded in runs/signoff.csv,-1.290,-24.15,0.021,,0,503150,
+top_r19c,2026-12-26,e52f85f,own checks: check-domains check-upf clock-top check-scan-top pass; timing-flat fail (setup -1.265 ns slow; hold -0.012 ns slow and -0.061 ns fast),-1.265,-25.83,-0.061,,,,
+top_r19c,2026-12-26,e52f85f,signoff run --only drc (0 violations),,,,,0,,
