@@ -55,10 +55,15 @@ proc buffer_bare_inputs {} {
         if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
             continue
         }
+        # Antenna diodes are no logic, and stay on the port's side of a new buffer: counted as logic,
+        # they gave seven ports buffers that they did not need in the ECO of run top_r19d.
         set logic 0
+        set diodes {}
         foreach iterm [$net getITerms] {
             set master [[[$iterm getInst] getMaster] getName]
-            if {![string match sg13g2_buf* $master] && ![string match sg13g2_inv* $master]
+            if {[string match sg13g2_antenna* $master]} {
+                lappend diodes $iterm
+            } elseif {![string match sg13g2_buf* $master] && ![string match sg13g2_inv* $master]
                 && ![string match sg13g2_dlygate* $master]} {
                 set logic 1
             }
@@ -72,6 +77,10 @@ proc buffer_bare_inputs {} {
         $bterm connect $port_net
         [$buffer findITerm A] connect $port_net
         [$buffer findITerm X] connect $net
+        foreach diode $diodes {
+            $diode disconnect
+            $diode connect $port_net
+        }
         set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
         set core [$block getCoreArea]
         set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
