@@ -94,3 +94,4 @@ top_s1_eco4,2026-12-26,e52f85f,whole ECO with two diode rounds on top_s1's route
 top_r19c,2026-12-26,e52f85f,whole ECO with two diode rounds on top_r19b (eco.tcl without the port-buffer step); signoff run (partial: hold met; clocks pass; 4 antenna nets; electrical 9 slew / 9 load; IR VDD 0.85%; 137.9 mW); recorded in runs/signoff.csv,-1.290,-24.15,0.021,,0,503150,
 top_r19c,2026-12-26,e52f85f,own checks: check-domains check-upf clock-top check-scan-top pass; timing-flat fail (setup -1.265 ns slow; hold -0.012 ns slow and -0.061 ns fast),-1.265,-25.83,-0.061,,,,
 top_r19c,2026-12-26,e52f85f,signoff run --only drc (0 violations),,,,,0,,
+top_r19d,2026-12-26,e52f85f,second whole ECO on top_r19c with its sign-off parasitics (-0.199 ns setup estimated after repair); legalization stopped at DPL-0017 (no database),-0.199,-0.303,0.156,,,,

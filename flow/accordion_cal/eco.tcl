@@ -221,7 +221,11 @@ proc legalize_changed {states {free {}} {drop_diodes 0}} {
             break
         }
         set stuck [regexp -all -inline {DPL-0035\]\s+(\S+)} $output]
-        set stuck_names [lmap {match name} $stuck {set name}]
+        # Under a short reach the placer can also stop at the first cell that it cannot place at all
+        # (DPL-0017 on u_eq_core/config_delay[54] in the ECO of top_r19d), which counts the same way.
+        lappend stuck {*}[regexp -all -inline {DPL-0017\] cannot place instance (\S+)\.} "$output\n$message"]
+        set stuck_names [lsort -unique [lmap {match name} $stuck {set name}]]
+        set stuck [concat {*}[lmap name $stuck_names {list DPL $name}]]
         if {$drop_diodes && $attempt > 1 && [llength $stuck_names]
             && [llength [lsearch -all -inline -not -glob $stuck_names eco_diode_*]] == 0} {
             foreach name $stuck_names {
@@ -299,7 +303,7 @@ proc legalize_changed {states {free {}} {drop_diodes 0}} {
                 $inst setPlacementStatus LOCKED
             }
             set locked $all_locked
-            utl::warn FLW 960 "[llength $stuck] cells found no site within [lindex $limits [expr {$attempt - 1}]] um,\
+            utl::warn FLW 960 "[llength $stuck_names] cells found no site within [lindex $limits [expr {$attempt - 1}]] um,\
                 every unchanged cell held for the next try"
             continue
         }
