@@ -95,3 +95,4 @@ top_r19c,2026-12-26,e52f85f,whole ECO with two diode rounds on top_r19b (eco.tcl
 top_r19c,2026-12-26,e52f85f,own checks: check-domains check-upf clock-top check-scan-top pass; timing-flat fail (setup -1.265 ns slow; hold -0.012 ns slow and -0.061 ns fast),-1.265,-25.83,-0.061,,,,
 top_r19c,2026-12-26,e52f85f,signoff run --only drc (0 violations),,,,,0,,
 top_r19d,2026-12-26,e52f85f,second whole ECO on top_r19c with its sign-off parasitics (-0.199 ns setup estimated after repair); legalization stopped at DPL-0017 (no database),-0.199,-0.303,0.156,,,,
+top_r19e,2026-12-26,9fc2566,the same second ECO on top_r19c; legalization finished and check_placement refused one always-on buffer in the VDD_EQ region (DPL-0008; no database),,,,,,,

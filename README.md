@@ -51,7 +51,7 @@ runs/signoff.csv is written by `signoff run --record` (the top's figures from to
 Open items, in order of work:
 - the top's setup at slow (-1.290 ns on top_r19c): u_ctrl_regs's read multiplexer is a priority chain over the four lanes (rtl/ctrl_regs.sv), which placement strings out beside the lanes, so that a lane's acknowledge runs to the next lane's stage and back; a balanced multiplexer of the same function, or a register at the lanes' bus outputs, would need an RTL change with this report as its reason. The output stage's registers stand in the full band north of the fence;
 - electrical misses (18 pins) and 4 antenna nets on top_r19c: the ECO's repair estimates its changed nets from placement, and its new cells find few sites in the full bands; resized cells without a site go back to their old master;
-- the port-buffer step (commits e52f85f and 4c2206b, which leaves antenna diodes on the port's side) has run inside a whole ECO only in its first form (top_r19d), and top_r19c's flow has not been run as a whole `make signoff` from a clean checkout;
+- a second ECO on top_r19c did not run through: it stopped in legalization (DPL-0017, top_r19d; now handled) and then at check_placement on one always-on buffer in the VDD_EQ region (top_r19e, cause not traced). The port-buffer step has run inside a whole ECO only in its first form, and top_r19c's flow has not been run as a whole `make signoff` from a clean checkout;
 - flat timing: hold -0.012 ns at slow and -0.061 ns at fast (-0.019 ns on a lane crossing) on top_r19c, which sign-off of the top alone reads as met;
 - the top SRAMs' clock lead (R10) is not built at the top (0.023 / -0.080 ns at slow);
 - the idle-power check does not run on a routed netlist (Verilator internal error);
