@@ -1,16 +1,50 @@
+# A new buffer between a port (direction INPUT or OUTPUT) and the port's net, on a net of its own to the
+# port, placed beside the pin inside the core; the caller's next legalization puts it on a site. It
+# returns the new net at the port.
+proc new_port_buffer {bterm direction} {
+    set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+    set net [$bterm getNet]
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $buffer_master port_buffer_$name]
+    set port_net [odb::dbNet_create $block port_buffer_${name}_net]
+    $bterm connect $port_net
+    if {$direction eq "OUTPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $port_net
+    } else {
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm X] connect $net
+    }
+    set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $port_net
+}
+
+# The ports of one direction whose nets carry signals.
+proc signal_ports {io_type} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] eq $io_type && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend ports $bterm
+        }
+    }
+    return $ports
+}
+
 # OUTPUT PORTS WITHOUT A BUFFER
 # Scan stitching after the port buffers left scan_out[18] driven straight from its chain's last register
 # (sign-off's port_buffers check, run top_r14b). Such an output gets a buffer beside its pin; the
 # caller's next legalization places it. Run again, it finds none.
 proc buffer_bare_outputs {} {
-    set block [ord::get_db_block]
-    set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
     set bare 0
-    foreach bterm [$block getBTerms] {
+    foreach bterm [signal_ports OUTPUT] {
         set net [$bterm getNet]
-        if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-            continue
-        }
         set driver NULL
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -24,18 +58,7 @@ proc buffer_bare_outputs {} {
         if {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
             continue
         }
-        set name [string map {[ _ ] _} [$bterm getName]]
-        set buffer [odb::dbInst_create $block $buffer_master port_buffer_$name]
-        set port_net [odb::dbNet_create $block port_buffer_${name}_net]
-        $bterm connect $port_net
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $port_net
-        set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-        set core [$block getCoreArea]
-        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
-        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        new_port_buffer $bterm OUTPUT
         incr bare
     }
     utl::info FLW 949 "$bare output ports without a buffer got one"
@@ -47,14 +70,9 @@ proc buffer_bare_outputs {} {
 # run top_r19b). Such an input gets a buffer beside its pin that takes every load of the port's net; the
 # caller's next legalization places it. Run again, it finds none.
 proc buffer_bare_inputs {} {
-    set block [ord::get_db_block]
-    set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
     set bare 0
-    foreach bterm [$block getBTerms] {
+    foreach bterm [signal_ports INPUT] {
         set net [$bterm getNet]
-        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-            continue
-        }
         # Antenna diodes are no logic, and stay on the port's side of a new buffer: counted as logic,
         # they gave seven ports buffers that they did not need in the ECO of run top_r19d.
         set logic 0
@@ -71,22 +89,11 @@ proc buffer_bare_inputs {} {
         if {!$logic} {
             continue
         }
-        set name [string map {[ _ ] _} [$bterm getName]]
-        set buffer [odb::dbInst_create $block $buffer_master port_buffer_$name]
-        set port_net [odb::dbNet_create $block port_buffer_${name}_net]
-        $bterm connect $port_net
-        [$buffer findITerm A] connect $port_net
-        [$buffer findITerm X] connect $net
+        set port_net [new_port_buffer $bterm INPUT]
         foreach diode $diodes {
             $diode disconnect
             $diode connect $port_net
         }
-        set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-        set core [$block getCoreArea]
-        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
-        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
         incr bare
     }
     utl::info FLW 992 "$bare input ports that met logic without a buffer got one"
