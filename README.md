@@ -16,7 +16,7 @@ The RTL is frozen (doc/plan.rst, RTL freeze). Every run is recorded in runs/ (ru
 ## Targets and results
 
 Figures come from the runs named in the last column (runs/runs.csv, runs/*.rst); top_s1 and lane_s1 are the whole `signoff run` of each level inside `make signoff` from a clean checkout at 5f517a8.
-runs/signoff.csv is written by `signoff run --record` (the top's figures from top_r19c, recorded with `--only placement,routing,power,slack,exceptions`), and the record group compares each run with it. top_r19c has had the sign-off groups that judge the layout (placement, macros, grid, routing, antenna, LVS, corners, parasitics, slack, clocks, electrical, IR, power, and DRC on its own) and the project's checks named below; the function groups (bench, coverage, mutants, gate simulation, equivalence) ran in top_s1's whole run on the same RTL.
+runs/signoff.csv is written by `signoff run --record` (the top's figures from top_r19c, recorded with `--only placement,routing,power,slack,exceptions`), and the record group compares each run with it. top_r19c has had the sign-off groups that judge the layout (placement, macros, grid, routing, antenna, LVS, corners, parasitics, slack, clocks, electrical, IR, power, and DRC on its own) and the project's checks named below; the function groups (bench, coverage, mutants, gate simulation, equivalence) ran in top_s1's whole run, on the same RTL and on top_s1's own netlists.
 
 | target | limit | measured | run |
 |---|---|---|---|
