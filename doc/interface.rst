@@ -199,7 +199,7 @@ The top drives every lane input from a register and takes every lane output into
    * - bus_rdata
      - out
      - 32
-     - read data, valid with bus_ack
+     - read data, valid with bus_ack and held until the lane's next access starts (the top selects it in the cycle after bus_ack)
    * - bus_sweep_done
      - out
      - 1

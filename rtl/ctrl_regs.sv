@@ -260,16 +260,33 @@ module ctrl_regs (
     end
   end
 
-  always_comb begin
-    bus_rdata_sel = table_bus_rdata;
-    for (int k = 0; k < 4; k++) begin
-      if (lane_bus_ack[k]) begin
-        bus_rdata_sel = lane_bus_rdata[32*k +: 32];
-      end
+  // Each acknowledge is registered before it completes the access and selects the read data. The lanes
+  // stand up to 2 mm from this block and drive bus_ack from their own registers, so the acknowledge did
+  // not reach host_rdata through a select in one cycle (top_r19c, setup at slow). A lane and the table
+  // hold bus_rdata from their acknowledge until they start their next access, and none starts before
+  // the request is lowered, which still follows the acknowledge itself; at most one request is up, so
+  // the registered flags are one-hot and select the word by AND-OR, one cycle later.
+  logic [3:0] lane_done_q;
+  logic       table_done_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_done_q <= '0;
+      table_done_q <= 1'b0;
+    end else begin
+      lane_done_q <= lane_bus_req & lane_bus_ack;
+      table_done_q <= table_bus_req & table_bus_ack;
     end
   end
 
-  assign bus_done = (|(lane_bus_req & lane_bus_ack)) | (table_bus_req & table_bus_ack);
+  always_comb begin
+    bus_rdata_sel = {32{table_done_q}} & table_bus_rdata;
+    for (int k = 0; k < 4; k++) begin
+      bus_rdata_sel = bus_rdata_sel | ({32{lane_done_q[k]}} & lane_bus_rdata[32*k +: 32]);
+    end
+  end
+
+  assign bus_done = (|lane_done_q) | table_done_q;
   assign top_write = (host_state == HOST_DECODE) & to_top & bus_write;
   assign lane_bus_req_next = (host_state == HOST_DECODE) ? to_lane : (lane_bus_req & ~lane_bus_ack);
   assign table_bus_req_next = (host_state == HOST_DECODE) ? to_table : (table_bus_req & ~table_bus_ack);
