@@ -566,8 +566,9 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 The first change after freeze comes from the setup report of run top_r19c, whose worst path at slow (-1.290 ns) ran from u_lane1's bus_ack through u_ctrl_regs's read select into host_rdata.
 The lanes drive bus_ack and bus_rdata straight from their own registers, up to 2 mm from the bus master, and the select was a priority chain that placement strung out past all four lanes.
-The bus master now registers each acknowledge, completes the access one cycle later and selects the read word by AND-OR with the registered, one-hot flags.
-This relies on a lane and the coefficient table holding bus_rdata until their next access, which cannot start before the request is lowered on the acknowledge itself, as before.
+A select by AND-OR with registered acknowledges still mixed the four lanes' wires in one cone and missed by 0.46 ns at global route (run top_r20a).
+The bus master therefore registers each lane's read word in the acknowledge cycle, masked to zero outside it (128 flops), and ORs the four words with the table's in the next cycle, when the registered acknowledge completes the access.
+The table holds bus_rdata until its next access, which cannot start before the request is lowered on the acknowledge itself, as before.
 A register access to a lane or the table is therefore acknowledged one clk_adc cycle later, well inside the 12 clk_cfg cycles that the register port allows.
 
 Power

@@ -260,29 +260,35 @@ module ctrl_regs (
     end
   end
 
-  // Each acknowledge is registered before it completes the access and selects the read data. The lanes
-  // stand up to 2 mm from this block and drive bus_ack from their own registers, so the acknowledge did
-  // not reach host_rdata through a select in one cycle (top_r19c, setup at slow). A lane and the table
-  // hold bus_rdata from their acknowledge until they start their next access, and none starts before
-  // the request is lowered, which still follows the acknowledge itself; at most one request is up, so
-  // the registered flags are one-hot and select the word by AND-OR, one cycle later.
-  logic [3:0] lane_done_q;
-  logic       table_done_q;
+  // Each acknowledge is registered before it completes the access, and each lane's read word is
+  // registered beside it, masked to zero outside its acknowledge. The lanes stand up to 2 mm apart and
+  // drive bus_ack and bus_rdata straight from their own registers; a select after the acknowledge, as a
+  // priority chain (run top_r19c) or by AND-OR with registered flags (run top_r20a), mixed the four
+  // lanes' wires in one cone and did not fit one cycle. At most one request is up, so the words are
+  // simply ORed, one cycle after the acknowledge.
+  logic [3:0]   lane_done_q;
+  logic [127:0] lane_word_q;
+  logic         table_done_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_done_q <= '0;
+      lane_word_q <= '0;
       table_done_q <= 1'b0;
     end else begin
       lane_done_q <= lane_bus_req & lane_bus_ack;
+      for (int k = 0; k < 4; k++) begin
+        lane_word_q[32*k +: 32] <= {32{lane_bus_req[k] & lane_bus_ack[k]}} & lane_bus_rdata[32*k +: 32];
+      end
       table_done_q <= table_bus_req & table_bus_ack;
     end
   end
 
+  // The table holds bus_rdata until its next access, which cannot start before the request is lowered.
   always_comb begin
     bus_rdata_sel = {32{table_done_q}} & table_bus_rdata;
     for (int k = 0; k < 4; k++) begin
-      bus_rdata_sel = bus_rdata_sel | ({32{lane_done_q[k]}} & lane_bus_rdata[32*k +: 32]);
+      bus_rdata_sel = bus_rdata_sel | lane_word_q[32*k +: 32];
     end
   end
 
