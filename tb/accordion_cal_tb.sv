@@ -282,6 +282,21 @@ module accordion_cal_tb;
     join
   endtask
 
+  // Forked branches wait inside these tasks rather than open with a delay. A
+  // branch that opens with a delay stops Verilator 5.046 with an internal error
+  // (V3Localize) when the power bench is built with tracing.
+  task automatic reset_after(input real delay, input int kind, input int adc_cycles, input int cfg_cycles);
+    #(delay);
+    pulse_reset(kind, adc_cycles, cfg_cycles);
+  endtask
+
+  task automatic transfer_after(input real delay, input bit write, input logic [31:0] addr, input logic [31:0] wdata, output transfer_t result);
+    #(delay);
+    @(posedge clk_cfg);
+    transfer(write, addr, wdata, result);
+    idle_port();
+  endtask
+
   // The resets fall just after time zero, so flops that start at one see an edge.
   task automatic start_reset();
     #0.5;
@@ -620,10 +635,7 @@ module accordion_cal_tb;
       fork
         pulse_reset(ADC, 40, 0);
         begin
-          #(4 * CFG_PERIOD);
-          @(posedge clk_cfg);
-          transfer(1'b1, PROFILE, value, result);
-          idle_port();
+          transfer_after(4 * CFG_PERIOD, 1'b1, PROFILE, value, result);
           if (result.ack_at < reset_at + 40 * adc_period)
             fail("a write raised during the clk_adc reset was acknowledged before the reset ended");
         end
@@ -648,10 +660,7 @@ module accordion_cal_tb;
       fork
         pulse_reset(CFG, 0, 12);
         begin
-          #(3 * CFG_PERIOD);
-          @(posedge clk_cfg);
-          transfer(1'b0, PROFILE, '0, result);
-          idle_port();
+          transfer_after(3 * CFG_PERIOD, 1'b0, PROFILE, '0, result);
           if (result.ack_at < reset_at + 12 * CFG_PERIOD)
             fail("a read raised during the clk_cfg reset was acknowledged before the reset ended");
           if (result.rdata !== value)
@@ -677,10 +686,7 @@ module accordion_cal_tb;
           transfer(1'b0, table_word(2, 7, 0), '0, result);
           idle_port();
         end
-        begin
-          #(delay * CFG_PERIOD + DRIVE_DELAY + 0.001);
-          pulse_reset(CFG, 0, CFG_MIN_CYCLES);
-        end
+        reset_after(delay * CFG_PERIOD + DRIVE_DELAY + 0.001, CFG, 0, CFG_MIN_CYCLES);
       join
       if (!result.abandoned)
         fail($sformatf("a table read waiting for the sweep finished before a clk_cfg reset %0d cycles later", delay));
@@ -759,10 +765,7 @@ module accordion_cal_tb;
         transfer(op % 2 == 1, address, value, result);
         idle_port();
       end
-      begin
-        #(DRIVE_DELAY + step * adc_period + 0.001);
-        pulse_reset(kind, ADC_MIN_CYCLES, CFG_MIN_CYCLES);
-      end
+      reset_after(DRIVE_DELAY + step * adc_period + 0.001, kind, ADC_MIN_CYCLES, CFG_MIN_CYCLES);
     join
 
     cut_early = result.acked && between(reset_at, result.edge_at, result.edge_at + 3 * adc_period);
