@@ -127,7 +127,7 @@ synth-top: $(SRAM_LIBS) | $(LANE_VIEWS)/cal_lane.lef
 	$(TOP_FLOW) synth
 	COUNT_ODB=$(TOP_RESULTS)/1_synth.odb openroad -no_init -exit scripts/count_cells.tcl | tee $(TOP_RESULTS)/cell_count.txt
 
-TOP_ROUTE_SCRIPTS = flow/accordion_cal/clock.tcl flow/accordion_cal/legalize_limit.tcl flow/accordion_cal/rebuffer_chains.tcl flow/accordion_cal/lane_antennas.tcl \
+TOP_ROUTE_SCRIPTS = flow/accordion_cal/clock.tcl flow/accordion_cal/legalize_limit.tcl flow/accordion_cal/pre_cts.tcl flow/accordion_cal/rebuffer_chains.tcl flow/accordion_cal/lane_antennas.tcl \
                     flow/accordion_cal/region_supply.tcl flow/accordion_cal/clock_balance.tcl \
                     flow/accordion_cal/clock_report.tcl flow/accordion_cal/pre_route.tcl flow/accordion_cal/supply_taps.tcl \
                     flow/accordion_cal/lane_edges.tcl flow/accordion_cal/supply_spines.tcl \

@@ -579,6 +579,7 @@ VDD is always on, and VDD_EQ feeds only the equalizer region and is switched off
 Both rails are at 1.2 V, so no level shifters are needed.
 The coefficient table, the bypass path and the clamps stay on VDD, so the equalizer restarts from stored coefficients.
 The clamps are plain AND gates placed on VDD, enabled from an always-on register, and the net from a VDD_EQ driver to its clamp gets no buffer on VDD.
+The equalizer's clock tree below its always-on gate (u_cg_eq) stands in the fence on VDD_EQ, since every load of those buffers is an equalizer cell. Left on VDD, its 472 buffers filled a quarter of the two north stretches beside the ring's keep-out (run top_r20b).
 
 Static drop is limited to 2% at 1.25 times peak power, which is 1.6% at the peak workload because static drop scales with current.
 The lane gets 0.5% and the top 1.1%, since the drops of the two levels add.

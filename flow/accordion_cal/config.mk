@@ -63,7 +63,7 @@ export POST_DETAIL_PLACE_TCL = flow/accordion_cal/detail_place.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = flow/accordion_cal/legalize_limit.tcl
+export PRE_CTS_TCL = flow/accordion_cal/pre_cts.tcl
 export POST_CTS_TCL = flow/accordion_cal/clock.tcl
 export HOLD_SLACK_MARGIN = 0.05
 

@@ -25,6 +25,22 @@ proc report_route_slack {stage} {
         [sta::max_capacitance_violation_count]]
 }
 
+# After the clock and port edits of run top_r20c, which inserted no buffer, repair stopped on the
+# parasitics estimate (EST-0104) with no overflow left, and again after the whole design was routed anew.
+# An estimate from placement ahead of the one from the global routes cleared it.
+proc repair_on_estimate {args} {
+    if {![catch {uplevel 1 $args} message]} {
+        return
+    }
+    if {![string match *EST-0104* $message]} {
+        error $message
+    }
+    utl::warn FLW 994 "repair stopped on the parasitics estimate ($message); estimated again"
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    uplevel 1 $args
+}
+
 report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 5
 report_route_slack "global route"
 
@@ -52,7 +68,7 @@ report_route_slack "after clock and port edits"
 # ELECTRICAL
 # As in the stock stage, the incremental route starts after repair: started before it, repair stopped on
 # the parasitics estimate (EST-0104).
-repair_design_helper
+repair_on_estimate repair_design_helper
 global_route -start_incremental
 adopt_eq_cells 1
 legalize_route_cells
@@ -65,10 +81,10 @@ estimate_parasitics -global_routing
 report_route_slack "after electrical repair"
 
 # SETUP AND HOLD
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -match_cell_footprint -verbose
+repair_on_estimate repair_timing -setup -setup_margin 0.3 -repair_tns 100 -match_cell_footprint -verbose
 # Hold repair keeps no setup margin: with the setup margin of 0.3 ns it inserted nothing on paths that
 # already missed that margin (RSZ-0064, run top_r14).
-repair_timing -hold -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+repair_on_estimate repair_timing -hold -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 if {[info exists ::env(GRT_REPAIR_REROUTE)] && $::env(GRT_REPAIR_REROUTE)} {
     # Every net routed again, so that the repaired nets share the overflowed edges with the others
     # instead of going round them.
