@@ -96,3 +96,6 @@ top_r19c,2026-12-26,e52f85f,own checks: check-domains check-upf clock-top check-
 top_r19c,2026-12-26,e52f85f,signoff run --only drc (0 violations),,,,,0,,
 top_r19d,2026-12-26,e52f85f,second whole ECO on top_r19c with its sign-off parasitics (-0.199 ns setup estimated after repair); legalization stopped at DPL-0017 (no database),-0.199,-0.303,0.156,,,,
 top_r19e,2026-12-26,9fc2566,the same second ECO on top_r19c; legalization finished and check_placement refused one always-on buffer in the VDD_EQ region (DPL-0008; no database),,,,,,,
+top_r20a,2026-12-26,57d6331,global route after repair (registered acknowledges; read select by AND-OR; -0.46 ns there with placement parasitics; stopped),-1.998,,,0,,,
+top_r20b,2026-12-26,464c63d,global route stopped: diodes' legalization DPL-0036 in the full north band (no database),,,,,,,
+top_r20c,2026-12-26,41d5d80,global route after repair (equalizer tree cells in the VDD_EQ group),0.136,,0.034,0,,,
