@@ -247,9 +247,7 @@ proc legalize_changed {states {free {}} {drop_diodes 0}} {
             lassign [dict get $states $name] master x y orient
             set inst [$block findInst $name]
             if {[[$inst getMaster] getName] ne $master} {
-                $inst swapMaster [[ord::get_db] findMaster $master]
-                $inst setOrient $orient
-                $inst setLocation $x $y
+                restore_cell $inst $master $x $y $orient
                 lappend reverted $name
             }
         }
@@ -367,6 +365,40 @@ proc legalize_changed {states {free {}} {drop_diodes 0}} {
         the farthest: [lmap move [lrange $moves 0 4] {format {%s %.0f um} {*}$move}]"
 }
 
+# A resized cell that goes back to its old master also goes back where it stood. Adopted into the
+# VDD_EQ group during the ECO, such a cell left outside the fence stopped the check after legalization
+# (DPL-0008, eq_aon_u_eq_core_place6913 on top_r20d and place6816 on top_r19e, both on the row below the
+# fence), so one that stood outside leaves the group again and returns to VDD.
+proc restore_cell {inst master x y orient} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    release_outside_fence $inst
+}
+
+proc release_outside_fence {inst} {
+    set group [$inst getGroup]
+    if {$group eq "NULL"} {
+        return 0
+    }
+    set fence [lindex [[$group getRegion] getBoundaries] 0]
+    set box [$inst getBBox]
+    if {[$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax] && [$box yMin] >= [$fence yMin]
+        && [$box yMax] <= [$fence yMax]} {
+        return 0
+    }
+    $group removeInst $inst
+    set vdd [[ord::get_db_block] findNet VDD]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "POWER" && [$iterm getNet] ne $vdd} {
+            $iterm disconnect
+            $iterm connect $vdd
+        }
+    }
+    utl::info FLW 995 "[$inst getName] stood outside the fence before the ECO and leaves the VDD_EQ group again"
+    return 1
+}
+
 # A resized cell that legalization moved far (no site for the larger cell near its own) takes its old
 # master back and is legalized again from its old place, which new cells may have taken meanwhile: on
 # top_r16b the output stage's dec_data[13] flop, sized up, went 700 um (x plus y) from its row north
@@ -387,9 +419,7 @@ proc revert_far_resizes {states limit_um} {
         if {abs($now_x - $x) + abs($now_y - $y) <= $limit} {
             continue
         }
-        $inst swapMaster [[ord::get_db] findMaster $master]
-        $inst setOrient $orient
-        $inst setLocation $x $y
+        restore_cell $inst $master $x $y $orient
         lappend reverted $name
     }
     utl::info FLW 971 "[llength $reverted] resized cells moved over $limit_um um by legalization take their old master back"
@@ -575,6 +605,18 @@ foreach rows_below {6 12 18} {
     }
     return_off_row_cells $rows_below
     legalize_changed $cells_before $reverted
+}
+# A cell that stood outside the fence before the ECO and stands outside it again, but was adopted on the
+# way, leaves the group.
+set group [[ord::get_db_block] findGroup VDD_EQ]
+set fence [lindex [[$group getRegion] getBoundaries] 0]
+foreach inst [$group getInsts] {
+    if {[dict exists $cells_before [$inst getName]]} {
+        lassign [dict get $cells_before [$inst getName]] master x y
+        if {$x < [$fence xMin] || $x >= [$fence xMax] || $y < [$fence yMin] || $y >= [$fence yMax]} {
+            release_outside_fence $inst
+        }
+    }
 }
 check_placement -verbose
 
