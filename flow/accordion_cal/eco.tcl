@@ -532,6 +532,10 @@ if {$::eco_scope ni {clock electrical all}} {
 }
 set ::eco_repair [expr {$::eco_scope ne "clock"}]
 utl::info FLW 967 "ECO scope: $::eco_scope"
+if {$::eco_scope eq "all"} {
+    source flow/accordion_cal/fanout_trees.tcl
+    rebuild_chained_fanout 32 160 4 0.2
+}
 if {$::eco_repair} {
     repair_design_helper
 }
@@ -578,6 +582,7 @@ report_corner_slacks "after repair, changed nets estimated"
 source flow/accordion_cal/port_buffers.tcl
 buffer_bare_outputs
 buffer_bare_inputs
+name_port_nets
 
 # VDD_EQ MEMBERSHIP
 set cells_repaired [cell_states]

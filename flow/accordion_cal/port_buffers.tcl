@@ -1,20 +1,26 @@
-# A new buffer between a port (direction INPUT or OUTPUT) and the port's net, on a net of its own to the
-# port, placed beside the pin inside the core; the caller's next legalization puts it on a site. It
-# returns the new net at the port.
+# A new buffer between a port (direction INPUT or OUTPUT) and the cells on the port's net, placed beside
+# the pin inside the core; the caller's next legalization puts it on a site. The port keeps its net,
+# which then holds only the buffer, and the cells move to a new net behind it: with the port moved to a
+# new net instead, the written netlist gave the old net the port's name, and sign-off's structure check
+# found scan_in[19] with two drivers and the buffer's input undriven (make signoff at 3d1e6c1). It
+# returns the port's net.
 proc new_port_buffer {bterm direction} {
     set block [ord::get_db_block]
     set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
     set net [$bterm getNet]
     set name [string map {[ _ ] _} [$bterm getName]]
     set buffer [odb::dbInst_create $block $buffer_master port_buffer_$name]
-    set port_net [odb::dbNet_create $block port_buffer_${name}_net]
-    $bterm connect $port_net
+    set inner_net [odb::dbNet_create $block port_buffer_${name}_net]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner_net
+    }
     if {$direction eq "OUTPUT"} {
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $port_net
-    } else {
-        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm A] connect $inner_net
         [$buffer findITerm X] connect $net
+    } else {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner_net
     }
     set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     set core [$block getCoreArea]
@@ -22,7 +28,7 @@ proc new_port_buffer {bterm direction} {
     set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    return $port_net
+    return $net
 }
 
 # The ports of one direction whose nets carry signals.
@@ -97,4 +103,29 @@ proc buffer_bare_inputs {} {
         incr bare
     }
     utl::info FLW 992 "$bare input ports that met logic without a buffer got one"
+}
+
+# PORT NET NAMES
+# The earlier form of new_port_buffer moved the port to a new net and left the port's name on the inner
+# net, which the written netlist then merged with the port (scan_in[19] on the top that make signoff built
+# at 3d1e6c1). On a database built so, the two nets swap names; their wires and pins stay as they are.
+proc name_port_nets {} {
+    set block [ord::get_db_block]
+    set swapped 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getName] eq [$bterm getName]} {
+            continue
+        }
+        set inner [$block findNet [$bterm getName]]
+        if {$inner eq "NULL"} {
+            continue
+        }
+        set port_name [$net getName]
+        $inner rename ${port_name}_inner
+        $net rename [$bterm getName]
+        $inner rename $port_name
+        incr swapped
+    }
+    utl::info FLW 999 "$swapped port nets take their port's name back from an inner net"
 }

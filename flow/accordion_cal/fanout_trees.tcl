@@ -1,0 +1,138 @@
+# FANOUT TREES FOR CHAINED CONTROL NETS
+# Repair before the tree buffers a control net with many loads along a row as a chain, each buffer
+# driving the next one and a few loads. The output register's enable (u_eq_bypass/stage_valid[4]) and
+# its select (u_ctrl_regs/eq_selected) reach the 64 dec_data registers along the north edge through
+# seven sg13g2_buf_1 and sg13g2_buf_2 in series, 5.2 and 4.4 ns at slow, and missed setup by 0.82 and
+# 0.64 ns after the ECO of run top_r20d. Such a chain is taken out, and the loads get a tree instead:
+# one sg13g2_buf_4 for each eight loads in x order, at their centre, and an sg13g2_buf_8 ahead of each
+# eight of those buffers at most.
+proc repair_buffer_cell {inst} {
+    set name [$inst getName]
+    set leaf [string range $name [expr {[string last / $name] + 1}] end]
+    return [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]]
+                  && [regexp {^(place|wire|load_slew|rebuffer|split)[0-9]+$} $leaf]}]
+}
+
+# Names from the netlist may carry escaped brackets, which the timer's lookup does not take.
+proc sta_pin {iterm} {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+        set pin [sta::find_pin [string map {\\ {}} $name]]
+    }
+    if {$pin eq "NULL"} {
+        utl::error FLW 998 "no timing pin for $name"
+    }
+    return $pin
+}
+
+proc chain_loads {net depth_var buffers_var} {
+    upvar $depth_var depth
+    upvar $buffers_var buffers
+    set loads {}
+    set deepest 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![repair_buffer_cell $inst]} {
+            lappend loads $iterm
+            continue
+        }
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL" || [llength [$output getBTerms]]} {
+            lappend loads $iterm
+            continue
+        }
+        lappend buffers $inst
+        set below 0
+        lappend loads {*}[chain_loads $output below buffers]
+        set deepest [expr {max($deepest, $below + 1)}]
+    }
+    set depth $deepest
+    return $loads
+}
+
+# Only nets whose worst setup slack is under the margin are rebuilt, since a tree may also be slower on
+# a net whose loads do not stand in a row.
+proc rebuild_chained_fanout {min_loads max_loads min_depth slack_margin} {
+    set block [ord::get_db_block]
+    set rebuilt 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL" || [repair_buffer_cell [$driver getInst]]} {
+            continue
+        }
+        set slack [get_property [sta_pin $driver] slack_max]
+        if {$slack eq "INF" || $slack >= $slack_margin} {
+            continue
+        }
+        set depth 0
+        set buffers {}
+        set loads [chain_loads $net depth buffers]
+        if {[llength $loads] < $min_loads || [llength $loads] > $max_loads || $depth < $min_depth} {
+            continue
+        }
+        # TAKE THE CHAIN OUT
+        foreach iterm $loads {
+            if {[$iterm getNet] ne $net} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        foreach inst $buffers {
+            set output [[$inst findITerm X] getNet]
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL" && ![llength [$output getITerms]]} {
+                odb::dbNet_destroy $output
+            }
+        }
+
+        # LEAF BUFFERS
+        set micron [$block getDbUnitsPerMicron]
+        set sorted [lsort -command {apply {{a b} {
+            expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} $loads]
+        set leaves {}
+        for {set first 0} {$first < [llength $sorted]} {incr first 8} {
+            set group [lrange $sorted $first [expr {$first + 7}]]
+            set xs [lmap iterm $group {lindex [[$iterm getInst] getLocation] 0}]
+            set ys [lmap iterm $group {lindex [[$iterm getInst] getLocation] 1}]
+            set x [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs] / $micron}]
+            set y [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys] / $micron}]
+            set pins [lmap iterm $group {sta_pin $iterm}]
+            # The buffer takes the name given, in the loads' module and with a number added.
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
+                -buffer_name fanout_tree -net_name fanout_tree_net]
+            lappend leaves [list [get_full_name $buffer] $x $y]
+        }
+
+        # ROOT BUFFERS
+        # As few roots as the fanout limit of eight allows, with the leaves shared out evenly.
+        set roots [expr {([llength $leaves] + 7) / 8}]
+        set size [expr {([llength $leaves] + $roots - 1) / $roots}]
+        for {set first 0} {$first < [llength $leaves]} {incr first $size} {
+            set part [lrange $leaves $first [expr {$first + $size - 1}]]
+            if {[llength $part] < 2} {
+                continue
+            }
+            set x [expr {[tcl::mathop::+ {*}[lmap leaf $part {lindex $leaf 1}]] / [llength $part]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap leaf $part {lindex $leaf 2}]] / [llength $part]}]
+            set pins [lmap leaf $part {sta::find_pin [lindex $leaf 0]/A}]
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+                -buffer_name fanout_tree -net_name fanout_tree_net
+        }
+        utl::info FLW 996 "[$net getName]: a chain of [llength $buffers] buffers, $depth deep, to [llength $loads] loads\
+            replaced by a tree of [llength $leaves] leaf buffers"
+        incr rebuilt
+    }
+    utl::info FLW 997 "$rebuilt chained nets with $min_loads to $max_loads loads and under $slack_margin ns of setup slack rebuilt as trees"
+}
