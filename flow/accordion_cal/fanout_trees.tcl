@@ -26,6 +26,26 @@ proc sta_pin {iterm} {
     return $pin
 }
 
+# A tree whose loads are all equalizer cells stands inside the fence, on VDD_EQ, and any other stays
+# outside it, on VDD: a point on the wrong side moves to the nearest row on the right one (in um).
+proc domain_point {equalizer x y} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set fence [lindex [[$block findRegion VDD_EQ] getBoundaries] 0]
+    set x0 [expr {double([$fence xMin]) / $micron}]
+    set x1 [expr {double([$fence xMax]) / $micron}]
+    set y0 [expr {double([$fence yMin]) / $micron}]
+    set y1 [expr {double([$fence yMax]) / $micron}]
+    set inside [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+    if {$equalizer && !$inside} {
+        return [list [expr {min(max($x, $x0 + 5.0), $x1 - 10.0)}] [expr {min(max($y, $y0 + 1.0), $y1 - 5.0)}]]
+    }
+    if {!$equalizer && $inside} {
+        return [list $x [expr {$y - $y0 < $y1 - $y ? $y0 - 4.0 : $y1 + 1.0}]]
+    }
+    return [list $x $y]
+}
+
 proc chain_loads {net depth_var buffers_var} {
     upvar $depth_var depth
     upvar $buffers_var buffers
@@ -82,6 +102,19 @@ proc rebuild_chained_fanout {min_loads max_loads min_depth slack_margin} {
         if {[llength $loads] < $min_loads || [llength $loads] > $max_loads || $depth < $min_depth} {
             continue
         }
+        # The isolation enable keeps the tree that it has: its buffers stand outside the fence on VDD,
+        # and a tree buffer at the middle of the clamps fell inside it and joined VDD_EQ (check-domains
+        # on top_r20h).
+        set clamps [llength [lsearch -all -inline [lmap iterm $loads {[$iterm getInst] getName}] u_eq_clamp/*]]
+        if {$clamps} {
+            continue
+        }
+        set equalizer 1
+        foreach iterm $loads {
+            if {![equalizer_cell [$iterm getInst] [$block findGroup VDD_EQ]]} {
+                set equalizer 0
+            }
+        }
         # TAKE THE CHAIN OUT
         foreach iterm $loads {
             if {[$iterm getNet] ne $net} {
@@ -108,6 +141,7 @@ proc rebuild_chained_fanout {min_loads max_loads min_depth slack_margin} {
             set ys [lmap iterm $group {lindex [[$iterm getInst] getLocation] 1}]
             set x [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs] / $micron}]
             set y [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys] / $micron}]
+            lassign [domain_point $equalizer $x $y] x y
             set pins [lmap iterm $group {sta_pin $iterm}]
             # The buffer takes the name given, in the loads' module and with a number added.
             set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
@@ -126,6 +160,7 @@ proc rebuild_chained_fanout {min_loads max_loads min_depth slack_margin} {
             }
             set x [expr {[tcl::mathop::+ {*}[lmap leaf $part {lindex $leaf 1}]] / [llength $part]}]
             set y [expr {[tcl::mathop::+ {*}[lmap leaf $part {lindex $leaf 2}]] / [llength $part]}]
+            lassign [domain_point $equalizer $x $y] x y
             set pins [lmap leaf $part {sta::find_pin [lindex $leaf 0]/A}]
             insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
                 -buffer_name fanout_tree -net_name fanout_tree_net
