@@ -99,3 +99,11 @@ top_r19e,2026-12-26,9fc2566,the same second ECO on top_r19c; legalization finish
 top_r20a,2026-12-26,57d6331,global route after repair (registered acknowledges; read select by AND-OR; -0.46 ns there with placement parasitics; stopped),-1.998,,,0,,,
 top_r20b,2026-12-26,464c63d,global route stopped: diodes' legalization DPL-0036 in the full north band (no database),,,,,,,
 top_r20c,2026-12-26,41d5d80,global route after repair (equalizer tree cells in the VDD_EQ group),0.136,,0.034,0,,,
+top_r20c,2026-12-26,41d5d80,routed (7 passes to 0 violations); partial sign-off before the ECO: setup -1.533 ns (24 endpoints); hold -0.051 ns fast; 36 antenna nets,-1.533,-8.69,-0.051,0,0,514751,
+top_r20d,2026-12-26,3d1e6c1,ECO on top_r20c; partial sign-off: 13 setup endpoints; 4 antenna nets; 5 load pins; DRC 0 (--only drc); LVS pass,-0.824,-5.77,0.026,0,0,517110,
+top_r20e,2026-12-26,working tree before 4cac7c2 (roots split in halves),ECO on top_r20c with fanout trees; the stage's extraction only (4 fanout misses),-0.373,-0.373,0.017,0,0,,
+top_r20f,2026-12-26,working tree before 4cac7c2 (without name_port_nets),ECO on top_r20c with fanout trees; partial sign-off: 1 setup endpoint; 0 antenna nets under the port net's old name; 4 fanout; 6 load; 1 slew pin; LVS pass,-0.466,-0.466,0.026,0,,517520,
+top_r20g,2026-12-26,4cac7c2,second ECO on top_r20f with its parasitics; the stage's extraction (set aside),-1.189,-1.371,0.018,0,,,
+top_r20h,2026-12-26,4cac7c2,clock-scope ECO on top_r20f (port net renamed only; no cell changed); partial sign-off with structure and equiv: 1 setup endpoint; 1 antenna net; 4 fanout; 6 load; 1 slew pin; structure pass; LVS pass,-0.466,-0.466,0.026,0,,517520,
+lane_s2,2026-12-26,464c63d (lane inputs unchanged to 4cac7c2),make signoff from a clean checkout: lane whole sign-off SIGNOFF PASS,0.425,0,0.007,0,0,271530,
+top_s2,2026-12-26,464c63d fast-forwarded to 41d5d80 before the tree and to 3d1e6c1 before the ECO,make signoff from a clean checkout: top whole sign-off fails slack (22 setup endpoints; hold -0.078 ns fast); electrical (2 load pins); antenna (3 nets); structure (scan_in[19] port buffer); record; DRC 0; LVS pass; own checks 11 pass; timing-flat and idle-power fail (scan_in[19] port net),-2.047,-14.54,-0.078,0,0,517580,
