@@ -108,3 +108,5 @@ top_r20h,2026-12-26,4cac7c2,clock-scope ECO on top_r20f (port net renamed only; 
 lane_s2,2026-12-26,464c63d (lane inputs unchanged to 4cac7c2),make signoff from a clean checkout: lane whole sign-off SIGNOFF PASS,0.425,0,0.007,0,0,271530,
 top_s2,2026-12-26,464c63d fast-forwarded to 41d5d80 before the tree and to 3d1e6c1 before the ECO,make signoff from a clean checkout: top whole sign-off fails slack (22 setup endpoints; hold -0.078 ns fast); electrical (2 load pins); antenna (3 nets); structure (scan_in[19] port buffer); record; DRC 0; LVS pass; own checks 11 pass; timing-flat and idle-power fail (scan_in[19] port net),-2.047,-14.54,-0.078,0,0,517580,
 top_r20i,2026-12-26,9a605a1,ECO on top_r20c with fanout trees (isolation enable excluded); partial sign-off with structure and equiv: 5 setup endpoints; hold met; 2 antenna nets; 4 load and 3 fanout pins; DRC 0 (--only drc); LVS pass; check-domains check-upf clock-top check-scan-top pass; timing-flat fail (-0.348 / -0.038 ns); idle power 10.78%,-0.389,-0.70,0.022,0,0,517470,
+top_s3,2026-12-26,9a605a1 (ECO) on top_s2's route,ECO of 9a605a1 on make signoff's routed top (clone of top_s2) and scripts/signoff.sh: lane SIGNOFF PASS; top whole sign-off 26 groups pass (structure; DRC 0; LVS) and record fails against top_r19c; open: hold (1 endpoint); 2 load and 3 fanout pins; 4 antenna nets; own checks 12 pass; timing-flat fails (-0.390 / -0.069 ns); idle power 10.81%,0.032,0,-0.078,0,0,517968,
+top_s3_eco4,2026-12-26,9a605a1,electrical-scope ECO on top_s3 with its sign-off parasitics; the stage's extraction: hold still -0.058 ns and 28 slew pins (set aside),0.011,0,-0.058,0,,,
