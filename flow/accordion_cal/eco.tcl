@@ -173,13 +173,31 @@ proc clock_or_register {inst} {
     return 0
 }
 
+# Where the cells without a site stand, so that the log shows why they found none: master, place in um
+# and supply group, for the first twelve.
+proc describe_stuck {names} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    foreach name [lrange $names 0 11] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set group [$inst getGroup]
+        utl::info FLW 991 [format "no site: %s (%s) at %.1f %.1f um, group %s" $name [[$inst getMaster] getName] \
+            [expr {double($x) / $micron}] [expr {double($y) / $micron}] [expr {$group eq "NULL" ? "none" : [$group getName]}]]
+    }
+}
+
 # Legalizes the cells that differ from the given states, with every other placed cell locked. Where a
 # changed cell finds no free site (the five rows north of the fence between the two SRAMs' bands are
 # full), the locked cells around it are freed and legalization runs again with a wider reach each time.
-# With drop_diodes set, antenna diodes that find no site from the second try on (80 um) are removed
+# With drop_diodes set, antenna diodes that find no site once room has been made (third try) are removed
 # instead, and their nets keep the violation, which check_antennas and sign-off then report: in the
 # second diode round of top_r18e, freeing the cells around three such diodes moved a flop and a clock
-# buffer that then found no site either, and the stage stopped (DPL-0036).
+# buffer that then found no site either, and the stage stopped (DPL-0036); clock cells and registers
+# have stayed held since.
 proc legalize_changed {states {free {}} {drop_diodes 0}} {
     set block [ord::get_db_block]
     set site [[lindex [$block getRows] 0] getSite]
@@ -201,21 +219,30 @@ proc legalize_changed {states {free {}} {drop_diodes 0}} {
             dict set start [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
         }
     }
-    # The reach grows with each try, so that a cell goes far only where no site is near: with the
-    # placer's limit from the first try, a buffer that setup repair put between two cells of
-    # u_ctrl_regs's read mux in the full band south of the fence went 600 um away (top_r18h,
-    # u_ctrl_regs/wire8934), and its path lost 2.4 ns against the estimate.
-    # Locked cells near a cell without a site are freed only for the second try (up to 80 um); for the
-    # later ones they are held again where they stand. Freed under the placer's whole reach, an inverter
-    # of u_eq_clamp went from the band south of the fence to the core's south edge, 1,050 um away
-    # (top_r18i, u_eq_clamp/_201_, -3.46 ns), as had a clock buffer on top_r18f and lane-pin diodes on
-    # an earlier version of this procedure. A new buffer or diode that finds no site within 160 um is
-    # taken out again, and a resized cell takes its old master back (below).
-    set limits {{40 40} {80 80} {160 160} {500 1100}}
-    set neighbours_move {0 1 0 0}
-    for {set attempt 1} {$attempt <= [llength $limits]} {incr attempt} {
+    # Each try gives the placer a reach and frees the unchanged cells within a neighbourhood of those that
+    # found no site in the try before; every other unchanged cell stays held where it stands.
+    # The reach grows only where no site is near: with the placer's limit from the first try, a buffer
+    # that setup repair put between two cells of u_ctrl_regs's read mux in the full band south of the
+    # fence went 600 um away (top_r18h, u_ctrl_regs/wire8934), and its path lost 2.4 ns against the
+    # estimate. Freed under the placer's whole reach, an inverter of u_eq_clamp went from the band south
+    # of the fence to the core's south edge, 1,050 um away (top_r18i, u_eq_clamp/_201_, -3.46 ns), as had
+    # a clock buffer on top_r18f and lane-pin diodes on an earlier version of this procedure, so a try
+    # that frees neighbours has a short reach.
+    # The third try makes room: the rows just north of the lanes stand 90 to 97% full in 100 um bins
+    # (top_s3), their free sites lie one or two apart, and a new buffer finds no gap wide enough within
+    # 160 um while its neighbours are held (20 buffers and 4 diodes were taken out on top_s3, among
+    # them the delay cell of its last hold endpoint and the leaf buffers of two fanout trees). Freed
+    # within 60 um and eight rows, under a reach of 40 um, the neighbours close up to make a gap.
+    # A new buffer or diode that finds no site after that, within 160 um, is taken out again, and a
+    # resized cell takes its old master back (below).
+    # Each entry: placer reach {x y} in um, neighbourhood freed for it in um and in rows.
+    set tries {{{40 40} 0 0} {{80 80} 25 3} {{40 40} 60 8} {{160 160} 0 0} {{500 1100} 0 0}}
+    set room_try 3
+    set last_try 4
+    for {set attempt 1} {$attempt <= [llength $tries]} {incr attempt} {
+        set limit [lindex $tries [expr {$attempt - 1}] 0]
         utl::teeStringBegin
-        set failed [catch {detailed_placement -max_displacement [lindex $limits [expr {$attempt - 1}]]} message]
+        set failed [catch {detailed_placement -max_displacement $limit} message]
         set output [utl::teeStringEnd]
         if {!$failed} {
             break
@@ -226,7 +253,8 @@ proc legalize_changed {states {free {}} {drop_diodes 0}} {
         lappend stuck {*}[regexp -all -inline {DPL-0017\] cannot place instance (\S+)\.} "$output\n$message"]
         set stuck_names [lsort -unique [lmap {match name} $stuck {set name}]]
         set stuck [concat {*}[lmap name $stuck_names {list DPL $name}]]
-        if {$drop_diodes && $attempt > 1 && [llength $stuck_names]
+        describe_stuck $stuck_names
+        if {$drop_diodes && $attempt >= $room_try && [llength $stuck_names]
             && [llength [lsearch -all -inline -not -glob $stuck_names eco_diode_*]] == 0} {
             foreach name $stuck_names {
                 odb::dbInst_destroy [$block findInst $name]
@@ -236,19 +264,21 @@ proc legalize_changed {states {free {}} {drop_diodes 0}} {
             incr attempt -1
             continue
         }
-        # A resized cell that finds no site takes its old master back where it stood, and legalization
-        # runs again without freeing its neighbours: on top_r18h four output-stage flops sized up in the
-        # full rows north of the fence found no site, and the registers around them stay held.
+        # A resized cell that finds no site once room has been made takes its old master back where it
+        # stood, and legalization runs again: on top_r18h four output-stage flops sized up in the full
+        # rows north of the fence found no site, and the registers around them stay held.
         set reverted {}
-        foreach name $stuck_names {
-            if {![dict exists $states $name]} {
-                continue
-            }
-            lassign [dict get $states $name] master x y orient
-            set inst [$block findInst $name]
-            if {[[$inst getMaster] getName] ne $master} {
-                restore_cell $inst $master $x $y $orient
-                lappend reverted $name
+        if {$attempt >= $room_try} {
+            foreach name $stuck_names {
+                if {![dict exists $states $name]} {
+                    continue
+                }
+                lassign [dict get $states $name] master x y orient
+                set inst [$block findInst $name]
+                if {[[$inst getMaster] getName] ne $master} {
+                    restore_cell $inst $master $x $y $orient
+                    lappend reverted $name
+                }
             }
         }
         if {[llength $reverted]} {
@@ -256,7 +286,7 @@ proc legalize_changed {states {free {}} {drop_diodes 0}} {
             incr attempt -1
             continue
         }
-        if {$attempt == 3} {
+        if {$attempt == $last_try} {
             set taken {}
             set dropped {}
             foreach name $stuck_names {
@@ -285,28 +315,29 @@ proc legalize_changed {states {free {}} {drop_diodes 0}} {
                 continue
             }
         }
-        if {![llength $stuck] || $attempt == [llength $limits]} {
+        if {![llength $stuck] || $attempt == [llength $tries]} {
             error $message
         }
-        if {![lindex $neighbours_move $attempt]} {
-            # A failed legalization can leave the freed cells overlapping; they go back to where they
-            # stood before it, which was legal, and are held there (three overlaps in check_placement
-            # after the second diode round on top_s1's ECO, DPL-0033).
-            foreach inst $all_locked {
-                if {[$inst getPlacementStatus] ne "LOCKED"} {
-                    lassign [dict get $start [$inst getName]] x y orient
-                    $inst setOrient $orient
-                    $inst setLocation $x $y
-                }
-                $inst setPlacementStatus LOCKED
+        # A failed legalization can leave the freed cells overlapping; they go back to where they stood
+        # before it, which was legal, and are held there (three overlaps in check_placement after the
+        # second diode round on top_s1's ECO, DPL-0033).
+        foreach inst $all_locked {
+            if {[$inst getPlacementStatus] ne "LOCKED"} {
+                lassign [dict get $start [$inst getName]] x y orient
+                $inst setOrient $orient
+                $inst setLocation $x $y
             }
-            set locked $all_locked
-            utl::warn FLW 960 "[llength $stuck_names] cells found no site within [lindex $limits [expr {$attempt - 1}]] um,\
+            $inst setPlacementStatus LOCKED
+        }
+        set locked $all_locked
+        lassign [lindex $tries $attempt] next_limit reach_um rows
+        if {$reach_um == 0} {
+            utl::warn FLW 960 "[llength $stuck_names] cells found no site within $limit um,\
                 every unchanged cell held for the next try"
             continue
         }
-        set reach [expr {$attempt * 25 * $micron}]
-        set rows [expr {$attempt * 3 * [$site getHeight]}]
+        set reach [expr {$reach_um * $micron}]
+        set rows [expr {$rows * [$site getHeight]}]
         set boxes [lmap {match name} $stuck {[$block findInst $name] getBBox}]
         set held {}
         foreach inst $locked {
@@ -332,8 +363,8 @@ proc legalize_changed {states {free {}} {drop_diodes 0}} {
                 lappend held $inst
             }
         }
-        utl::warn FLW 960 "[llength $boxes] cells found no site within [lindex $limits [expr {$attempt - 1}]] um,\
-            [expr {[llength $locked] - [llength $held]}] locked cells around them freed"
+        utl::warn FLW 960 "[llength $boxes] cells found no site within $limit um,\
+            [expr {[llength $locked] - [llength $held]}] locked cells within $reach_um um around them freed"
         set locked $held
     }
     foreach inst $all_locked {
