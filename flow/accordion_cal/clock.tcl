@@ -6,11 +6,13 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_design_helper
 
-# Port budgets follow the built tree, so the constraints are read again once it stands.
+# Port budgets follow the built tree, so the constraints are read again once it stands, and once more
+# after the branch balance and the SRAM clock lead.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source flow/accordion_cal/clock_gates.tcl
 source flow/accordion_cal/clock_balance.tcl
+source flow/accordion_cal/clock_lead.tcl
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
