@@ -42,7 +42,7 @@ synth-lane: $(SRAM_LIBS)
 # script of the block's flow changes, since ORFS does not track its hooks. The hooks of the tree and
 # routing steps send back only their own step.
 LANE_REPORT_SCRIPTS = flow/cal_lane/views.tcl flow/cal_lane/clock_report.tcl
-LANE_CTS_SCRIPTS = flow/cal_lane/clock.tcl flow/cal_lane/clock_lead.tcl
+LANE_CTS_SCRIPTS = flow/cal_lane/clock.tcl flow/cal_lane/clock_lead.tcl flow/lib/sram_lead.tcl
 LANE_ROUTE_SCRIPTS = flow/cal_lane/fastroute.tcl flow/cal_lane/global_route.tcl flow/cal_lane/pre_global_route.tcl \
                      flow/cal_lane/sram_drivers.tcl flow/cal_lane/detail_route.tcl
 $(LANE_RESULTS)/2_1_floorplan.odb: $(SRAM_LIBS) \
@@ -106,11 +106,16 @@ corner_libs = $(PLATFORM_LIB)/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib $(foreach m
 
 views-lane: $(LANE_ROUTED_VIEWS)/cal_lane.lef
 
-$(LANE_ROUTED_VIEWS)/cal_lane.lef: $(LANE_RESULTS)/6_final.odb flow/cal_lane/views.tcl constraints/cal_lane.sdc
+# Each view takes its setup constraints from a second model with every data input at the library's largest
+# transition (flow/cal_lane/views.tcl, scripts/view_setup_merge.py).
+VIEW_SETUP_SLEW = 2.5
+
+$(LANE_ROUTED_VIEWS)/cal_lane.lef: $(LANE_RESULTS)/6_final.odb flow/cal_lane/views.tcl constraints/cal_lane.sdc scripts/view_setup_merge.py
 	mkdir -p $(LANE_ROUTED_VIEWS)
 	$(foreach corner,slow fast typ,VIEW_CORNER=$(corner) VIEW_LIBS="$(call corner_libs,$(corner))" \
-	    VIEW_ODB=$(LANE_RESULTS)/6_final.odb VIEW_SPEF=$(LANE_SPEF) VIEW_DIR=$(LANE_ROUTED_VIEWS) \
-	    openroad -threads $(NUM_CORES) -no_init -exit flow/cal_lane/views.tcl > $(LANE_ROUTED_VIEWS)/$(corner).log 2>&1 || exit 1;)
+	    VIEW_ODB=$(LANE_RESULTS)/6_final.odb VIEW_SPEF=$(LANE_SPEF) VIEW_DIR=$(LANE_ROUTED_VIEWS) VIEW_SETUP_SLEW=$(VIEW_SETUP_SLEW) \
+	    openroad -threads $(NUM_CORES) -no_init -exit flow/cal_lane/views.tcl > $(LANE_ROUTED_VIEWS)/$(corner).log 2>&1 || exit 1; \
+	    python3 scripts/view_setup_merge.py $(LANE_ROUTED_VIEWS)/cal_lane_$(corner).lib $(LANE_ROUTED_VIEWS)/cal_lane_$(corner)_setup.lib || exit 1;)
 
 # Clock tree figures of a lane stage at slow and fast: insertion, skew and each SRAM's clock lead.
 LANE_CLOCK_STAGE ?= 6_final
@@ -127,7 +132,7 @@ synth-top: $(SRAM_LIBS) | $(LANE_VIEWS)/cal_lane.lef
 	$(TOP_FLOW) synth
 	COUNT_ODB=$(TOP_RESULTS)/1_synth.odb openroad -no_init -exit scripts/count_cells.tcl | tee $(TOP_RESULTS)/cell_count.txt
 
-TOP_ROUTE_SCRIPTS = flow/accordion_cal/clock.tcl flow/accordion_cal/legalize_limit.tcl flow/accordion_cal/pre_cts.tcl flow/accordion_cal/rebuffer_chains.tcl flow/accordion_cal/lane_antennas.tcl \
+TOP_ROUTE_SCRIPTS = flow/accordion_cal/clock.tcl flow/accordion_cal/clock_lead.tcl flow/lib/sram_lead.tcl flow/accordion_cal/legalize_limit.tcl flow/accordion_cal/pre_cts.tcl flow/accordion_cal/rebuffer_chains.tcl flow/accordion_cal/lane_antennas.tcl \
                     flow/accordion_cal/region_supply.tcl flow/accordion_cal/clock_balance.tcl \
                     flow/accordion_cal/clock_report.tcl flow/accordion_cal/pre_route.tcl flow/accordion_cal/supply_taps.tcl \
                     flow/accordion_cal/lane_edges.tcl flow/accordion_cal/supply_spines.tcl \

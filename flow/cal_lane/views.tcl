@@ -18,6 +18,18 @@ rename lane_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model $::env(VIEW_DIR)/cal_lane_$corner.lib
+
+# SETUP AT THE SLOWEST LEGAL INPUT SLEW
+# write_timing_model gives each input's setup and hold as a scalar taken at the input slew of the session
+# (sharp here), so a view read with a slowly driven pin is optimistic for setup: the top of top_s3 drove
+# 313 of the lanes' 492 data inputs at over 0.5 ns (up to 2.1 ns), and flat timing read setup 0.42 ns
+# worse than sign-off with the views at u_lane2/bus_req (0.665 ns at the pin). A second model is written
+# with every data input at the library's largest transition (VIEW_SETUP_SLEW), and the view takes its
+# setup values from it (scripts/view_setup_merge.py); hold stays from the sharp model, where it is
+# largest.
+set data_inputs [lmap port [all_inputs] {expr {[get_name $port] eq "clk_adc" ? [continue] : $port}}]
+set_input_transition $::env(VIEW_SETUP_SLEW) $data_inputs
+write_timing_model $::env(VIEW_DIR)/cal_lane_${corner}_setup.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/cal_lane.lef
 }
