@@ -553,9 +553,8 @@ Placed outline
 With LAGS = 8 the first core was 2736.96 x 1368.36 um (W = 2H) at 53.3% design utilization.
 The capture register and the equalizer's pipeline stages raised that to 54.9%, so the core was sized again to 2789.76 x 1394.82 um (52.8%).
 Each lane is 654.72 x 1013.04 um at 56.9%, 20 um apart and 18.9 um above the core's south edge.
-The strip is about 362 um tall, and the VDD_EQ region covers its east 71% between a VDD band of eleven rows over the lanes and one of six rows along the north edge.
-The band over the lanes holds the lanes' bus and capture logic; with six rows it stood 85 to 100% full after the ECO (run top_r18h), so it had eight from run top_r19b.
-With eight, its stretch over lanes 0 and 1 still stood 90 to 97% full after routing (top_s3), and the ECO found no site there for new and resized cells, so it has eleven since run top_r21b.
+The strip is about 362 um tall, and the VDD_EQ region covers its east 71% between a VDD band of eight rows over the lanes and one of six rows along the north edge.
+The band over the lanes holds the lanes' bus and capture logic; with six rows it stood 85 to 100% full after the ECO (run top_r18h), so it has eight since run top_r19b.
 
 RTL freeze
 ^^^^^^^^^^

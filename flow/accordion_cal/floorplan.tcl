@@ -67,18 +67,14 @@ set strip_bottom [expr {[$core yMin] + $south_margin + $lane_height}]
 # A VDD band of six rows along the north edge holds the lane capture register, the clamps, the bypass and
 # the output stage. Below it the VDD_EQ region holds the equalizer and its ring over the east 71% of the
 # strip. The coefficient table stands west of it on VDD, above the register port.
-# The region's edges lie on rails of VSS, which both domains share. Eleven VDD rows run under the region,
+# The region's edges lie on rails of VSS, which both domains share. Eight VDD rows run under the region,
 # so that the rails over the channels stay whole and a pair of TopMetal2 straps fits between the lanes
 # and the region; they hold the lanes' bus and capture logic. With six rows there, the band stood 85 to
 # 100% full over the lanes' pins after the ECO (run top_r18h), and the ECO's legalization put new
 # buffers up to 600 um from where repair had placed them. Two more rows take about 15,000 um2 from the
 # region, whose cells filled about 67% of it. Two more rows in the north band as well moved both SRAMs
-# down and overflowed global routing under the table's east end (48, run top_r19a). With eight rows the
-# band over lanes 0 and 1 still stood 90 to 97% full after routing (top_s3), and the ECO on top_r20c
-# found no site for 47 new and resized cells there (x 1,000 to 1,330 um had 4.3% of its rows free),
-# among them the delay cell of the last hold endpoint and the leaf buffers of the fanout trees. Three
-# more rows take about 22,000 um2 (4%) from the region.
-set south_rows 11
+# down and overflowed global routing under the table's east end (48, run top_r19a).
+set south_rows 8
 set north_rows 6
 set region_bottom [ground_edge [expr {$strip_bottom + $south_rows * $row_height}]]
 set band_bottom [ground_edge [expr {[$core yMax] - $north_rows * $row_height}]]
