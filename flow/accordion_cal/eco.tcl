@@ -173,6 +173,12 @@ proc clock_or_register {inst} {
     return 0
 }
 
+# Hold delay cells and fanout tree leaf buffers may stand further from their place than other new buffers.
+proc far_allowed {name} {
+    set leaf [lindex [split $name /] end]
+    return [expr {[string match hold* $leaf] || [string match fanout_tree* $leaf]}]
+}
+
 # Where the cells without a site stand, so that the log shows why they found none: master, place in um
 # and supply group, for the first twelve.
 proc describe_stuck {names} {
@@ -236,7 +242,12 @@ proc legalize_changed {states {free {}} {drop_diodes 0}} {
     # A new buffer or diode that finds no site after that, within 160 um, is taken out again, and a
     # resized cell takes its old master back (below).
     # Each entry: placer reach {x y} in um, neighbourhood freed for it in um and in rows.
-    set tries {{{40 40} 0 0} {{80 80} 25 3} {{40 40} 60 8} {{160 160} 0 0} {{500 1100} 0 0}}
+    # A hold delay cell or a fanout tree's leaf buffer that finds no site within 160 um goes up to 300 um
+    # away (fifth try) rather than out: taken out, the delay cell of top_s3's last hold endpoint left
+    # it at -0.078 ns, and the leaf buffers of two trees left their loads on the tree's root (fanout up
+    # to 28 against 8). Either serves from further away at the cost of wire, which the ECO's own timing
+    # report and sign-off then read. Other new buffers (setup and slew repair) are taken out at 160 um.
+    set tries {{{40 40} 0 0} {{80 80} 25 3} {{40 40} 60 8} {{160 160} 0 0} {{300 300} 0 0} {{500 1100} 0 0}}
     set room_try 3
     set last_try 4
     for {set attempt 1} {$attempt <= [llength $tries]} {incr attempt} {
@@ -286,9 +297,10 @@ proc legalize_changed {states {free {}} {drop_diodes 0}} {
             incr attempt -1
             continue
         }
-        if {$attempt == $last_try} {
+        if {$attempt >= $last_try} {
             set taken {}
             set dropped {}
+            set far {}
             foreach name $stuck_names {
                 if {[dict exists $states $name]} {
                     continue
@@ -300,7 +312,11 @@ proc legalize_changed {states {free {}} {drop_diodes 0}} {
                 }
                 set cell [get_cells -quiet $name]
                 if {[llength $cell] == 1 && [get_property [get_property $cell liberty_cell] is_buffer]} {
-                    lappend taken $name
+                    if {$attempt == $last_try && [far_allowed $name]} {
+                        lappend far $name
+                    } else {
+                        lappend taken $name
+                    }
                 }
             }
             if {[llength $taken]} {
@@ -309,10 +325,14 @@ proc legalize_changed {states {free {}} {drop_diodes 0}} {
             }
             if {[llength $taken] || [llength $dropped]} {
                 utl::warn FLW 990 "[llength $taken] new buffers and [llength $dropped] antenna diodes found no site\
-                    within 160 um and were taken out: $taken $dropped"
+                    within $limit um and were taken out: $taken $dropped"
                 incr ::eco_cells_taken_out [expr {[llength $taken] + [llength $dropped]}]
                 incr attempt -1
                 continue
+            }
+            if {[llength $far]} {
+                utl::warn FLW 977 "[llength $far] hold and fanout tree buffers found no site within $limit um and go\
+                    up to [lindex $tries $attempt 0] um away: $far"
             }
         }
         if {![llength $stuck] || $attempt == [llength $tries]} {
