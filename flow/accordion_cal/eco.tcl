@@ -333,6 +333,22 @@ proc legalize_changed {states {free {}} {drop_diodes 0}} {
             if {[llength $far]} {
                 utl::warn FLW 977 "[llength $far] hold and fanout tree buffers found no site within $limit um and go\
                     up to [lindex $tries $attempt 0] um away: $far"
+                # A hold delay cell starts again from its driver's place, where the rows can be emptier
+                # (top_r21e: u_chop_gen0/hold8606 found no site within 300 um of the scan input that it
+                # delays, in the full rows north of the fence; the driver stands in u_cfg_bridge). The
+                # longer wire to its load only adds to the delay that it is there for.
+                foreach name $far {
+                    set inst [$block findInst $name]
+                    if {![string match hold* [lindex [split $name /] end]] || $inst eq "NULL"} {
+                        continue
+                    }
+                    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+                    if {$driver ne "NULL"} {
+                        lassign [[$driver getInst] getLocation] driver_x driver_y
+                        $inst setLocation $driver_x $driver_y
+                        utl::info FLW 919 "$name starts from its driver [[$driver getInst] getName]"
+                    }
+                }
             }
         }
         if {![llength $stuck] || $attempt == [llength $tries]} {

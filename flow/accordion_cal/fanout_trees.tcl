@@ -76,6 +76,44 @@ proc chain_loads {net depth_var buffers_var} {
 
 # Only nets whose worst setup slack is under the margin are rebuilt, since a tree may also be slower on
 # a net whose loads do not stand in a row.
+# A tree buffer stands on the site of the nearest of the chain's buffers that it replaces, within 200 um of
+# its loads' middle and in their domain, and takes that buffer's size where it is narrower than its own:
+# in the full rows north of the fence, leaf buffers put at the middle of their loads found no site
+# within 300 um and were taken out (top_r21e, and top_r21f with slots only as wide as a leaf: seven and
+# five leaves of u_out_stage's trees), while the chain's 23 buffers had stood among the same loads.
+# Returns the point in um and the master, the slot's or those given.
+proc take_slot {slots_var x y master_name equalizer} {
+    upvar $slots_var slots
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set width [[[ord::get_db] findMaster $master_name] getWidth]
+    set best -1
+    set best_distance [expr {200.0 * $micron}]
+    set index 0
+    foreach slot $slots {
+        lassign $slot slot_x slot_y slot_master slot_group
+        if {($slot_group ne "NULL") != $equalizer} {
+            incr index
+            continue
+        }
+        set distance [expr {abs($slot_x - $x * $micron) + abs($slot_y - $y * $micron)}]
+        if {$distance <= $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    if {$best < 0} {
+        return [list $x $y $master_name]
+    }
+    lassign [lindex $slots $best] slot_x slot_y slot_master
+    set slots [lreplace $slots $best $best]
+    if {[[[ord::get_db] findMaster $slot_master] getWidth] < $width} {
+        set master_name $slot_master
+    }
+    return [list [expr {double($slot_x) / $micron}] [expr {double($slot_y) / $micron}] $master_name]
+}
+
 proc rebuild_chained_fanout {min_loads max_loads min_depth slack_margin} {
     set block [ord::get_db_block]
     set rebuilt 0
@@ -122,6 +160,12 @@ proc rebuild_chained_fanout {min_loads max_loads min_depth slack_margin} {
                 $iterm connect $net
             }
         }
+        # The sites of the chain's buffers, which the tree's buffers take first (below).
+        set slots {}
+        foreach inst $buffers {
+            lassign [$inst getLocation] slot_x slot_y
+            lappend slots [list $slot_x $slot_y [[$inst getMaster] getName] [$inst getGroup]]
+        }
         foreach inst $buffers {
             set output [[$inst findITerm X] getNet]
             odb::dbInst_destroy $inst
@@ -142,9 +186,10 @@ proc rebuild_chained_fanout {min_loads max_loads min_depth slack_margin} {
             set x [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs] / $micron}]
             set y [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys] / $micron}]
             lassign [domain_point $equalizer $x $y] x y
+            lassign [take_slot slots $x $y sg13g2_buf_4 $equalizer] x y master
             set pins [lmap iterm $group {sta_pin $iterm}]
             # The buffer takes the name given, in the loads' module and with a number added.
-            set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
+            set buffer [insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] \
                 -buffer_name fanout_tree -net_name fanout_tree_net]
             lappend leaves [list [get_full_name $buffer] $x $y]
         }
@@ -161,8 +206,9 @@ proc rebuild_chained_fanout {min_loads max_loads min_depth slack_margin} {
             set x [expr {[tcl::mathop::+ {*}[lmap leaf $part {lindex $leaf 1}]] / [llength $part]}]
             set y [expr {[tcl::mathop::+ {*}[lmap leaf $part {lindex $leaf 2}]] / [llength $part]}]
             lassign [domain_point $equalizer $x $y] x y
+            lassign [take_slot slots $x $y sg13g2_buf_8 $equalizer] x y master
             set pins [lmap leaf $part {sta::find_pin [lindex $leaf 0]/A}]
-            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+            insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] \
                 -buffer_name fanout_tree -net_name fanout_tree_net
         }
         utl::info FLW 996 "[$net getName]: a chain of [llength $buffers] buffers, $depth deep, to [llength $loads] loads\
