@@ -173,17 +173,10 @@ proc clock_or_register {inst} {
     return 0
 }
 
-# Hold delay cells, fanout tree leaf buffers and the buffers that electrical repair puts on long nets may
-# stand further from their place than setup repair's buffers.
+# Hold delay cells and fanout tree leaf buffers may stand further from their place than other new buffers.
 proc far_allowed {name} {
     set leaf [lindex [split $name /] end]
-    return [expr {[string match hold* $leaf] || [string match fanout_tree* $leaf] || [from_driver $name]}]
-}
-
-# Those that start again from their driver's place.
-proc from_driver {name} {
-    set leaf [lindex [split $name /] end]
-    return [expr {[string match hold* $leaf] || [string match wire* $leaf] || [string match load_slew* $leaf]}]
+    return [expr {[string match hold* $leaf] || [string match fanout_tree* $leaf]}]
 }
 
 # Where the cells without a site stand, so that the log shows why they found none: master, place in um
@@ -338,19 +331,15 @@ proc legalize_changed {states {free {}} {drop_diodes 0}} {
                 continue
             }
             if {[llength $far]} {
-                utl::warn FLW 977 "[llength $far] hold, fanout tree and long-net buffers found no site within $limit um and go\
+                utl::warn FLW 977 "[llength $far] hold and fanout tree buffers found no site within $limit um and go\
                     up to [lindex $tries $attempt 0] um away: $far"
                 # A hold delay cell starts again from its driver's place, where the rows can be emptier
                 # (top_r21e: u_chop_gen0/hold8606 found no site within 300 um of the scan input that it
                 # delays, in the full rows north of the fence; the driver stands in u_cfg_bridge). The
-                # longer wire to its load only adds to the delay that it is there for. So does a buffer
-                # of electrical repair on a long net (wire*, load_slew*), which then drives the whole
-                # wire from beside the driver: on top_r21g such buffers stood over the channel between
-                # lanes 0 and 1 and in the full band, were taken out, and the lane pins that they served
-                # missed setup by up to 0.186 ns (u_lane3/cal_ref[26]).
+                # longer wire to its load only adds to the delay that it is there for.
                 foreach name $far {
                     set inst [$block findInst $name]
-                    if {![from_driver $name] || $inst eq "NULL"} {
+                    if {![string match hold* [lindex [split $name /] end]] || $inst eq "NULL"} {
                         continue
                     }
                     set driver [[[$inst findITerm A] getNet] getFirstOutput]
