@@ -63,7 +63,7 @@ Runs of the top-level testbench are named by their plusarg (``+test=NAME``).
    * - R10
      - SRAM input hold after the tree is 1.0 to 1.4 ns at the slow corner against 0.33 ns of launch clock-to-output, about 1,400 hold buffers, and a latency set on pins builds no skew.
      - medium
-     - Each macro gets a built clock lead of about 0.85 ns at the slow corner by taking its clock earlier after the tree, checked at the fast corner. Built in the lane (run lane_r6: ring 0.850 and 0.386 ns, table 0.880 and 0.402 ns at slow and fast); not yet built for the top's two SRAMs (routed top, run top_r12c: table -0.123 ns, ring -0.026 ns at slow, make clock-top).
+     - Each macro gets a built clock lead of about 0.85 ns at the slow corner by taking its clock earlier after the tree, checked at the fast corner. Built in the lane (run lane_r6: ring 0.850 and 0.386 ns, table 0.880 and 0.402 ns at slow and fast); built for the top's two SRAMs since commit 8d4c29a (make signoff's top, run top_s4: table 0.863 and 0.398 ns, ring 0.830 and 0.385 ns at slow and fast, make clock-top; before it, run top_s3: table -0.080 ns, ring -0.160 ns at slow).
      - skew script (macro lead) and hold slack at the macro pins at both corners, from the first routed run
    * - S1
      - If the sign history stops with the lane's clock gate between frames, it holds the last frame's signs while the chop pins hold one value, so the first samples of every later frame are dechopped with stale signs.

@@ -453,6 +453,7 @@ Instead of about 1,400 hold buffers over ten macros, each macro gets a clock lea
 The macro's clock is taken earlier rather than its neighbours' later, because scan_en reaches every flop, so every register is a port register and must stay within 0.5 ns of the mean clock arrival.
 After the tree, the delay buffers that the tree builder put on a macro's own branch are removed until the lead reaches 0.85 ns at slow. Where the macro shares a clock gate with its registers, the delay ahead of the gate moves behind it onto the registers' branch.
 The lead is checked at the fast corner, where hold still needs about 0.33 ns, and the skew script reports it (make clock-lane, make clock-top).
+At the top the same method runs after the branch balance of the tree stage (flow/accordion_cal/clock_lead.tcl); there the table's gate carries most of its delay ahead of it, and five delay buffers move behind it on the tree of run top_r21d.
 
 Clocks and resets
 -----------------
@@ -545,6 +546,10 @@ The lane is timed alone against budgets at its pins, counted from the mean clk_a
      - up to 1.5 mm of buffered wire to the capturing register in the strip
 
 Every minimum is 0.0 ns because the lane takes no credit for the top's launch delay in hold.
+
+The top reads the routed lane through its abstract and one timing view per corner, each written in a session of its own (make views-lane), with the lane's clock tree in the arcs.
+A view gives each input's setup and hold as a single value taken at one input slew, while the top drove most lane inputs at 0.5 to 2.1 ns (run top_s3), so each view takes its setup values from a model with every data input at the library's largest transition (2.5 ns) and its hold values from one with sharp inputs, which is the larger hold in each case.
+With views written at sharp slews only, flat timing read setup 0.42 ns worse than the top's sign-off at u_lane2/bus_req; with the merged views the two agreed within 0.05 ns on run top_r21g.
 The first placement of the top showed that the wires from the four lanes into the differentiator do not fit one cycle together with its adds, so one of the two spare latency cycles holds a capture register at the lane outputs, and the other the pair sums of the partial products (Latency).
 
 Placed outline

@@ -110,3 +110,14 @@ top_s2,2026-12-26,464c63d fast-forwarded to 41d5d80 before the tree and to 3d1e6
 top_r20i,2026-12-26,9a605a1,ECO on top_r20c with fanout trees (isolation enable excluded); partial sign-off with structure and equiv: 5 setup endpoints; hold met; 2 antenna nets; 4 load and 3 fanout pins; DRC 0 (--only drc); LVS pass; check-domains check-upf clock-top check-scan-top pass; timing-flat fail (-0.348 / -0.038 ns); idle power 10.78%,-0.389,-0.70,0.022,0,0,517470,
 top_s3,2026-12-26,9a605a1 (ECO) on top_s2's route,ECO of 9a605a1 on make signoff's routed top (clone of top_s2) and scripts/signoff.sh: lane SIGNOFF PASS; top whole sign-off 26 groups pass (structure; DRC 0; LVS) and record fails against top_r19c; open: hold (1 endpoint); 2 load and 3 fanout pins; 4 antenna nets; own checks 12 pass; timing-flat fails (-0.390 / -0.069 ns); idle power 10.81%,0.032,0,-0.078,0,0,517968,
 top_s3_eco4,2026-12-26,9a605a1,electrical-scope ECO on top_s3 with its sign-off parasitics; the stage's extraction: hold still -0.058 ns and 28 slew pins (set aside),0.011,0,-0.058,0,,,
+top_r20k,2026-12-26,5effa73,ECO on top_r20c with the room-making third try and FLW 991 names: 23 new buffers still taken out (band over lanes 0 and 1 and the channel between them); not judged further,,,,,,,
+base_eco5,2026-12-26,5effa73,ECO on top_s2's route in the clone of top_s2 with the same code: 23 new buffers and 4 diodes taken out; stopped before detailed routing,,,,,,,
+top_r21a,2026-12-26,8d4c29a,global route after repair on top_r20c's placement with the top SRAM clock lead (table 0.916 ns and ring 0.910 ns at slow after the tree),0.032,,0.032,0,,,
+top_r21b,2026-12-26,0ae9f64 with a 0.25 ns slew limit on the lanes' views (not committed),global route with eleven rows under the region: repair at global route buffered 88 lane pins and legalization moved cells up to 392 um,-5.764,,0.027,0,,,
+top_r21c,2026-12-26,0ae9f64,global route with eleven rows under the region and the setup-merged views: band x 1000 to 1330 um 98.9% full; fill stage stopped (DPL-0033 after detailed routing),-0.411,,0.001,0,0,,
+top_r21d,2026-12-26,b998981 (eight rows),global route with the setup-merged views and the top SRAM clock lead; routed to 0 violations,0.032,,0.032,0,0,,
+top_r21e,2026-12-26,3d64430,ECO on top_r21d: stopped in its second diode round on an edit of eco.tcl made while it ran; no result,,,,,,,
+top_r21g,2026-12-26,1fd7191,ECO on top_r21d; partial sign-off: setup -0.186 ns (7 endpoints into the lanes); hold met; port skew 0.502 ns; 2 fanout and 3 load pins; 3 antenna nets; LVS pass; clock-top leads 0.860 / 0.822 ns at slow; timing-flat -0.236 / -0.036 ns,-0.186,-0.580,0.039,0,,512750,
+top_r21i,2026-12-26,597e9b3 (reverted by 52c33c3),second ECO on top_r21g with long-net buffers starting from their drivers (11 cells taken out against 22); partial sign-off: setup -0.181 ns (6 endpoints); port skew 0.502 ns; 2 fanout and 1 load pin; 3 antenna nets,-0.181,-0.231,,0,,,
+lane_s3,2026-12-26,1fd7191 (clone from 3d64430),make signoff in one piece from a clean checkout: lane whole sign-off SIGNOFF PASS (same figures as lane_s2),0.425,0,0.007,0,0,271530,
+top_s4,2026-12-26,1fd7191 (clone from 3d64430),make signoff in one piece from a clean checkout (1 h 51 min at eight threads): top whole sign-off 25 groups pass (DRC 0; LVS; structure; equivalence; gate simulation; crossings; IR; mutants); fail: setup (17 endpoints into the lanes); clocks (port skew 0.501 ns); record (against top_s3); open: 2 fanout and 3 load pins; 3 antenna nets; own checks 12 pass; timing-flat fails (-0.513 / -0.047 ns); idle power 10.73%,-0.581,-2.266,0.029,0,0,512980,
