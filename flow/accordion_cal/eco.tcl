@@ -173,44 +173,10 @@ proc clock_or_register {inst} {
     return 0
 }
 
-# Hold delay cells, fanout tree leaf buffers and the buffers that electrical repair puts on long nets may
-# stand further from their place than setup repair's buffers.
+# Hold delay cells and fanout tree leaf buffers may stand further from their place than other new buffers.
 proc far_allowed {name} {
     set leaf [lindex [split $name /] end]
-    return [expr {[string match hold* $leaf] || [string match fanout_tree* $leaf] || [from_driver $name]}]
-}
-
-# Those that start again from their driver's place.
-proc from_driver {name} {
-    set leaf [lindex [split $name /] end]
-    return [expr {[string match hold* $leaf] || [string match wire* $leaf] || [string match load_slew* $leaf]}]
-}
-
-# The widest master of a cell's family (the same name up to its drive number) that is narrower than the
-# current one and wider than the old one, or the old one where there is none.
-proc smaller_size {current old} {
-    if {![regexp {^(.*)_([0-9]+)$} $current match family size] || ![string match ${family}_* $old]} {
-        return $old
-    }
-    set db [ord::get_db]
-    set upper [[$db findMaster $current] getWidth]
-    set lower [[$db findMaster $old] getWidth]
-    set best $old
-    set best_width $lower
-    foreach lib [$db getLibs] {
-        foreach master [$lib getMasters] {
-            set name [$master getName]
-            if {![regexp "^${family}_\[0-9\]+\$" $name]} {
-                continue
-            }
-            set width [$master getWidth]
-            if {$width < $upper && $width > $best_width} {
-                set best $name
-                set best_width $width
-            }
-        }
-    }
-    return $best
+    return [expr {[string match hold* $leaf] || [string match fanout_tree* $leaf]}]
 }
 
 # Where the cells without a site stand, so that the log shows why they found none: master, place in um
@@ -309,14 +275,10 @@ proc legalize_changed {states {free {}} {drop_diodes 0}} {
             incr attempt -1
             continue
         }
-        # A resized cell that finds no site once room has been made first takes the next smaller size of
-        # its family that is still larger than its old one, and then its old master, back where it
-        # stood; legalization runs again each time. On top_r18h four output-stage flops sized up in the
-        # full rows north of the fence found no site, and the registers around them stay held; on
-        # top_s4 u_gain_ref/cal_ref[24]'s flop went back to size 1, and its 357 fF of lane nets into
-        # u_lane3 missed setup by 0.581 ns.
+        # A resized cell that finds no site once room has been made takes its old master back where it
+        # stood, and legalization runs again: on top_r18h four output-stage flops sized up in the full
+        # rows north of the fence found no site, and the registers around them stay held.
         set reverted {}
-        set stepped {}
         if {$attempt >= $room_try} {
             foreach name $stuck_names {
                 if {![dict exists $states $name]} {
@@ -324,29 +286,14 @@ proc legalize_changed {states {free {}} {drop_diodes 0}} {
                 }
                 lassign [dict get $states $name] master x y orient
                 set inst [$block findInst $name]
-                set current [[$inst getMaster] getName]
-                if {$current eq $master} {
-                    continue
-                }
-                set smaller [smaller_size $current $master]
-                if {$smaller ne $master} {
-                    $inst swapMaster [[ord::get_db] findMaster $smaller]
-                    $inst setOrient $orient
-                    $inst setLocation $x $y
-                    lappend stepped "$name $smaller"
-                } else {
+                if {[[$inst getMaster] getName] ne $master} {
                     restore_cell $inst $master $x $y $orient
                     lappend reverted $name
                 }
             }
         }
-        if {[llength $stepped]} {
-            utl::warn FLW 900 "[llength $stepped] resized cells found no site and take a smaller size: $stepped"
-        }
         if {[llength $reverted]} {
             utl::warn FLW 988 "[llength $reverted] resized cells found no site and take their old master back: $reverted"
-        }
-        if {[llength $reverted] || [llength $stepped]} {
             incr attempt -1
             continue
         }
@@ -384,19 +331,15 @@ proc legalize_changed {states {free {}} {drop_diodes 0}} {
                 continue
             }
             if {[llength $far]} {
-                utl::warn FLW 977 "[llength $far] hold, fanout tree and long-net buffers found no site within $limit um and go\
+                utl::warn FLW 977 "[llength $far] hold and fanout tree buffers found no site within $limit um and go\
                     up to [lindex $tries $attempt 0] um away: $far"
                 # A hold delay cell starts again from its driver's place, where the rows can be emptier
                 # (top_r21e: u_chop_gen0/hold8606 found no site within 300 um of the scan input that it
                 # delays, in the full rows north of the fence; the driver stands in u_cfg_bridge). The
-                # longer wire to its load only adds to the delay that it is there for. So does a buffer
-                # of electrical repair on a long net (wire*, load_slew*), which then drives the whole
-                # wire from beside the driver: on top_r21g such buffers stood over the channel between
-                # lanes 0 and 1 and in the full band, were taken out, and the lane pins that they served
-                # missed setup by up to 0.186 ns (u_lane3/cal_ref[26]).
+                # longer wire to its load only adds to the delay that it is there for.
                 foreach name $far {
                     set inst [$block findInst $name]
-                    if {![from_driver $name] || $inst eq "NULL"} {
+                    if {![string match hold* [lindex [split $name /] end]] || $inst eq "NULL"} {
                         continue
                     }
                     set driver [[[$inst findITerm A] getNet] getFirstOutput]
