@@ -121,3 +121,4 @@ top_r21g,2026-12-26,1fd7191,ECO on top_r21d; partial sign-off: setup -0.186 ns (
 top_r21i,2026-12-26,597e9b3 (reverted by 52c33c3),second ECO on top_r21g with long-net buffers starting from their drivers (11 cells taken out against 22); partial sign-off: setup -0.181 ns (6 endpoints); port skew 0.502 ns; 2 fanout and 1 load pin; 3 antenna nets,-0.181,-0.231,,0,,,
 lane_s3,2026-12-26,1fd7191 (clone from 3d64430),make signoff in one piece from a clean checkout: lane whole sign-off SIGNOFF PASS (same figures as lane_s2),0.425,0,0.007,0,0,271530,
 top_s4,2026-12-26,1fd7191 (clone from 3d64430),make signoff in one piece from a clean checkout (1 h 51 min at eight threads): top whole sign-off 25 groups pass (DRC 0; LVS; structure; equivalence; gate simulation; crossings; IR; mutants); fail: setup (17 endpoints into the lanes); clocks (port skew 0.501 ns); record (against top_s3); open: 2 fanout and 3 load pins; 3 antenna nets; own checks 12 pass; timing-flat fails (-0.513 / -0.047 ns); idle power 10.73%,-0.581,-2.266,0.029,0,0,512980,
+top_s4_eco2,2026-12-26,a83817d (reverted by 51840ec),ECO of a83817d on make signoff's route (clone of top_s4) with its sign-off parasitics; partial sign-off: setup -0.645 ns (15 endpoints into the lanes); hold met; port skew 0.503 ns; 4 load and 2 fanout pins; 4 antenna nets; set aside,-0.645,-2.778,0.028,0,,,
