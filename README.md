@@ -7,7 +7,7 @@ The block takes and delivers four 12-bit samples per cycle (560 MS/s) with a fix
 ![Routed top level, run top_s4: four lanes along the south edge, the VDD_EQ region with the estimate ring in the north strip, the coefficient table at its west, and the band of eight rows over the lanes](doc/images/top_routed.png)
 
 The design is **not signed off**.
-`make signoff` ran in one piece from a clean checkout of commit 1fd7191 (runs lane_s3 and top_s4; the clone started at 3d64430, whose files differ from 1fd7191's only in two ECO scripts, and took 1fd7191 before its ECO; later commits change no flow file, see runs/top_route.rst).
+`make signoff` ran in one piece from a clean checkout of commit 1fd7191 (runs lane_s3 and top_s4; the clone started at 3d64430, whose files differ from 1fd7191's only in two ECO scripts, and took 1fd7191 before its ECO; the flow files of this commit equal 1fd7191's, since two trial ECO changes after it were reverted, see runs/top_route.rst).
 The lane passes its whole sign-off (SIGNOFF PASS).
 The top's whole sign-off passes 25 groups, DRC, LVS, structure, equivalence, gate simulation, crossings, IR and mutants among them, and fails on setup into the lanes (-0.581 ns at slow, 17 endpoints on the cal_ref nets), on the port skew of one register (0.501 ns against 0.5), on two fanout and three load pins, and on three antenna nets; hold is met at every corner.
 The lanes' timing views now take each input's setup at the library's largest input slew, so sign-off of the top and flat timing read the same crossings (-0.581 and -0.513 ns); with the earlier views sign-off read setup as met (+0.032 ns, top_s3) where flat timing read -0.390 ns.
