@@ -486,8 +486,25 @@ module accordion_cal (
     .busy          (table_busy)
   );
 
+  // OUTPUT REGISTER CLOCK
+  // The output register takes a sample at the pipeline's edges where the bypass valid is high, so its
+  // clock is clk_adc gated by both enables. Its enable then reaches one gate instead of 64 registers
+  // along the north edge.
+  logic out_clock_en;
+  logic out_clk;
+
+  assign out_clock_en = pipe_clock_en & bypass_valid;
+
+  clock_gate u_cg_out (
+    .clk        (clk_adc),
+    .enable     (out_clock_en),
+    .test_enable(scan_mode),
+    .gated_clk  (out_clk)
+  );
+
   out_stage u_out_stage (
     .clk         (pipe_clk),
+    .data_clk    (out_clk),
     .rst_n       (adc_rst_n),
     .bypass_data (bypass_data),
     .bypass_valid(bypass_valid),

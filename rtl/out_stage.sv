@@ -1,6 +1,7 @@
 // Equalized or bypass sample into the output register.
 module out_stage (
   input  logic        clk,
+  input  logic        data_clk,
   input  logic        rst_n,
   input  logic [63:0] bypass_data,
   input  logic        bypass_valid,
@@ -11,14 +12,21 @@ module out_stage (
 );
 
   // OUTPUT REGISTER
-  always_ff @(posedge clk or negedge rst_n) begin
+  // data_clk has an edge only where clk has one with bypass_valid high (u_cg_out at the top), so
+  // dec_data takes a new sample exactly with the valid and holds between samples.
+  always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_data <= '0;
+    end else begin
+      dec_data <= eq_selected ? equalized : bypass_data;
+    end
+  end
+
+  // OUTPUT VALID
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       dec_valid <= 1'b0;
     end else begin
-      if (bypass_valid) begin
-        dec_data <= eq_selected ? equalized : bypass_data;
-      end
       dec_valid <= bypass_valid;
     end
   end
