@@ -316,7 +316,8 @@ Between frames the standard-cell power must stay within 15% of full load.
 In each lane the datapath, correlators and accumulators sit behind a root clock gate that ctl_frame controls.
 lane_regs and lane_table sit behind a second gate that opens for a pending bus request, a load or the sweep, so the bus always answers and the sweep runs between frames.
 eq_core, eq_bypass with out_stage, and the chop generators have their own frame gates.
-Each gate's enable is registered beside the gate on the ungated clock.
+Each frame gate's enable is registered beside the gate on the ungated clock.
+The 64 dec_data registers sit behind a gate of their own (u_cg_out) on clk_adc, whose enable is the pipeline gate's enable ANDed with the bypass valid, so they take a sample exactly at the pipeline's edges with a valid sample and hold between samples; dec_valid stays on the pipeline's clock.
 Only the input registers, the sign history, the control grid counter, the sequencers and the register port stay clocked between frames.
 
 Latency
@@ -579,6 +580,11 @@ A register access to a lane or the table is therefore acknowledged one clk_adc c
 
 The second change comes from the setup report of make signoff's run top_s4, whose worst paths at slow (-0.581 ns, 17 endpoints) ran from the single gain reference register set beside lane 0 to the cal_ref pins of lanes 1 to 3, across the die on a size-1 register.
 The top now holds one gain_ref for each of lanes 1 to 3, fed alike from lane 0, so that the long wire lies ahead of the registers (Gain reference). The lanes see the same values in the same cycles, and the top's bench and mutants are unchanged (86.7%).
+
+The third change comes from the setup report of run top_s5_eco2, whose worst paths at slow (-0.326 ns, 14 endpoints) ran from the bypass valid (u_eq_bypass/stage_valid[4]) through the output register's enable to dec_data.
+The enable fed a multiplexer ahead of each of the 64 registers along the north edge, and the band north of the VDD_EQ region had no site left for a buffer tree, so the ECO kept a chain of single-drive buffers.
+The output register now has its own clock gate (Frames, grid and idle), so the enable reaches one gate, and the 64 hold multiplexers are gone from the band.
+The samples on dec_data and dec_valid are the same in every cycle.
 
 Power
 -----
