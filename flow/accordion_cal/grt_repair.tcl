@@ -52,7 +52,8 @@ source flow/accordion_cal/port_clock.tcl
 source flow/accordion_cal/port_buffers.tcl
 global_route -start_incremental
 set ::port_clock_buffers 0
-balance_port_clocks
+# Late branches are only measured here; the ECO advances them (port_clock.tcl).
+balance_port_clocks port_clock 0 0
 # A clock root over the fanout limit gets a twin for half its loads (the clk_cfg root drove 16, run
 # top_r14b).
 split_clock_roots

@@ -119,7 +119,7 @@ proc advance_gate {gate count dry} {
     if {!$dry && [llength $chain]} {
         remove_buffers {*}$chain
     }
-    utl::info FLW 804 "gate $gate: [llength $chain] of $count tree buffers ahead of its clock pin taken out"
+    utl::info FLW 804 "gate $gate: [llength $chain] of $count tree buffers ahead of its clock pin [expr {$dry ? {found, left in place} : {taken out}}]"
     return [llength $chain]
 }
 
@@ -158,11 +158,14 @@ proc advance_delayed {register count dry} {
     if {!$dry && [llength $chain]} {
         remove_buffers {*}$chain
     }
-    utl::info FLW 806 "ungated branch: [llength $chain] of $count delay buffers above $register taken out"
+    utl::info FLW 806 "ungated branch: [llength $chain] of $count delay buffers above $register [expr {$dry ? {found, left in place} : {taken out}}]"
     return [llength $chain]
 }
 
-proc balance_port_clocks {{prefix port_clock} {dry 0}} {
+# advance 0 measures a late branch but leaves its buffers: removed inside the route stage's incremental
+# global route, a buffer ahead of u_cg_chop crashed the router (signal 11 in GlobalRouter::removeNet
+# from dbNet::mergeNet, global route of run top_t1a), so there only the ECO advances a branch.
+proc balance_port_clocks {{prefix port_clock} {dry 0} {advance 1}} {
     set block [ord::get_db_block]
     set step 0.098
     set arrivals [dict create]
@@ -206,12 +209,12 @@ proc balance_port_clocks {{prefix port_clock} {dry 0}} {
         utl::info FLW 975 [format "%-24s %3d port registers, mean %.3f ns, early by %.3f ns" $branch [llength $list] \
             $branch_mean [expr {$mean - $branch_mean}]]
         if {$branch_mean - $mean >= 0.125 && [lindex $branch 0] eq "gate"} {
-            incr added [advance_gate [lindex $branch 1] [expr {int(round(($branch_mean - $mean) / $step))}] $dry]
+            incr added [advance_gate [lindex $branch 1] [expr {int(round(($branch_mean - $mean) / $step))}] [expr {$dry || !$advance}]]
             continue
         }
         if {$branch_mean - $mean >= 0.125 && $branch eq "delayed"} {
             set registers [dict keys [dict filter $arrivals script {name item} {expr {[lindex $item 1] eq "delayed"}}]]
-            incr added [advance_delayed [lindex $registers 0] [expr {int(round(($branch_mean - $mean) / $step))}] $dry]
+            incr added [advance_delayed [lindex $registers 0] [expr {int(round(($branch_mean - $mean) / $step))}] [expr {$dry || !$advance}]]
             continue
         }
         if {$mean - $branch_mean < 0.125 || [lindex $branch 0] ne "gate" || $count <= 0} {
