@@ -183,6 +183,64 @@ proc add_antenna_diodes {report} {
     return $added
 }
 
+# LOADS ON THE ROUTED NETS
+# Repair sees a net that the ECO changed only through its placement estimate: on top_s5_eco2 the net of
+# capture_data[27], between the capture register south of the fence and its loads in the bypass and
+# the equalizer, read no violation there and 309.5 fF against the limit of 300 fF after routing. The
+# routed nets are extracted at slow as in the sign-off extraction below, and each driver over its load
+# limit gets an sg13g2_buf_8 beside it that takes all its loads, in the driver's group. Returns the
+# number of buffers.
+proc extract_routed {corner scale} {
+    if {![info exists ::eco_process_corner]} {
+        define_process_corner -ext_model_index 0 X
+        set ::eco_process_corner 1
+    }
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+    write_spef $::env(OBJECTS_DIR)/6_eco_routed_$corner.spef
+    read_spef -corner $corner $::env(OBJECTS_DIR)/6_eco_routed_$corner.spef
+}
+
+proc buffer_overloaded_drivers {report} {
+    set block [ord::get_db_block]
+    extract_routed slow 1.11
+    report_check_types -max_capacitance -violators > $report
+    set stream [open $report]
+    set pins {}
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match pin]} {
+            lappend pins $pin
+        } elseif {[string match *VIOLATED* $line]} {
+            utl::error FLW 808 "load report line not understood: $line"
+        }
+    }
+    close $stream
+    set pins [lsort -unique $pins]
+    set added 0
+    foreach name $pins {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            utl::error FLW 809 "load report names $name, which the timer does not hold"
+        }
+        set driver [[sta::sta_to_db_pin $pin] getInst]
+        set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        lassign [$driver getLocation] x y
+        set micron [$block getDbUnitsPerMicron]
+        while {[$block findInst eco_load_$added] ne "NULL"} {
+            incr added
+        }
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+            -buffer_name eco_load_$added -net_name eco_load_${added}_net
+        if {[$driver getGroup] ne "NULL"} {
+            [$driver getGroup] addInst [$block findInst eco_load_$added]
+        }
+        utl::info FLW 805 "$name: over its load limit after routing, buffer eco_load_$added ahead of [llength $loads] loads"
+        incr added
+    }
+    return [llength $pins]
+}
+
 # True for a cell that drives a clock net or is a register.
 proc clock_or_register {inst} {
     set master [$inst getMaster]
@@ -792,7 +850,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 # FURTHER ANTENNA ROUNDS
 # The nets that the ECO routes again can break an antenna rule where they did not before: on top_r17g
 # 23 of the 26 nets left after the first round were new. ECO_ANTENNA_ROUNDS=N (1 unless given) adds
-# diodes N-1 more times at the pins that check_antennas names on the routed result, legalizes them with
+# diodes N-1 more times at the pins that check_antennas names on the routed result, and a buffer at each
+# driver over its load limit on the extracted routes (buffer_overloaded_drivers), legalizes them with
 # every other cell held, and routes the nets whose pins changed again. Each round costs a detailed route.
 set ::diodes_dropped 0
 set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] && $::env(ECO_ANTENNA_ROUNDS) ne "" ? $::env(ECO_ANTENNA_ROUNDS) : 1}]
@@ -802,7 +861,8 @@ if {![info exists ::env(ECO_ANTENNA_DIODES)] || !$::env(ECO_ANTENNA_DIODES)} {
 for {set round 2} {$round <= $antenna_rounds} {incr round} {
     set round_states [cell_states]
     set round_pins [net_pins $round_states]
-    if {![add_antenna_diodes $::env(REPORTS_DIR)/6_eco_antennas_round$round.log]} {
+    set buffered [buffer_overloaded_drivers $::env(REPORTS_DIR)/6_eco_loads_round$round.log]
+    if {![add_antenna_diodes $::env(REPORTS_DIR)/6_eco_antennas_round$round.log] && !$buffered} {
         break
     }
     legalize_changed $round_states {} 1
@@ -864,7 +924,9 @@ lap "fill"
 # TIMING AFTER THE ECO
 # The routed result is extracted with the flow's rules and scaled by corner as in
 # flow/cal_lane/parasitics.tcl, about 11% above nominal at slow and below it at fast.
-define_process_corner -ext_model_index 0 X
+if {![info exists ::eco_process_corner]} {
+    define_process_corner -ext_model_index 0 X
+}
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set applied 1.0
 foreach {corner scale} {slow 1.11 fast 0.89} {
