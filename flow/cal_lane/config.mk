@@ -57,7 +57,10 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cal_lane/clock.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# Hold is repaired to 0.1 ns beyond the SDC's uncertainty. With 0.05 ns the lane's own sign-off read
+# +0.007 ns at fast on its scan paths into u_input (lane_s4), and flat timing across the top read the
+# same paths at -0.026 ns inside u_lane2 (top_s5_eco2), whose clock comes from the top's tree.
+export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
