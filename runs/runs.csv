@@ -131,3 +131,5 @@ top_r22d,2026-12-26,0d38066 with eq_selected copies and the ring at the region's
 lane_s4,2026-12-27,08ae598,make signoff in one piece from a clean checkout: lane whole sign-off SIGNOFF PASS (same figures as lane_s3),0.425,0,0.007,0,0,271534,
 top_s5,2026-12-27,08ae598,make signoff in one piece from a clean checkout (1 h 58 min at eight threads): top whole sign-off 25 groups pass (DRC 0; LVS; structure; equivalence; gate simulation; crossings; IR; mutants); open: setup -0.304 ns (10 endpoints on the output register's enable chain); 1 antenna net; clocks and electrical pass (stale pending rows failed); record fails (against top_s4); own checks 11 pass; timing-flat (-0.254 / -0.026 ns) and check-domains (an enable buffer in VDD_EQ) fail; idle power 10.79%,-0.304,-1.124,0.036,0,0,525721,
 top_s5_eco2,2026-12-27,4e1aef4 (route of top_s5 at 08ae598),ECO of 4e1aef4 on make signoff's route with its sign-off parasitics; whole sign-off of both levels and own checks (scripts/signoff.sh): lane SIGNOFF PASS; top 26 groups pass (clocks; DRC 0; LVS; IR; mutants); open: setup -0.326 ns (14 endpoints on the output register's enable chain); 3 antenna nets; fail: electrical (1 load pin at 309.5 fF); record (against top_s4); own checks 12 pass; timing-flat fails (-0.274 / -0.026 ns); released database,-0.326,-1.444,0.036,0,0,525692,
+top_t1a,2026-12-27,2dfaf97 (flow of 82ce6cd),global route with u_cg_out: first try crashed in the port balance's buffer removal (signal 11); second: -0.631 ns before repair and -0.435 ns after,-0.435,,0.053,0,,,
+top_t1a_eco,2026-12-27,45e79a7 (route of top_t1a),ECO and partial sign-off: setup -0.461 ns (13 endpoints on eq_selected to dec_data); bypass -0.279 ns in u_eq_core; hold -0.009 ns at slow; port skew 0.519 ns; 12 antenna nets; electrical passes,-0.461,-2.538,-0.009,0,0,529430,
