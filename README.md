@@ -15,7 +15,7 @@ The top's whole sign-off passes 26 groups, clocks, DRC, LVS, structure, equivale
 It misses setup by 0.326 ns at slow on 14 endpoints, all on the output register's enable (u_eq_bypass/stage_valid[4] to u_out_stage/dec_data), has one load pin 3% over its limit and three antenna nets; hold is met at every corner.
 The setup miss and the antenna nets stand in the band north of the VDD_EQ region between the two SRAMs, which is full, so that the ECO's buffers and diodes find no site there; the load pin drives a capture register's net from the band over the lanes.
 Since top_s4, each of lanes 1 to 3 has its own gain reference register set (u_gain_ref1 to 3) beside its pins, which closed the crossings into the lanes (-0.581 ns on top_s4), and the port registers' balance now also advances late branches (port skew 0.459 ns, was 0.501 ns).
-The RTL was changed three times after freeze, each time with a report as its reason (doc/plan.rst, RTL freeze and Gain reference): the bus master registers the lanes' read words (top_r19c), the gain reference is kept once per lane (top_s4), and the output register has a clock gate of its own instead of an enable (top_s5_eco2).
+The RTL was changed four times after freeze, each time with a report as its reason (doc/plan.rst, RTL freeze and Gain reference): the bus master registers the lanes' read words (top_r19c), the gain reference is kept once per lane (top_s4), the output register has a clock gate of its own instead of an enable (top_s5_eco2), and four copies of the output select stand beside it (top_t1a_eco).
 Every run is recorded in runs/ (runs/top_route.rst for the top's, runs/runs.csv for all), and every open item is listed below.
 
 ## Targets and results
