@@ -151,3 +151,19 @@ The lane was rebuilt with the route-stage upsizing of SRAM input drivers (commit
 
 Setup at slow is +0.122 ns, and drc, lvs, routing, antenna, grid and ir pass. The pin stands in
 signoff/pending with this figure, and record stays open until a passing run is recorded.
+
+lane_t1: hold repaired to 0.1 ns
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Flat timing of top_s5_eco2 read the lane's scan paths into u_input (u_accumulator to
+u_input/sign_history[16]) at -0.026 ns at fast inside u_lane2, where the lane's own sign-off (lane_s4)
+read +0.007 ns. dcbe625 repairs the lane's hold to 0.1 ns beyond the SDC's uncertainty instead of
+0.05 ns. In a fresh clone of dcbe625: `make place-lane cts-lane route-lane final-lane views-lane
+abstract-lane NUM_CORES=4`, then `signoff run signoff/cal_lane.toml -j 4` (42 minutes in all).
+
+- SIGNOFF PASS, 29 groups: setup +0.516 ns at slow (lane_s4 +0.425 ns), hold +0.062 ns (lane_s4
+  +0.007 ns), IR 0.041%, 21.42 mW, utilization 63.4% (18,873 placed cells), wire 1,101,195 um,
+  coverage 99.5% / 97.5%, mutants 86.7% / 85.0%.
+
+At four threads this lane is not the one that make signoff builds at eight; the lane of the sign-off
+runs is recorded with them (runs/top_route.rst).

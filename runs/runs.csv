@@ -133,3 +133,4 @@ top_s5,2026-12-27,08ae598,make signoff in one piece from a clean checkout (1 h 5
 top_s5_eco2,2026-12-27,4e1aef4 (route of top_s5 at 08ae598),ECO of 4e1aef4 on make signoff's route with its sign-off parasitics; whole sign-off of both levels and own checks (scripts/signoff.sh): lane SIGNOFF PASS; top 26 groups pass (clocks; DRC 0; LVS; IR; mutants); open: setup -0.326 ns (14 endpoints on the output register's enable chain); 3 antenna nets; fail: electrical (1 load pin at 309.5 fF); record (against top_s4); own checks 12 pass; timing-flat fails (-0.274 / -0.026 ns); released database,-0.326,-1.444,0.036,0,0,525692,
 top_t1a,2026-12-27,2dfaf97 (flow of 82ce6cd),global route with u_cg_out: first try crashed in the port balance's buffer removal (signal 11); second: -0.631 ns before repair and -0.435 ns after,-0.435,,0.053,0,,,
 top_t1a_eco,2026-12-27,45e79a7 (route of top_t1a),ECO and partial sign-off: setup -0.461 ns (13 endpoints on eq_selected to dec_data); bypass -0.279 ns in u_eq_core; hold -0.009 ns at slow; port skew 0.519 ns; 12 antenna nets; electrical passes,-0.461,-2.538,-0.009,0,0,529430,
+lane_t1,2026-12-27,dcbe625,lane flow at four threads and whole lane sign-off with hold repaired to 0.1 ns: SIGNOFF PASS (hold +0.062 ns; lane_s4 +0.007 ns),0.516,0,0.062,0,0,272356,63.4
