@@ -113,7 +113,6 @@ module accordion_cal (
   logic [3:0]   eq_shift;
   logic         eq_adapt;
   logic         eq_selected;
-  logic         eq_selected_next;
   logic         eq_isolate;
   logic         eq_rst_n;
   logic         eq_load;
@@ -157,7 +156,6 @@ module accordion_cal (
     .eq_shift        (eq_shift),
     .eq_adapt        (eq_adapt),
     .eq_selected     (eq_selected),
-    .eq_selected_next(eq_selected_next),
     .eq_isolate      (eq_isolate),
     .eq_rst_n        (eq_rst_n),
     .eq_load         (eq_load),
@@ -507,12 +505,11 @@ module accordion_cal (
   out_stage u_out_stage (
     .clk         (pipe_clk),
     .data_clk    (out_clk),
-    .select_clk  (clk_adc),
     .rst_n       (adc_rst_n),
     .bypass_data (bypass_data),
     .bypass_valid(bypass_valid),
     .equalized   (equalized),
-    .eq_selected_next(eq_selected_next),
+    .eq_selected (eq_selected),
     .dec_data    (dec_data),
     .dec_valid   (dec_valid)
   );

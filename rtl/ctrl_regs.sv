@@ -32,7 +32,6 @@ module ctrl_regs (
   output logic [3:0]   eq_shift,
   output logic         eq_adapt,
   output logic         eq_selected,
-  output logic         eq_selected_next,
   output logic         eq_isolate,
   output logic         eq_rst_n,
   output logic         eq_load,
@@ -168,12 +167,6 @@ module ctrl_regs (
 
   assign eq_load_next = (started & entry_new) | (waking & (eq_timer == 5'd20));
 
-  // The output select's next value, also taken by the select copies beside the output register.
-  // Going to sleep clears it first; waking sets it at the end of the wake sequence.
-  assign eq_selected_next = (sleeping & (eq_timer == 5'd0)) ? 1'b0
-                          : (waking & (eq_timer == 5'd31)) ? 1'b1
-                          : eq_selected;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eq_state <= EQ_OFF;
@@ -186,7 +179,6 @@ module ctrl_regs (
       eq_load <= 1'b0;
     end else begin
       eq_load <= eq_load_next;
-      eq_selected <= eq_selected_next;
       if (waking | sleeping) begin
         eq_timer <= eq_timer + 5'd1;
       end
@@ -209,12 +201,16 @@ module ctrl_regs (
             eq_state <= EQ_RUN;
             release_reset <= 1'b1;
           end
-          5'd31: waking <= 1'b0;
+          5'd31: begin
+            eq_selected <= 1'b1;
+            waking <= 1'b0;
+          end
           default: ;
         endcase
       end
       if (sleeping) begin
         case (eq_timer)
+          5'd0: eq_selected <= 1'b0;
           5'd1: isolate <= 1'b1;
           5'd2: begin
             eq_state <= EQ_OFF;

@@ -226,44 +226,12 @@ proc balance_port_clocks {{prefix port_clock} {dry 0} {advance 1}} {
         set y [expr {double([lindex $location 1]) / [$block getDbUnitsPerMicron]}]
         if {!$dry} {
             for {set index 0} {$index < $count} {incr index} {
-                set index_name [incr ::port_clock_buffers]
+                set index [incr ::port_clock_buffers]
                 insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $gate/CLK] -location [list $x $y] \
-                    -buffer_name ${prefix}_$index_name -net_name ${prefix}_${index_name}_net
+                    -buffer_name ${prefix}_$index -net_name ${prefix}_${index}_net
             }
         }
         utl::info FLW 976 "$branch: $count tree buffers ahead of the gate's clock pin"
-        incr added $count
-    }
-
-    # AN EARLY UNGATED PORT REGISTER
-    # The ungated branch has no gate to delay ahead of, and its port registers hang on leaf nets that
-    # other registers share: on top_t2's ECO its four port registers came 0.586 ns before the mean, and
-    # sign-off read u_ctrl_regs/isolate 0.547 ns early (limit 0.5). Such a register more than half the
-    # limit early gets tree buffers ahead of its own clock pin, down to a quarter of the limit.
-    dict for {name item} $arrivals {
-        lassign $item arrival branch
-        if {[lindex $branch 0] eq "gate" || $mean - $arrival < 0.25} {
-            continue
-        }
-        set count [expr {int(round(($mean - $arrival - 0.125) / $step))}]
-        set inst [$block findInst $name]
-        set pin {}
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isClocked]} {
-                set pin [sta::find_pin $name/[[$iterm getMTerm] getName]]
-            }
-        }
-        set location [$inst getLocation]
-        set x [expr {double([lindex $location 0]) / [$block getDbUnitsPerMicron]}]
-        set y [expr {double([lindex $location 1]) / [$block getDbUnitsPerMicron]}]
-        if {!$dry} {
-            for {set index 0} {$index < $count} {incr index} {
-                set index_name [incr ::port_clock_buffers]
-                insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list $pin] -location [list $x $y] \
-                    -buffer_name ${prefix}_$index_name -net_name ${prefix}_${index_name}_net
-            }
-        }
-        utl::info FLW 811 [format "%s: %.3f ns early, %d tree buffers ahead of its clock pin" $name [expr {$mean - $arrival}] $count]
         incr added $count
     }
     return $added
