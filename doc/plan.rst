@@ -586,9 +586,8 @@ The enable fed a multiplexer ahead of each of the 64 registers along the north e
 The output register now has its own clock gate (Frames, grid and idle), so the enable reaches one gate, and the 64 hold multiplexers are gone from the band.
 The samples on dec_data and dec_valid are the same in every cycle, and the top's bench passes unchanged (14 of 14, fn_top_cgout).
 
-The fourth change comes from the partial sign-off of run top_t1a_eco, the route with that gate, whose worst paths at slow (-0.461 ns, 13 endpoints) ran from u_ctrl_regs/eq_selected to dec_data: the select fed the same 64 multiplexers from the register port's end of the strip, through a chain of buffers that the ECO kept.
-ctrl_regs now gives the select's next value (eq_selected_next), from which eq_selected and four copies in out_stage, one beside each sixteen bits of the output register, take their value on clk_adc with the same reset.
-Each copy therefore equals eq_selected in every cycle, and the long wire lies ahead of the copies, with one load each.
+On the route with that gate (run top_t1a_eco) the select eq_selected, which feeds the same 64 multiplexers from the register port's end of the strip, became the worst path (-0.461 ns).
+Four copies of the select beside the output register were tried (run top_t2) and set aside: make signoff's route with them read -0.941 ns at slow, where the same flow without them (run top_s6) read -0.108 ns.
 
 Power
 -----

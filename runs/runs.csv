@@ -134,3 +134,7 @@ top_s5_eco2,2026-12-27,4e1aef4 (route of top_s5 at 08ae598),ECO of 4e1aef4 on ma
 top_t1a,2026-12-27,2dfaf97 (flow of 82ce6cd),global route with u_cg_out: first try crashed in the port balance's buffer removal (signal 11); second: -0.631 ns before repair and -0.435 ns after,-0.435,,0.053,0,,,
 top_t1a_eco,2026-12-27,45e79a7 (route of top_t1a),ECO and partial sign-off: setup -0.461 ns (13 endpoints on eq_selected to dec_data); bypass -0.279 ns in u_eq_core; hold -0.009 ns at slow; port skew 0.519 ns; 12 antenna nets; electrical passes,-0.461,-2.538,-0.009,0,0,529430,
 lane_t1,2026-12-27,dcbe625,lane flow at four threads and whole lane sign-off with hold repaired to 0.1 ns: SIGNOFF PASS (hold +0.062 ns; lane_s4 +0.007 ns),0.516,0,0.062,0,0,272356,63.4
+lane_s5,2026-12-27,dcbe625,make signoff in one piece from a clean checkout: lane whole sign-off SIGNOFF PASS (same figures as lane_t1),0.516,0,0.062,0,0,272356,63.4
+top_s6,2026-12-27,dcbe625,make signoff in one piece from a clean checkout (3 h 7 min beside other runs): top whole sign-off 26 groups pass (clocks; electrical; DRC 0; LVS; IR; mutants); open: setup -0.108 ns (11 endpoints; u_eq_core/difference_out[55] to dec_data[18]); 17 antenna nets; record fails (against top_s5_eco2); own checks 11 pass; timing-flat (-0.100 / -0.182 ns) and check-domains (two route buffers on VDD behind VDD_EQ nets) fail; idle power 10.73%; released database,-0.108,-0.444,0.034,0,0,529925,
+top_t2,2026-12-27,46045aa (lane of lane_s5),make signoff with four copies of the output select: top whole sign-off 25 groups pass; open: setup -0.941 ns (14 endpoints on capture_data to u_eq_core/slope_q); port skew 0.547 ns; 1 load pin; 6 antenna nets; own checks 12 pass; timing-flat fails; set aside,-0.941,-5.599,0.043,0,0,531008,
+top_t2_eco2,2026-12-27,ec3cfc0 (route of top_t2),second ECO with extraction by corner and an early ungated port register delayed: partial sign-off clocks and electrical pass; setup -0.982 ns (isolate to dec_data[23]); set aside,-0.982,-6.849,,0,0,,

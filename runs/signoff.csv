@@ -1,30 +1,30 @@
 name,figure,value
 accordion_cal,bench_latency_cycles,12
 accordion_cal,bench_msps,560.22
-accordion_cal,cell_area_um2,525692
+accordion_cal,cell_area_um2,529925
 accordion_cal,core_area_um2,3.89121e+06
 accordion_cal,die_area_um2,3.96047e+06
-accordion_cal,excepted_endpoints,3596
+accordion_cal,excepted_endpoints,3598
 accordion_cal,exceptions,12
-accordion_cal,hold_slack_ns,0.035983
+accordion_cal,hold_slack_ns,0.033508
 accordion_cal,max_delays_ns,27.14
 accordion_cal,period_ns,7.14
-accordion_cal,power_mw,139.689
-accordion_cal,setup_slack_ns,-0.325767
-accordion_cal,synth_cells,26059
-accordion_cal,timed_endpoints,32967
-accordion_cal,wire_length_um,2.44423e+06
+accordion_cal,power_mw,144.323
+accordion_cal,setup_slack_ns,-0.107699
+accordion_cal,synth_cells,25850
+accordion_cal,timed_endpoints,32971
+accordion_cal,wire_length_um,2.61018e+06
 cal_lane,bench_latency_cycles,12
 cal_lane,bench_msps,560.22
-cal_lane,cell_area_um2,271534
+cal_lane,cell_area_um2,272356
 cal_lane,core_area_um2,656377
 cal_lane,die_area_um2,663258
 cal_lane,excepted_endpoints,0
 cal_lane,exceptions,4
-cal_lane,hold_slack_ns,0.007202
+cal_lane,hold_slack_ns,0.062391
 cal_lane,period_ns,7.14
-cal_lane,power_mw,21.3914
-cal_lane,setup_slack_ns,0.424534
+cal_lane,power_mw,21.4208
+cal_lane,setup_slack_ns,0.51566
 cal_lane,synth_cells,16075
 cal_lane,timed_endpoints,10462
-cal_lane,wire_length_um,1.09662e+06
+cal_lane,wire_length_um,1.1012e+06
