@@ -188,8 +188,10 @@ proc add_antenna_diodes {report} {
 # capture_data[27], between the capture register south of the fence and its loads in the bypass and
 # the equalizer, read no violation there and 309.5 fF against the limit of 300 fF after routing. The
 # routed nets are extracted as sign-off extracts them (extract_corners), and each driver over its load
-# limit gets an sg13g2_buf_8 beside it that takes all its loads, in the driver's group
-# (buffer_overloaded_drivers, which returns the number of buffers).
+# limit, or whose net has a load pin over the slew limit, gets an sg13g2_buf_8 at its pin that takes all
+# its loads, in the driver's group (buffer_overloaded_drivers, which returns the number of buffers). The
+# slew check came after top_s7, whose sg13g2_buf_2 on bus_wdata[20] (net7641, about 1,800 um) left a lane
+# diode at 2.558 ns against 2.507 ns.
 #
 # Routed nets are extracted as sign-off extracts them: the kit's rules at nominal, and each corner's
 # SPEF with its capacitance scaled through the SPEF's unit, 1.12 at slow and 0.88 at fast. With
@@ -221,7 +223,7 @@ proc extract_corners {stem} {
 proc buffer_overloaded_drivers {report} {
     set block [ord::get_db_block]
     extract_corners 6_eco_routed
-    report_check_types -max_capacitance -violators > $report
+    report_check_types -max_capacitance -max_slew -violators > $report
     set stream [open $report]
     set pins {}
     foreach line [split [read $stream] \n] {
@@ -232,16 +234,29 @@ proc buffer_overloaded_drivers {report} {
         }
     }
     close $stream
-    set pins [lsort -unique $pins]
-    set added 0
-    foreach name $pins {
+
+    # A slew violation stands at a load pin, and its net's driver gets the buffer.
+    set drivers {}
+    foreach name [lsort -unique $pins] {
         set pin [sta::find_pin $name]
         if {$pin eq "NULL"} {
             utl::error FLW 809 "load report names $name, which the timer does not hold"
         }
-        set driver [[sta::sta_to_db_pin $pin] getInst]
+        set driver_pins [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver_pins] != 1} {
+            utl::error FLW 817 "$name: its net has [llength $driver_pins] driving cell pins, not one"
+        }
+        lappend drivers [get_full_name [lindex $driver_pins 0]]
+    }
+    set added 0
+    foreach name [lsort -unique $drivers] {
+        set pin [sta::find_pin $name]
+        set iterm [sta::sta_to_db_pin $pin]
+        set driver [$iterm getInst]
         set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
-        lassign [$driver getLocation] x y
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set micron [$block getDbUnitsPerMicron]
         while {[$block findInst eco_load_$added] ne "NULL"} {
             incr added
@@ -252,10 +267,10 @@ proc buffer_overloaded_drivers {report} {
         if {[$driver getGroup] ne "NULL"} {
             [$driver getGroup] addInst [$block findInst eco_load_$added]
         }
-        utl::info FLW 805 "$name: over its load limit after routing, buffer eco_load_$added ahead of [llength $loads] loads"
+        utl::info FLW 805 "$name: over its load or slew limit after routing, buffer eco_load_$added ahead of [llength $loads] loads"
         incr added
     }
-    return [llength $pins]
+    return [llength $drivers]
 }
 
 # True for a cell that drives a clock net or is a register.
