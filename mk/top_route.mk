@@ -5,8 +5,9 @@
 # does not send the placement back to be redone when a route script changes.
 LANE_ROUTED_VIEWS ?= build/views/cal_lane_routed
 # Repair from the tree on keeps the lane's margins against sign-off (runs/lane_signoff.rst) and estimates
-# wires with the lane's corner-scaled parasitics, which the placement stages did not yet use.
-TOP_ROUTE_FLOW = $(TOP_FLOW) LANE_VIEWS=$(LANE_ROUTED_VIEWS) LAYER_PARASITICS_FILE=flow/cal_lane/parasitics.tcl \
+# wires with the corner-scaled parasitics, whose layer capacitance is fitted to sign-off's extraction of
+# the top (flow/accordion_cal/parasitics.tcl); the placement stages use the kit's figures.
+TOP_ROUTE_FLOW = $(TOP_FLOW) LANE_VIEWS=$(LANE_ROUTED_VIEWS) LAYER_PARASITICS_FILE=flow/accordion_cal/parasitics.tcl \
                  CAP_MARGIN=30 SLEW_MARGIN=40 SETUP_SLACK_MARGIN=0.1 SKIP_REPORT_METRICS=1
 
 .PHONY: cts-top route-top grt-top droute-top final-top
