@@ -7,6 +7,7 @@
 # fitted values (scripts/parasitics/layer_fit.py on top_s7's 6_final.def and typical SPEF, run top_s7),
 # and the placement estimate takes the length-weighted mean of the fit. Metal2 and Metal4 keep the kit's
 # larger figures.
-set layer_capacitance {Metal3 2.001E-04 Metal5 2.329E-04}
-set signal_wire_capacitance 1.998E-04
+# The flow sources this file inside a procedure (load_design), so the settings are global.
+set ::layer_capacitance {Metal3 2.001E-04 Metal5 2.329E-04}
+set ::signal_wire_capacitance 1.998E-04
 source flow/cal_lane/parasitics.tcl
