@@ -150,3 +150,8 @@ lane_s7,2026-12-27,adfc0f7,make signoff from a clean checkout: lane whole sign-o
 top_s8,2026-12-27,adfc0f7,make signoff from a clean checkout with the bypass registers moved out of the output band: the ECO's own timing after routing -1.798 ns at slow; stopped in the top's sign-off; set aside,-1.798,-15.414,0.054,0,,,
 top_e1_dbg,2026-12-27,48a7654 with step prints in the clone (route of top_s6),ECO with the chain cells' place printed at each step; stopped after legalization: wire7941 never moved (place_in_fence's first call in a session moves the block's last instance),,,,,,,
 top_e2,2026-12-27,00c8782's fix in the clone of 4ebb695 (route of top_s6),ECO with place_in_fence fixed and partial sign-off: check-domains passes; setup -0.467 ns (difference_out[55] to dec_data[27]); 9 antenna nets; electrical passes; only the ECO stage ran with the fix,-0.467,-1.178,0.033,0,,529990,
+top_e3,2026-12-27,dd1a621 (route of top_s7),ECO with the slew check on the routed nets and partial sign-off: electrical passes (place7642 buffered); setup -0.218 ns (lane_bus_req[3] into u_lane3); 13 antenna nets at output port buffers,-0.218,-0.681,0.033,0,,530000,
+top_t8,2026-12-27,24247d2 (placement of top_s7),tree; route and final stages; ECO repair (stopped): the fitted capacitance never reached the route stages (set inside load_design); -0.937 ns before the ECO,-0.937,-19.523,-0.077,0,0,,
+lane_s8,2026-12-27,24247d2,make signoff from a clean checkout: lane whole sign-off SIGNOFF PASS,0.516,0,0.062,0,0,272356,63.4
+top_s9,2026-12-27,24247d2,make signoff from a clean checkout (place_in_fence fix and slew check through every stage): check-domains passes; setup -1.092 ns (eq_selected to dec_data[26]); hold -0.040 ns at slow; 5 antenna nets; electrical 1 load pin (309.7 fF); set aside,-1.092,-2.902,-0.040,0,0,529230,
+top_p1,2026-12-27,b39f1ce (tree of top_s9),route stage with the fitted capacitance in effect: -1.127 ns on global routes before repair and -0.528 ns after it (kit's figures: -0.663 and -0.057 ns),-0.528,-20.0,0.050,0,,,
