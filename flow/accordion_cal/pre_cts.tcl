@@ -1,4 +1,5 @@
 source flow/accordion_cal/legalize_limit.tcl
+source flow/accordion_cal/output_band.tcl
 
 # EQUALIZER CLOCK CELLS
 # The tree builder puts each buffer at the middle of its loads, but its buffers join no group, so the

@@ -1,4 +1,5 @@
 source flow/accordion_cal/legalize_limit.tcl
+source flow/accordion_cal/output_band.tcl
 
 # LAYER ADJUSTMENTS
 # The lanes and SRAMs block Metal1 to Metal5 under them, so the top's nets share the strip north of the
