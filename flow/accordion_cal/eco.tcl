@@ -934,13 +934,37 @@ for {set round 2} {$round <= $antenna_rounds} {incr round} {
     lap "antenna round $round"
 }
 
+# NETS WITHOUT A WIRE
+# Both ECOs of b39f1ce's routes (top_s10 and top_t9) stopped on FLW 959 after the second antenna round,
+# with no routing violation left. A net that the rounds left without any wire is routed once more here,
+# and the check below names every net that is still not routed.
+set bare {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"
+            || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    lappend bare $net
+}
+if {[llength $bare]} {
+    utl::warn FLW 819 "[llength $bare] nets have no wire after the ECO's routes, routed again:\
+        [lrange [lmap net $bare {$net getName}] 0 9]"
+    foreach net $bare {
+        grt::add_net_to_route $net
+    }
+    global_route -congestion_iterations 5 -allow_congestion -verbose
+    file delete $drc_report
+    route_eco {*}$route_args
+    reroute_marker_nets $drc_report $route_args "nets without a wire"
+}
+
 # ANTENNAS
 # No repair here beyond the diode rounds above: each round costs another whole detailed route. The
 # flow's route stage also repairs antennas only at global route, and r13 itself leaves 34 nets in
 # check_antennas.
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 utl::info FLW 964 "[llength [marker_nets $drc_report]] nets left in routing violations"
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
     utl::error FLW 959 "the ECO left nets unrouted"
 }
 foreach layer $routing_layers adjustment $adjustments {
