@@ -5,8 +5,10 @@
 # (top_s9: u_out_stage/_318_ from 1,291 / 1,384 um to 1,038 / 1,043 um, _320_ to 1,583 / 1,070 um), so
 # that each path from the clamps into dec_data crossed the region twice (-1.50 ns at slow before the
 # ECO). While this file is loaded, every legalization holds the output stage's and the clamps' cells that
-# stood in the band when it was loaded (FIRM), as long as they keep their master, and moves other cells
-# instead.
+# stood in the band when it was loaded (FIRM), as long as they keep their master and place, and moves
+# other cells instead. A cell that has moved since is left to the legalizer: held where adoption had put
+# it inside the fence, u_eq_clamp/place5596 kept the band row's orientation on a row of the other kind
+# and shorted VDD_EQ to VSS (top_t9).
 set block [ord::get_db_block]
 set band_bottom [[lindex [[$block findRegion VDD_EQ] getBoundaries] 0] yMax]
 set ::output_band_cells {}
@@ -16,7 +18,7 @@ foreach inst [$block getInsts] {
             || !([string match u_out_stage/* $name] || [string match u_eq_clamp/* $name])} {
         continue
     }
-    lappend ::output_band_cells [list $name [[$inst getMaster] getName]]
+    lappend ::output_band_cells [list $name [[$inst getMaster] getName] [$inst getLocation]]
 }
 utl::info FLW 818 "[llength $::output_band_cells] cells of the output stage and the clamps held in the north band"
 
@@ -26,9 +28,10 @@ if {[info commands ::unheld_detailed_placement] eq ""} {
         set block [ord::get_db_block]
         set held {}
         foreach item $::output_band_cells {
-            lassign $item name master
+            lassign $item name master location
             set inst [$block findInst $name]
-            if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master} {
+            if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master
+                    && [$inst getLocation] eq $location} {
                 $inst setPlacementStatus FIRM
                 lappend held $inst
             }

@@ -7,12 +7,18 @@ The block takes and delivers four 12-bit samples per cycle (560 MS/s) with a fix
 ![Routed top level, run top_s7: four lanes along the south edge, the VDD_EQ region with the estimate ring in the north strip, the coefficient table at its west, and the band of eight rows over the lanes](doc/images/top_routed.png)
 
 The design is **not signed off**.
-`make signoff` ran in one piece from a clean checkout of commit 48a7654 (runs lane_s6 and top_s7, 3 h 21 min at eight threads beside other runs); that database is the released one. The flow files of this commit differ from those it ran with in one loop of flow/accordion_cal/domains.tcl (00c8782, the fix to place_in_fence below), which has run only in the ECO stage on top_s6's route (top_e2), not yet through make signoff.
-The lane passes its whole sign-off (SIGNOFF PASS; setup +0.516 ns, hold +0.062 ns).
-The top's whole sign-off passes 26 groups, clocks, DRC, LVS, structure, equivalence, gate simulation, crossings, IR and mutants among them.
-It misses setup by 0.162 ns at slow on 12 endpoints (u_eq_core/difference_out[55] through the clamps to dec_data[23]; 0.131 ns on 9 endpoints inside u_eq_core in bypass), has 17 antenna nets (worst ratio 384.8, most at the output register's pins in the full band north of the VDD_EQ region between the two SRAMs) and one slew pin over its limit (a lane-pin diode on a 1,800 um net, 2.558 ns against 2.507 ns); hold is met at every corner.
-Of the project's own checks, flat timing fails only on the setup paths of the sign-off miss (its hold now counts port budgets from the top's own registers, as sign-off does), and check-domains fails on one repair buffer that the ECO adopted into VDD_EQ and then released to VDD (the cause, a loop variable in place_in_fence, is fixed after the run in 00c8782; with the fix check-domains passed in the ECO stage on top_s6's route, top_e2).
-Against top_s6 (dcbe625), the ECO now extracts the routed nets as sign-off does (its own figure equals sign-off's), adopts buffer chains between VDD_EQ drivers and their clamps, and restarts a hold cell without a site at its driver's pin, so that no hold cell lands in the south margin (top_s6's lane_data[21], antenna ratio 1,877.9); setup came out 0.054 ns worse (the ECO's result moves by tenths of a nanosecond from route to route: -0.108, -0.162 and -0.426 ns on the same route, top_s6, top_s7 and top_e1) and electrical fails on one pin.
+`make signoff` ran in one piece from a clean checkout of commit 48a7654 (runs lane_s6 and top_s7, 3 h 21 min at eight threads beside other runs); that database is still the released one, since no later make signoff gave a better top.
+The lane passes its whole sign-off (SIGNOFF PASS; setup +0.516 ns, hold +0.062 ns) in every run since.
+The top's whole sign-off on top_s7 passes 26 groups, clocks, DRC, LVS, structure, equivalence, gate simulation, crossings, IR and mutants among them, and misses setup by 0.162 ns at slow on 12 endpoints (u_eq_core/difference_out[55] through the clamps to dec_data[23]; 0.131 ns on 9 endpoints inside u_eq_core in bypass), with 17 antenna nets (worst ratio 384.8) and one slew pin over its limit; hold is met at every corner.
+Of the project's own checks on top_s7, flat timing fails only on the setup paths of the sign-off miss, and check-domains fails on one repair buffer that the ECO released to VDD (fixed in 00c8782; make signoff of 24247d2, top_s9, passed check-domains).
+
+Since top_s7 the flow changed in four places, each from a reading of the runs (runs/top_route.rst):
+- The route stages estimated the long nets at 60 to 75% of their extracted capacitance, because the kit's Metal5 figure (0.086 fF/um) is a third of what sign-off's extraction gives. flow/accordion_cal/parasitics.tcl takes Metal3 and Metal5 figures fitted to the extraction (scripts/parasitics/layer_fit.py). The route stage of top_s10 then read -0.415 ns and the detailed route -0.462 ns, where top_s9 had read -0.057 ns and -1.502 ns.
+- The tree's legalizations had moved the output stage's select gates 350 to 600 um into the band over the lanes. flow/accordion_cal/output_band.tcl holds the output stage and the clamps in the north band at every legalization of the tree and route stages. On top_s9's placement (top_t9) the route before the ECO read -0.147 ns.
+- The ECO's check of the routed nets also buffers drivers over the slew limit (top_e3: electrical passes), and routes again a net that its rounds left without a wire (both ECOs of b39f1ce stopped on FLW 959 on output port nets).
+- place_in_fence's loop variable (00c8782), now through make signoff (top_s9, check-domains passes).
+
+make signoff of 24247d2 (top_s9) came out worse than top_s7 (setup -1.092 ns, hold -0.040 ns), since its route stages still read the kit's capacitance (the fit was set inside load_design's scope); make signoff of b39f1ce (top_s10) stopped in the ECO on FLW 959. With efabb6a's ECO, top_s10's route ended at -0.542 ns (top_s10_e5), and top_t9 (the output stage held, from top_s9's placement, stages from the tree on at four threads) ended the ECO at T9_SETUP. The flow of this commit has not run through make signoff.
 Tried and set aside, with runs: the band above the SRAMs opened next to the output pins (global routing overflowed over both macros, top_t3, top_t5), a second ECO on the ECO's result (-0.797 ns, top_e1_eco2), and the bypass registers moved out of the output band (top_s8, -1.798 ns after the ECO).
 The RTL was changed three times after freeze, each time with a report as its reason (doc/plan.rst, RTL freeze and Gain reference): the bus master registers the lanes' read words (top_r19c), the gain reference is kept once per lane (top_s4), and the output register has a clock gate of its own instead of an enable (top_s5_eco2); four copies of the output select were tried after that and set aside (top_t2).
 Every run is recorded in runs/ (runs/top_route.rst for the top's, runs/runs.csv for all), and every open item is listed below.
@@ -54,16 +60,16 @@ runs/signoff.csv, which the record group compares with, is recorded from top_s7 
 Pending rows (signoff/pending, all citing top_s7): accordion_cal:slack, accordion_cal:antenna, accordion_cal:electrical, timing-flat, check-domains.
 
 Open items, in order of work:
-- setup -0.162 ns at slow on the equalized output into dec_data and inside u_eq_core: the band north of the VDD_EQ region between the two SRAMs (x 780 to 1,440 um, 6 rows) stands 88% full after placement, the legalization after the tree pushes output-stage gates 330 um south into the band over the lanes (top_s6's u_out_stage/_316_ and _317_; the worst paths turn there and run back north to dec_data), and the ECO takes 13 to 17 of its buffers out again for want of a site. The ECO's result moves by tenths of a nanosecond on one route (-0.108, -0.162 and -0.426 ns: top_s6, top_s7, top_e1). Opening the band over the SRAMs overflowed global routing over both macros (top_t3, top_t5); moving the bypass registers out of the band kept the output stage in it but made the whole route worse (top_s8); a second ECO made it worse (top_e1_eco2). Still to try: the north supply taps laid out again so that the ring can stand at the region's east edge (top_r22d stopped on FLW 933 there), and a legalization limit that keeps output-stage cells north of the fence;
-- 17 antenna nets, most at dec_data pins in the same band, whose diodes find no site (worst ratio 384.8 on top_s7);
-- electrical: one slew pin at slow on top_s7, a lane-pin diode on net7641, which an sg13g2_buf_2 drives about 1,800 um to bus_wdata[20] of lanes 1 to 3 (2.558 ns against 2.507 ns; the same driver passed on top_s6); the ECO's check on the routed nets buffers drivers over their load limit, not over the slew limit;
-- check-domains: on top_s7 u_eq_clamp/wire7941 on core_equalized[32] never moved into the fence and the ECO released it to VDD again (FLW 995). Read after the run (top_e1_dbg, and offline on top_s6's routed database): place_in_fence (flow/accordion_cal/domains.tcl) filled its cache of the fence's macros, on its first call in a session, in a loop whose variable was `inst`, the name of its own argument, so that the first cell it placed in each session stayed where it stood and the block's last instance moved instead. 00c8782 gives the loop a variable of its own; in the ECO stage on top_s6's route (top_e2) wire7941 then joined the region and check-domains passed, but the stages before the ECO, which the fix touches as well (placement, the tree and the route stage adopt and return group cells too), have not run with it. The stages before the ECO keep the name rule for clamp cells, so that the route of top_s6 repeats;
+- setup at slow on the equalized output into dec_data and inside u_eq_core (top_s7 -0.162 ns, released): the band north of the VDD_EQ region between the two SRAMs stands about 90% full after placement, and the ECO takes 17 to 26 of its buffers and diodes out again for want of a site, so that its result on one route moves by tenths of a nanosecond and can be worse than its input (top_s10_e5: -0.462 ns before, -0.542 ns after). The fitted capacitance and the held output stage (top_t9) are the next make signoff's to judge;
+- antennas: 17 nets on top_s7, 5 on top_s9 and 3 on top_s10_e5, at output-stage and output-buffer pins in the same band, whose diodes find no site;
+- electrical: top_s7's slew pin (a lane diode on bus_wdata[20], 2.558 ns against 2.507 ns) is buffered by the ECO's slew check on top_e3 and top_s10_e5, where electrical passes; top_s9 had one load pin over (309.7 fF against 300 fF); the row stays until a make signoff passes it;
+- check-domains: fixed in 00c8782 and passed through make signoff on top_s9; the row cites the released top_s7, which fails it;
 - an early ungated port register has no remedy in the port balance (top_t2: u_ctrl_regs/isolate 0.547 ns early); delaying it at its clock pin passed port skew on top_t2_eco2 but cost setup on isolate to dec_data (-0.982 ns);
 - removing a tree buffer inside the route stage's incremental global route crashed the router (top_t1a), so late clock branches are only advanced in the ECO;
 - the pa5 placement hooks (commit fab5cce), which failed detailed placement with the new RTL;
 - the two chain walks of the port registers' balance (flow/accordion_cal/port_clock.tcl, advance_gate and advance_delayed) repeat each other and differ only in where they stop.
 
-Closed since top_s6: the ECO extracts routed nets as sign-off does (each corner's nominal SPEF scaled through its capacitance unit; its figure after routing equalled sign-off's on top_e1 and top_s7); the port balance's gate loop inserts every buffer it counts; flat timing takes the port budgets' mean arrival over the top's own registers, as sign-off does, so that its hold on scan_in[19] agrees with sign-off's (a fault shows a reference pin inside a lane refused); a hold cell without a site restarts at its driver's pin, not at a lane's origin.
+Closed since top_s7: the route stages estimate wires with capacitance fitted to sign-off's extraction (top_s10: global route -0.415 ns, detailed route -0.462 ns); place_in_fence places its argument (top_s9: check-domains passes); the ECO buffers drivers over the slew limit and routes nets left without a wire again. Closed before, since top_s6: the ECO extracts routed nets as sign-off does; the port balance's gate loop inserts every buffer it counts; flat timing takes the port budgets' mean arrival over the top's own registers; a hold cell without a site restarts at its driver's pin.
 
 Mutant survivors: the SRAM read enable during writes, flops whose reset value equals their start, and the scan_mode term of the isolation enable, which no RTL simulation can see; the equalizer's busy term (eq_core, update_timer) and the lane's profile load (lane_input, ctl_load), whose port traces over the ten bench runs matched the unmutated design cycle for cycle in a comparison that is not kept in the repository; and the lane correlator's scan compare stuck at 1, which the sign-off command proved equivalent in one run and counted as a survivor when its proof ran out of time (top_s6, fn_top_r22c); top_s7 lists the same survivors.
 
@@ -88,7 +94,7 @@ Mutant survivors: the SRAM read enable during writes, flops whose reset value eq
 | constraints/ | SDC by mode: func, bypass and shift at the top, func and shift in the lane |
 | flow/ | the Tcl flow per block (setup, floorplan, power grid, pins, clock, scan) and shared procedures |
 | signoff/ | sign-off configurations; the limits files are locked copies of the specification's limits |
-| scripts/ | the project's own checks (floorplan, four-state simulations, scan, power domains, flat timing, power) and report helpers |
+| scripts/ | the project's own checks (floorplan, four-state simulations, scan, power domains, flat timing, power), report helpers and the fit of the top's wire capacitance to sign-off's extraction |
 | mk/ | make targets of the top's route stages, flat timing, power checks and the full sign-off |
 | upf/ | the power intent of the two rails, checked against the database by `make check-upf` |
 | design.json, designs/ | design descriptions of the top and of the lane for the sign-off tool |
