@@ -155,3 +155,8 @@ top_t8,2026-12-27,24247d2 (placement of top_s7),tree; route and final stages; EC
 lane_s8,2026-12-27,24247d2,make signoff from a clean checkout: lane whole sign-off SIGNOFF PASS,0.516,0,0.062,0,0,272356,63.4
 top_s9,2026-12-27,24247d2,make signoff from a clean checkout (place_in_fence fix and slew check through every stage): check-domains passes; setup -1.092 ns (eq_selected to dec_data[26]); hold -0.040 ns at slow; 5 antenna nets; electrical 1 load pin (309.7 fF); set aside,-1.092,-2.902,-0.040,0,0,529230,
 top_p1,2026-12-27,b39f1ce (tree of top_s9),route stage with the fitted capacitance in effect: -1.127 ns on global routes before repair and -0.528 ns after it (kit's figures: -0.663 and -0.057 ns),-0.528,-20.0,0.050,0,,,
+lane_s9,2026-12-27,b39f1ce,make signoff from a clean checkout: lane built as lane_s8 (its sign-off did not run: make signoff stopped in the top's ECO),,,,,,,
+top_s10,2026-12-27,b39f1ce,make signoff from a clean checkout with the fitted capacitance from the tree on: global route -0.415 ns after repair; detailed route -0.462 ns before the ECO (sign-off parasitics); the ECO stopped on FLW 959 (nets unrouted); no sign-off,-0.462,-1.441,-0.084,0,0,,
+top_t9,2026-12-27,f5b46a8 (placement of top_s9),tree; route and final stages with the output stage held in the north band: -0.147 ns before the ECO; ECO stopped on FLW 959,-0.147,-0.264,-0.099,0,0,,
+top_t9_e6,2026-12-27,efabb6a's eco.tcl on top_t9's route,ECO and partial sign-off: setup met in every mode (+0.019 ns ECO figure); hold -0.008 ns at fast; 3 antenna nets; one VDD_EQ-VSS short from a held cell that adoption had moved (routing; grid and LVS fail); clock slew 164 ps at typical on one pin,0.019,0,-0.008,0,1,,
+top_s10_e5,2026-12-27,efabb6a's eco.tcl on top_s10's route,ECO and partial sign-off: three port nets routed again (FLW 819); setup -0.542 ns (eq_selected to dec_data[29]); hold met; 3 antenna nets; electrical passes,-0.542,-1.733,0.084,0,0,,

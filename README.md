@@ -18,7 +18,7 @@ Since top_s7 the flow changed in four places, each from a reading of the runs (r
 - The ECO's check of the routed nets also buffers drivers over the slew limit (top_e3: electrical passes), and routes again a net that its rounds left without a wire (both ECOs of b39f1ce stopped on FLW 959 on output port nets).
 - place_in_fence's loop variable (00c8782), now through make signoff (top_s9, check-domains passes).
 
-make signoff of 24247d2 (top_s9) came out worse than top_s7 (setup -1.092 ns, hold -0.040 ns), since its route stages still read the kit's capacitance (the fit was set inside load_design's scope); make signoff of b39f1ce (top_s10) stopped in the ECO on FLW 959. With efabb6a's ECO, top_s10's route ended at -0.542 ns (top_s10_e5), and top_t9 (the output stage held, from top_s9's placement, stages from the tree on at four threads) ended the ECO at T9_SETUP. The flow of this commit has not run through make signoff.
+make signoff of 24247d2 (top_s9) came out worse than top_s7 (setup -1.092 ns, hold -0.040 ns), since its route stages still read the kit's capacitance (the fit was set inside load_design's scope); make signoff of b39f1ce (top_s10) stopped in the ECO on FLW 959. With efabb6a's ECO, top_s10's route ended at -0.542 ns (top_s10_e5). top_t9 (the output stage held, from top_s9's placement, the stages from the tree on at four threads, and efabb6a's ECO) is the first top route whose setup meets at every corner in every mode, with hold -0.008 ns at fast on one lane read path, but the holding had kept one cell that adoption moved into the fence in the wrong orientation, which shorts VDD_EQ to VSS (routing, grid and LVS fail); 816c463 fixes that and has not run. The flow of this commit has not run through make signoff.
 Tried and set aside, with runs: the band above the SRAMs opened next to the output pins (global routing overflowed over both macros, top_t3, top_t5), a second ECO on the ECO's result (-0.797 ns, top_e1_eco2), and the bypass registers moved out of the output band (top_s8, -1.798 ns after the ECO).
 The RTL was changed three times after freeze, each time with a report as its reason (doc/plan.rst, RTL freeze and Gain reference): the bus master registers the lanes' read words (top_r19c), the gain reference is kept once per lane (top_s4), and the output register has a clock gate of its own instead of an enable (top_s5_eco2); four copies of the output select were tried after that and set aside (top_t2).
 Every run is recorded in runs/ (runs/top_route.rst for the top's, runs/runs.csv for all), and every open item is listed below.
@@ -37,9 +37,10 @@ runs/signoff.csv, which the record group compares with, is recorded from top_s7 
 | lane SRAM clock lead | about 0.85 ns at slow | ring 0.852 / 0.386 ns, table 0.887 / 0.407 ns (slow / fast) | lane_s6, `make clock-lane` |
 | top whole sign-off, func, bypass and shift, slow and fast | SIGNOFF PASS | **FAIL**: 26 groups pass; slack and antenna open, electrical fails, record failed against top_s6 and was recorded again | top_s7 |
 | top setup, func and bypass | met | **-0.162 ns** at slow in func (12 endpoints, u_eq_core/difference_out[55] to u_out_stage/dec_data[23]), -0.131 ns in bypass (9 endpoints inside u_eq_core); +1.711 ns typical, +2.294 ns fast; shift +5.272 ns | top_s7 |
+| top setup and hold on the route with the output stage held (stages from the tree on, not make signoff) | met | setup **met** at every corner in every mode; hold -0.008 ns at fast (one lane read path); one VDD_EQ to VSS short from a held cell, fixed after the run in 816c463 | top_t9_e6 (partial sign-off) |
 | top hold, every mode | met | **met**: +0.034 ns (slow), +0.053 ns (typical), +0.037 ns (fast) | top_s7 |
 | top clock slew, port-register skew | 150 ps; 0.5 ns | 93 ps; clk_adc 0.360 ns | top_s7 |
-| top electrical limits | no miss | **fail**: one slew pin at slow, lane_diode_u_lane3_133912/A 2.558 ns against 2.507 ns (net7641, bus_wdata[20] to lanes 1 to 3 from an sg13g2_buf_2); load and fanout pass | top_s7 |
+| top electrical limits | no miss | pass on top_e3 and top_s10_e5 with the ECO's slew check; on the released top_s7 **fail**: one slew pin at slow, lane_diode_u_lane3_133912/A 2.558 ns against 2.507 ns (net7641, bus_wdata[20] to lanes 1 to 3 from an sg13g2_buf_2); load and fanout pass | top_s7 |
 | top antennas | no miss | **fail**: 17 nets (ratio up to 384.8 against 200) | top_s7 |
 | top structure, equivalence, gate simulation, crossings | pass | pass | top_s7 |
 | top routing, DRC, LVS | 0, 0, pass | 0 violations, **DRC 0**, LVS pass | top_s7 |
@@ -54,7 +55,7 @@ runs/signoff.csv, which the record group compares with, is recorded from top_s7 
 | four-state reset and power cycle | no unknown output; match within 2,000 cycles | pass, pass | top_s7 (`make check-reset-x check-powercycle-x`) |
 | idle standard-cell power | at most 15% of full load | 10.73% on the routed netlist | top_s7, `make idle-power` |
 | scan shift through every chain | every chain whole | lane 4 chains, top 5 chains | lane_s6, top_s7 (`make check-scan-lane check-scan-top`) |
-| isolation and power domains | every VDD_EQ net into VDD through a clamp | **fail**: check-domains, 1 load (core_equalized[32] reaches u_eq_clamp/wire7941 on VDD, which the ECO adopted with its chain and released again; fixed after the run in 00c8782, pass in the ECO stage on top_s6's route, top_e2); check-upf pass | top_s7 |
+| isolation and power domains | every VDD_EQ net into VDD through a clamp | passes through make signoff on top_s9 (24247d2); on the released top_s7 **fail**: check-domains, 1 load (core_equalized[32] reaches u_eq_clamp/wire7941 on VDD, which the ECO adopted with its chain and released again; fixed after the run in 00c8782, pass in the ECO stage on top_s6's route, top_e2); check-upf pass | top_s7 |
 | floorplan: utilization, channels, pin sides, macro orientation | as planned | pass | top_s7 (`make check-floorplan`) |
 
 Pending rows (signoff/pending, all citing top_s7): accordion_cal:slack, accordion_cal:antenna, accordion_cal:electrical, timing-flat, check-domains.
