@@ -160,3 +160,4 @@ top_s10,2026-12-27,b39f1ce,make signoff from a clean checkout with the fitted ca
 top_t9,2026-12-27,f5b46a8 (placement of top_s9),tree; route and final stages with the output stage held in the north band: -0.147 ns before the ECO; ECO stopped on FLW 959,-0.147,-0.264,-0.099,0,0,,
 top_t9_e6,2026-12-27,efabb6a's eco.tcl on top_t9's route,ECO and partial sign-off: setup met in every mode (+0.019 ns ECO figure); hold -0.008 ns at fast; 3 antenna nets; one VDD_EQ-VSS short from a held cell that adoption had moved (routing; grid and LVS fail); clock slew 164 ps at typical on one pin,0.019,0,-0.008,0,1,,
 top_s10_e5,2026-12-27,efabb6a's eco.tcl on top_s10's route,ECO and partial sign-off: three port nets routed again (FLW 819); setup -0.542 ns (eq_selected to dec_data[29]); hold met; 3 antenna nets; electrical passes,-0.542,-1.733,0.084,0,0,,
+top_t10,2026-12-27,816c463 (tree of top_t9),route stage only (six threads): the cell that shorted on top_t9 is legalized onto its row; no misoriented cell; global route -0.577 ns after repair,-0.577,,0.030,0,,,
