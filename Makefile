@@ -21,7 +21,7 @@ TOP_RESULTS = build/results/ihp-sg13g2/accordion_cal/$(TOP_VARIANT)
 LANE_VIEWS = build/views/cal_lane
 
 .PHONY: all synth-lane place-lane pin-positions-lane cts-lane route-lane final-lane views-lane clock-lane abstract-lane synth-top place-top floorplan-top early early-lane early-top \
-        check-floorplan timing-lane timing-top clean ci model convergence check-reset-x check-powercycle-x
+        check-floorplan timing-lane timing-top clean ci model convergence check-reset-x check-powercycle-x check-crossing
 
 all: place-top
 
@@ -198,6 +198,9 @@ check-reset-x:
 
 check-powercycle-x:
 	scripts/fourstate/check.sh powercycle
+
+check-crossing:
+	scripts/crossing/check.sh
 
 
 # TIMING AT THE SLOW CORNER

@@ -49,7 +49,8 @@
       "+test=lag",
       "+test=idle",
       "+test=resets",
-      "+test=windows"
+      "+test=windows",
+      "+test=frame_end"
     ]
   },
   "spec": ["doc/plan.rst", "doc/interface.rst"],

@@ -42,17 +42,21 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # CLOCK CROSSINGS
-# The bridge holds address and data stable while its request is up and takes each handshake through a
-# two-flop synchronizer, so one clk_adc period bounds every crossing path and a hold check has no meaning.
+# The port holds write, address and data stable while its request is up, and the bridge holds its read data
+# from the acknowledge until the next access ends; neither set of registers has a reset, so a reset on either
+# side leaves them held. Each handshake goes through a two-flop synchronizer, so one clk_adc period bounds
+# every crossing path and a hold check has no meaning.
 set_max_delay 7.14 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_adc]
 set_max_delay 7.14 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_adc]
 set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_cfg]
 
 # ASYNCHRONOUS RESETS
-# Both resets are asserted asynchronously and released through their own synchronizer. The bound keeps
-# the pin-to-synchronizer path within one clk_adc period; in shift, where the scan bypass takes each pin
-# to every register of its domain, within one shift period.
+# Both resets are asserted asynchronously and released through their own synchronizer. rst_adc_n also
+# clears the register port's synchronizer of the bridge's ready in clk_cfg, whose input stays low for two
+# clk_adc cycles after the pin rises. The bound keeps the pin-to-synchronizer paths within one clk_adc
+# period; in shift, where the scan bypass takes each pin to every register of its domain, within one shift
+# period.
 set_max_delay $adc_period -ignore_clock_latency -from [get_ports {rst_adc_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_adc_n rst_cfg_n}]
 

@@ -44,7 +44,7 @@ set_input_delay {*}$adc_clock -max 3.0 $registered_inputs
 set_input_delay {*}$adc_clock -min 0.0 $registered_inputs
 
 # Outputs captured by top registers
-set registered_outputs [get_ports {out_* bus_ack bus_rdata[*] bus_sweep_done cal_power[*] cal_power_valid}]
+set registered_outputs [get_ports {out_* bus_ack bus_rdata[*] bus_sweep_done cal_power[*] cal_power_valid cal_busy}]
 set_output_delay {*}$adc_clock -max 3.0 $registered_outputs
 set_output_delay {*}$adc_clock -min 0.0 $registered_outputs
 

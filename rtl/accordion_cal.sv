@@ -51,6 +51,7 @@ module accordion_cal (
   cfg_port u_cfg_port (
     .clk        (clk_cfg),
     .rst_n      (cfg_rst_n),
+    .adc_rst_n  (rst_adc_n),
     .cfg_req    (cfg_req),
     .cfg_write  (cfg_write),
     .cfg_addr   (cfg_addr),
@@ -102,6 +103,7 @@ module accordion_cal (
   logic         table_bus_ack;
   logic [31:0]  table_bus_rdata;
   logic [3:0]   lane_sweep_done;
+  logic [3:0]   lane_busy;
   logic         table_sweep_done;
   logic         table_busy;
   logic         ctl_frame;
@@ -144,6 +146,7 @@ module accordion_cal (
     .table_bus_rdata (table_bus_rdata),
     .lane_sweep_done (lane_sweep_done),
     .table_sweep_done(table_sweep_done),
+    .lane_busy       (lane_busy),
     .table_busy      (table_busy),
     .eq_busy         (eq_busy),
     .writeback_req   (writeback_req),
@@ -271,6 +274,7 @@ module accordion_cal (
     .bus_sweep_done (lane_sweep_done[0]),
     .cal_power      (lane_power),
     .cal_power_valid(lane_power_valid),
+    .cal_busy       (lane_busy[0]),
     .cal_ref        (48'd0),
     .cal_ref_valid  (1'b0),
     .out_data       (lane_data[15:0]),
@@ -298,6 +302,7 @@ module accordion_cal (
     .bus_sweep_done (lane_sweep_done[1]),
     .cal_power      (spare_power[47:0]),
     .cal_power_valid(spare_power_valid[1]),
+    .cal_busy       (lane_busy[1]),
     .cal_ref        (cal_ref[1]),
     .cal_ref_valid  (cal_ref_valid[1]),
     .out_data       (lane_data[31:16]),
@@ -325,6 +330,7 @@ module accordion_cal (
     .bus_sweep_done (lane_sweep_done[2]),
     .cal_power      (spare_power[95:48]),
     .cal_power_valid(spare_power_valid[2]),
+    .cal_busy       (lane_busy[2]),
     .cal_ref        (cal_ref[2]),
     .cal_ref_valid  (cal_ref_valid[2]),
     .out_data       (lane_data[47:32]),
@@ -352,6 +358,7 @@ module accordion_cal (
     .bus_sweep_done (lane_sweep_done[3]),
     .cal_power      (spare_power[143:96]),
     .cal_power_valid(spare_power_valid[3]),
+    .cal_busy       (lane_busy[3]),
     .cal_ref        (cal_ref[3]),
     .cal_ref_valid  (cal_ref_valid[3]),
     .out_data       (lane_data[63:48]),

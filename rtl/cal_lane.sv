@@ -18,6 +18,7 @@ module cal_lane #(
   output logic        bus_sweep_done,
   output logic [47:0] cal_power,
   output logic        cal_power_valid,
+  output logic        cal_busy,
   input  logic [47:0] cal_ref,
   input  logic        cal_ref_valid,
   output logic [15:0] out_data,
@@ -78,6 +79,8 @@ module cal_lane #(
   logic [23:0] lag_margin;
 
   assign bus_sweep_done = ~sweep_active;
+  // High from E + 1 to the write-back in cycle E + 32, so that the top ends no frame before it.
+  assign cal_busy = update_busy;
   assign scan_out = '0;
 
   // CLOCK GATE ENABLES

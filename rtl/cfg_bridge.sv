@@ -26,6 +26,16 @@ module cfg_bridge (
     .q    (req_sync)
   );
 
+  // READ DATA
+  // The port takes cross_rdata with the synchronized acknowledge, which can
+  // outlast a clk_adc reset, so it has no reset and changes only when an access
+  // ends.
+  always_ff @(posedge clk) begin
+    if (host_req & host_ack) begin
+      cross_rdata <= host_rdata;
+    end
+  end
+
   // TRANSFER
   // Address and data are held by the port while the request is up, so they are
   // taken without synchronizers once the request has been seen. A request that
@@ -41,7 +51,6 @@ module cfg_bridge (
       host_wdata <= '0;
       dropped <= 1'b0;
       cross_ack <= 1'b0;
-      cross_rdata <= '0;
     end else begin
       adc_ready <= 1'b1;
       if (host_req) begin
@@ -52,7 +61,6 @@ module cfg_bridge (
           host_req <= 1'b0;
           dropped <= 1'b0;
           cross_ack <= req_sync & ~dropped;
-          cross_rdata <= host_rdata;
         end
       end else if (cross_ack) begin
         if (!req_sync) begin

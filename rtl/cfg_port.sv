@@ -2,6 +2,7 @@
 module cfg_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        adc_rst_n,        // the clk_adc reset pin
   input  logic        cfg_req,
   input  logic        cfg_write,
   input  logic [31:0] cfg_addr,
@@ -18,36 +19,59 @@ module cfg_port (
 );
 
   // SYNCHRONIZERS
+  // The copy of ready is also cleared by the clk_adc reset pin itself, so the
+  // port sees that reset at once and takes no request into a bridge in reset.
+  // adc_ready stays low for two clk_adc cycles after the pin rises, so the
+  // synchronizer's own input is low when the pin releases it.
   logic ack_sync;
   logic ready_sync;
+  logic ready_rst_n;
 
-  sync_2ff #(.WIDTH(2)) u_sync (
+  assign ready_rst_n = rst_n & adc_rst_n;
+
+  sync_2ff #(.WIDTH(1)) u_ready_sync (
+    .clk  (clk),
+    .rst_n(ready_rst_n),
+    .d    (adc_ready),
+    .q    (ready_sync)
+  );
+
+  sync_2ff #(.WIDTH(1)) u_ack_sync (
     .clk  (clk),
     .rst_n(rst_n),
-    .d    ({adc_ready, cross_ack}),
-    .q    ({ready_sync, ack_sync})
+    .d    (cross_ack),
+    .q    (ack_sync)
   );
 
   // HANDSHAKE
   // A new request waits for both handshake signals to be low and for the
   // clk_adc side to be out of reset. The cycle after cfg_ack is skipped
   // because the initiator still holds the old request in it.
+  logic take;
+
+  assign take = ~cross_req & cfg_req & ~cfg_ack & ~ack_sync & ready_sync;
+
+  // The bridge takes write, address and data while its synchronized request is
+  // still up, which can outlast a clk_cfg reset, so these registers have no reset
+  // and change only when a request is taken.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      cross_write <= cfg_write;
+      cross_addr <= cfg_addr;
+      cross_wdata <= cfg_wdata;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cross_req <= 1'b0;
-      cross_write <= 1'b0;
-      cross_addr <= '0;
-      cross_wdata <= '0;
       cfg_ack <= 1'b0;
       cfg_rdata <= '0;
     end else begin
       cfg_ack <= 1'b0;
       if (!cross_req) begin
-        if (cfg_req & ~cfg_ack & ~ack_sync & ready_sync) begin
+        if (take) begin
           cross_req <= 1'b1;
-          cross_write <= cfg_write;
-          cross_addr <= cfg_addr;
-          cross_wdata <= cfg_wdata;
         end
       end else if (!ready_sync) begin
         cross_req <= 1'b0;

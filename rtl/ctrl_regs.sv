@@ -20,6 +20,7 @@ module ctrl_regs (
   input  logic [31:0]  table_bus_rdata,
   input  logic [3:0]   lane_sweep_done,
   input  logic         table_sweep_done,
+  input  logic [3:0]   lane_busy,
   input  logic         table_busy,
   input  logic         eq_busy,
   input  logic         writeback_req,
@@ -382,23 +383,33 @@ module ctrl_regs (
 
   // FRAME DRAIN
   // A frame stays active until its last sample has left the pipeline, 12 cycles
-  // after its capture edge. The clock gates stay open 20 cycles longer for the
-  // estimator's block end and lane 0's cal_power.
+  // after its capture edge, and until the updates and write-backs of any fresh
+  // window that its samples closed are done: the lanes' (cal_busy, E + 1 to the
+  // write-back at E + 32) and the equalizer's (busy, from the window's last
+  // sample in its estimator to the table's write-back). Both flags are
+  // registered here, so they hold the frame one cycle past the write-back. The
+  // clock gates stay open 20 cycles past the drain for the estimator's block
+  // end and lane 0's cal_power.
   logic [4:0] drain;
   logic       clock_hold;
+  logic       update_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain <= '0;
-    end else if (sampling) begin
-      drain <= 5'd31;
-    end else if (drain != 5'd0) begin
-      drain <= drain - 5'd1;
+      update_pending <= 1'b0;
+    end else begin
+      if (sampling) begin
+        drain <= 5'd31;
+      end else if (drain != 5'd0) begin
+        drain <= drain - 5'd1;
+      end
+      update_pending <= (|lane_busy) | eq_busy;
     end
   end
 
-  assign frame_active = sampling | (drain > 5'd18);
-  assign frame_over = ~sampling & (drain < 5'd22);
+  assign frame_active = sampling | (drain > 5'd18) | update_pending;
+  assign frame_over = ~sampling & (drain < 5'd21) & ~update_pending;
   assign clock_hold = sampling | (drain != 5'd0);
 
   // CLOCK GATE ENABLES

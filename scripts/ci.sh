@@ -21,6 +21,9 @@ step function-top signoff run signoff/accordion_cal.toml -D lane_views=build/vie
 step check-reset-x scripts/fourstate/check.sh reset
 step check-powercycle-x scripts/fourstate/check.sh powercycle
 
+# REGISTER PORT CROSSING WITH WIRE DELAYS
+step check-crossing scripts/crossing/check.sh
+
 # FLOW THROUGH PLACEMENT OF THE LANE, EARLY SIGN-OFF, FLOORPLAN
 step place-lane make place-lane NUM_CORES=8
 step early-lane make early-lane NUM_CORES=8

@@ -27,5 +27,6 @@ step ir-maps make ir-maps
 step idle-power make idle-power
 step check-reset-x make check-reset-x
 step check-powercycle-x make check-powercycle-x
+step check-crossing make check-crossing
 
 finish

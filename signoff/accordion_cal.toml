@@ -79,7 +79,7 @@ reason = "the flow swaps in mux-D scan flops before placement and stitches chain
 scheme = "reset"
 from = ["rst_adc_n", "rst_cfg_n"]
 modes = ["func", "bypass"]
-reason = "outside pins, each released through the two-flop synchronizer of its own domain"
+reason = "outside pins, each released through the two-flop synchronizer of its own domain; rst_adc_n also clears the register port's ready synchronizer in clk_cfg, whose input stays low until two clk_adc cycles after the pin rises"
 
 [[crossing]]
 scheme = "other"

@@ -107,6 +107,10 @@ module accordion_cal_tb;
 
   always @(negedge rst_adc_n) adc_reset_at = $realtime;
 
+  real adc_release_at = 0.0;
+
+  always @(posedge rst_adc_n) adc_release_at = $realtime;
+
   always @(posedge clk_adc or negedge rst_adc_n)
     if (!rst_adc_n) begin
       edges_high = 0;
@@ -173,7 +177,7 @@ module accordion_cal_tb;
     cfg_write = write;
     cfg_addr = addr;
     cfg_wdata = write ? wdata : '0;
-    raised_in_adc_reset = !rst_adc_n && $realtime - adc_reset_at >= 3 * CFG_PERIOD;
+    raised_in_adc_reset = !rst_adc_n;
     edge_pending = 1;
     result.raised_at = $realtime;
 
@@ -674,6 +678,36 @@ module accordion_cal_tb;
     end
   endtask
 
+  // A request that is up when rst_adc_n falls, or raised after it, and that the
+  // port has not yet passed to clk_adc, is held and completed after the reset.
+  // The reset falls from 39.5 ns before to 19 ns after the request rises, and the
+  // port samples the request one clk_cfg period after it rises.
+  task automatic request_at_adc_reset();
+    transfer_t   result;
+    logic [31:0] value;
+    real         fall [12] = '{-39.5, -30.0, -20.5, -12.0, -7.0, -0.5, 0.5, 3.0, 8.0, 12.0, 16.0, 18.5};
+    for (int trial = 0; trial < 12; trial++) begin
+      value = 32'(trial + 17);
+      @(posedge clk_cfg);
+      fork
+        reset_after(fall[trial] + 2 * CFG_PERIOD + DRIVE_DELAY, ADC, ADC_MIN_CYCLES, 0);
+        begin
+          @(posedge clk_cfg);
+          @(posedge clk_cfg);
+          transfer(trial % 2 == 0, trial % 2 == 0 ? PROFILE : ID, value, result);
+          idle_port();
+        end
+      join
+      if (result.ack_at < adc_release_at || adc_release_at < reset_at)
+        fail($sformatf("request raised %.1f ns after rst_adc_n fell: cfg_ack at %.1f ns, before the reset ended at %.1f ns",
+                       -fall[trial], result.ack_at, adc_release_at));
+      if (trial % 2 == 0)
+        expect_reg(PROFILE, value, '1, $sformatf("write raised %.1f ns after rst_adc_n fell", -fall[trial]));
+      else if (result.rdata !== ID_VALUE)
+        fail($sformatf("read of ID raised %.1f ns after rst_adc_n fell returned 0x%h", -fall[trial], result.rdata));
+    end
+  endtask
+
   // A clk_cfg reset cuts a table read that waits for the sweep, and the next
   // request reaches clk_adc before that read has ended. The port holds a new
   // request until the clk_adc side is out of reset, so the cut is stepped over
@@ -733,7 +767,7 @@ module accordion_cal_tb;
     logic [31:0] normal;
     logic [31:0] data;
     bit          cut_early;
-    bit          before_edge;
+    bit          held;
     bit          result_before_reset;
     string       what = $sformatf("%s reset at step %0d", kind == ADC ? "clk_adc" : kind == CFG ? "clk_cfg" : "double", step);
 
@@ -772,11 +806,14 @@ module accordion_cal_tb;
       reset_after(DRIVE_DELAY + step * adc_period + 0.001, kind, ADC_MIN_CYCLES, CFG_MIN_CYCLES);
     join
 
-    cut_early = result.acked && between(reset_at, result.edge_at, result.edge_at + 3 * adc_period);
+    // A request that the port had not yet passed to clk_adc when rst_adc_n fell
+    // (it waits for the previous handshake to go idle) is held and completed
+    // after the reset; one already passed is cut and acknowledged during it.
+    held = kind == ADC && result.acked && adc_release_at > reset_at && result.ack_at > adc_release_at;
+    cut_early = result.acked && !held && between(reset_at, result.edge_at, result.edge_at + 3 * adc_period);
     steps_run++;
     if (result.abandoned) transfers_abandoned++;
     if (result.acked && result.ack_at > reset_at && result.rdata === 0 && op % 2 == 0) reads_zeroed++;
-    before_edge = !result.acked || reset_at <= result.edge_at;
     result_before_reset = result.acked && result.ack_at < reset_at;
 
     // Outcome of the transfer itself
@@ -805,7 +842,9 @@ module accordion_cal_tb;
     case (op)
       1: begin
         read_reg(address, data);
-        if (kind != CFG && data !== LANE_RESET[LAG_MARGIN] && !(kind == ADC && before_edge && data === value))
+        if (held && data !== value)
+          fail($sformatf("%s: LAG_MARGIN of lane %0d reads 0x%h after a write of 0x%h held through the reset", what, lane, data, value));
+        if (kind != CFG && !held && data !== LANE_RESET[LAG_MARGIN])
           fail($sformatf("%s: LAG_MARGIN of lane %0d reads 0x%h after a cut write of 0x%h", what, lane, data, value));
         if (kind == CFG && result_before_reset && data !== value)
           fail($sformatf("%s: LAG_MARGIN of lane %0d reads 0x%h after a completed write of 0x%h", what, lane, data, value));
@@ -820,7 +859,10 @@ module accordion_cal_tb;
           fail($sformatf("%s: coefficient entry %0d reads 0x%h after a completed commit of 0x%h", what, entry, new_value, {value, ~value}));
         if (kind == CFG && new_value !== old_value && new_value !== {value, ~value})
           fail($sformatf("%s: coefficient entry %0d reads 0x%h, neither 0x%h nor the cut commit 0x%h", what, entry, new_value, old_value, {value, ~value}));
-        if (kind != CFG && new_value !== 0 && !(kind == ADC && before_edge))
+        if (held && new_value !== {value, 32'h0})
+          fail($sformatf("%s: coefficient entry %0d reads 0x%h after a commit of 0x%h held through the reset, whose staged low word the reset cleared",
+                         what, entry, new_value, value));
+        if (kind != CFG && !held && new_value !== 0)
           fail($sformatf("%s: coefficient entry %0d reads 0x%h after a cut commit, expected the default", what, entry, new_value));
       end
       default: ;
@@ -884,6 +926,7 @@ module accordion_cal_tb;
     reset_in_traffic(BOTH, ADC_MIN_CYCLES, CFG_MIN_CYCLES, "shortest double reset");
 
     request_in_reset(ADC);
+    request_at_adc_reset();
     request_in_reset(CFG);
     cut_waiting_access();
 
@@ -1138,6 +1181,114 @@ module accordion_cal_tb;
     $display("windows: %0d clk_adc cycles, %0d frames", adc_edges, frames);
   endtask
 
+  // FRAME END
+  // A frame ends at a grid edge from n + 12 on, n the capture edge of its last
+  // sample, once the updates and write-backs of a fresh window that it closed
+  // are done. Frames start at grid edges (multiples of 256 in cycle), and a
+  // frame's first dec_valid is in cycle G + 15 + latency.
+
+  localparam logic [63:0] FRAME_END_ENTRY_A = 64'h0000_0040_0000_1000;
+  localparam logic [63:0] FRAME_END_ENTRY_B = 64'h0000_0038_0002_2000;
+
+  function automatic int last_frame_edge();
+    return last_first_valid - 15 - latency;
+  endfunction
+
+  task automatic start_frames(input logic [31:0] ctrl, output int grid_edge);
+    wait_cycle((cycle / 256 + 1) * 256 + 64);
+    write_reg(CTRL, ctrl);
+    grid_edge = (cycle / 256 + 1) * 256;
+  endtask
+
+  // Waits for the frame after the one that started at grid edge 'after' and
+  // checks that it started at grid edge 'expected'.
+  task automatic expect_next_frame(input int after, input int expected, input string what);
+    int count = frames;
+    while (frames == count && cycle < expected + 15 + latency + 256) @(negedge clk_adc);
+    if (frames == count || last_frame_edge() != expected)
+      fail($sformatf("%s: the frame after grid edge %0d started at grid edge %0d, expected %0d",
+                     what, after, frames == count ? -1 : last_frame_edge(), expected));
+  endtask
+
+  task automatic run_frame_end();
+    int          grid_edge;
+    int          second_edge;
+    logic [63:0] entry;
+    string       what;
+
+    watchdog_cycles = 120_000;
+    analog_inputs = 1;
+
+    // The last sample of each 230-sample frame is captured at G + 245 and
+    // leaves the pipeline at G + 257, after the next grid edge.
+    wait_grid_window();
+    write_reg(FRAME_LEN, 230);
+    start_frames(32'h1, grid_edge);
+    wait_cycle(grid_edge + 100);
+    expect_next_frame(grid_edge, grid_edge + 512, "frames of 230 samples");
+    wait_grid_window();
+    write_reg(CTRL, 32'h0);
+    adc_cycles(600);
+
+    // Lanes: a new entry's first window closes with the last sample of the
+    // second frame, 27 cycles before the next grid edge, and the third frame
+    // changes the entry.
+    for (int lane = 0; lane < 4; lane++) begin
+      write_table(lane, ENTRY_A, FRAME_END_ENTRY_A);
+      write_table(lane, ENTRY_SNAP, FRAME_END_ENTRY_B);
+    end
+    write_reg(PROFILE, ENTRY_A);
+    write_reg(FRAME_LEN, 16170);
+    start_frames(32'h1, grid_edge);
+    wait_cycle(grid_edge + 1000);
+    write_reg(FRAME_LEN, 214);
+    second_edge = grid_edge + 16384;
+    wait_cycle(second_edge + 40);
+    if (last_frame_edge() != second_edge)
+      fail($sformatf("lane window at a frame end: the second frame started at grid edge %0d, expected %0d", last_frame_edge(), second_edge));
+    write_reg(PROFILE, ENTRY_SNAP);
+    expect_next_frame(second_edge, second_edge + 512, "lane window closed 27 cycles before a grid edge");
+    wait_grid_window();
+    write_reg(CTRL, 32'h0);
+    adc_cycles(600);
+    for (int lane = 0; lane < 4; lane++) begin
+      read_table(lane, ENTRY_A, entry);
+      if (entry === FRAME_END_ENTRY_A)
+        fail($sformatf("lane window at a frame end: lane %0d entry %0d still holds 0x%h after a fresh window", lane, ENTRY_A, entry));
+    end
+
+    // Equalizer: the entry's first window closes with the last sample of the
+    // second frame, captured 12 cycles before the next grid edge, while that
+    // sample is still in the estimator. Commits restart the lanes' windows in
+    // the first frame, so theirs do not close there.
+    write_reg(EQ_CONFIG, 32'h14);
+    write_table(COEF_TABLE, ENTRY_A, COEF_A);
+    wait_grid_window();
+    write_reg(CTRL, 32'h2);
+    adc_cycles(600);
+    expect_reg(STATUS, 32'h0000_000C, 32'h0000_000C, "equalizer in run before the frames");
+    write_reg(PROFILE, ENTRY_A);
+    write_reg(FRAME_LEN, 16155);
+    start_frames(32'h3, grid_edge);
+    wait_cycle(grid_edge + 1000);
+    for (int lane = 0; lane < 4; lane++) write_table(lane, ENTRY_A, FRAME_END_ENTRY_A);
+    write_reg(FRAME_LEN, 229);
+    second_edge = grid_edge + 16384;
+    wait_cycle(second_edge + 40);
+    if (last_frame_edge() != second_edge)
+      fail($sformatf("equalizer window at a frame end: the second frame started at grid edge %0d, expected %0d", last_frame_edge(), second_edge));
+    write_reg(PROFILE, ENTRY_SNAP);
+    expect_next_frame(second_edge, second_edge + 512, "equalizer window closed by the sample 12 cycles before a grid edge");
+    wait_grid_window();
+    write_reg(CTRL, 32'h0);
+    adc_cycles(600);
+    read_table(COEF_TABLE, ENTRY_A, entry);
+    if (entry === COEF_A)
+      fail($sformatf("equalizer window at a frame end: coefficient entry %0d still holds 0x%h after a fresh window with eq_adapt set", ENTRY_A, entry));
+    $display("frame_end: coefficients 0x%h after the update", entry);
+    $display("frame_end: %0d clk_adc cycles, %0d frames", adc_edges, frames);
+  endtask
+
   // MAIN
 
   initial begin
@@ -1149,6 +1300,7 @@ module accordion_cal_tb;
 
     if (test == "resets") run_resets();
     else if (test == "windows") run_windows();
+    else if (test == "frame_end") run_frame_end();
     else run_vectors();
 
     close_open_run();

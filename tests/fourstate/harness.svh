@@ -228,15 +228,23 @@
     dut.u_lane0.u_accumulator.old_word, dut.u_lane1.u_accumulator.old_word, \
     dut.u_lane2.u_accumulator.old_word, dut.u_lane3.u_accumulator.old_word
 
+  // The registers that carry a transfer across the register port have no reset, so that a
+  // reset on one side leaves them held for the other. They hold X until the first transfer
+  // loads them and are read only with the synchronized request or acknowledge of a transfer
+  // that loaded them, so they are left out and their readers are watched instead: the
+  // bridge's host registers and cfg_rdata.
+  `define HELD_CROSSING_REGISTERS dut.u_cfg_port.cross_write, dut.u_cfg_port.cross_addr, \
+    dut.u_cfg_port.cross_wdata, dut.u_cfg_bridge.cross_rdata
+
   int watched;
   bit watching;
   bit unknown_listed;
 
   task automatic watch_state(input bit with_region);
     if (with_region)
-      watched = $watch_known(dut, `SRAM_READ_REGISTERS, dut.u_eq_core.old_word);
+      watched = $watch_known(dut, `SRAM_READ_REGISTERS, `HELD_CROSSING_REGISTERS, dut.u_eq_core.old_word);
     else
-      watched = $watch_known(dut, dut.u_eq_core, `SRAM_READ_REGISTERS);
+      watched = $watch_known(dut, dut.u_eq_core, `SRAM_READ_REGISTERS, `HELD_CROSSING_REGISTERS);
     watching = 1;
   endtask
 
