@@ -139,7 +139,7 @@ Outside scan test, scan_en and scan_mode are tied low.
 Lane partition ports (cal_lane)
 -------------------------------
 
-The top drives every lane input from a register and takes every lane output into a register, with the exception of the adc_ inputs, which come from the south pins through buffers only.
+The top drives every lane input from a register and takes every lane output into a register, with the exception of the adc_ inputs, which come from the south pins through buffers only. The four cal_busy outputs meet in one register.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +171,7 @@ The top drives every lane input from a register and takes every lane output into
    * - ctl_load
      - in
      - 1
-     - one-cycle pulse at frame start: take ctl_profile
+     - one-cycle pulse in cycle G + 1 of a frame start at grid edge G: take ctl_profile; a new entry holds in the working values from the seventh cycle after the pulse
    * - ctl_profile
      - in
      - 6
@@ -195,7 +195,7 @@ The top drives every lane input from a register and takes every lane output into
    * - bus_ack
      - out
      - 1
-     - access done, high for one cycle
+     - access done, high for one cycle; after a commit to the active entry the working values hold the committed value from the second cycle after bus_ack
    * - bus_rdata
      - out
      - 32
@@ -212,6 +212,10 @@ The top drives every lane input from a register and takes every lane output into
      - out
      - 1
      - one-cycle pulse after each fresh window
+   * - cal_busy
+     - out
+     - 1
+     - the update of a fresh window is pending, from cycle E + 1 to its write-back in cycle E + 32; the top ends no frame while it is high
    * - cal_ref
      - in
      - 48
@@ -246,8 +250,8 @@ The initiator lowers cfg_req in the cycle after cfg_ack.
 A cfg_req that is still high then starts the next transfer, so back-to-back transfers need no idle cycle at the pins.
 Only one transfer is in flight at a time.
 
-A transfer crosses into clk_adc with a four-phase handshake whose address and data are held stable while the request is up.
-A register write takes effect in clk_adc between 4 and 12 clk_adc cycles after the cfg_req edge that started it, and cfg_ack follows within 12 clk_cfg cycles when no table access has to wait.
+A transfer crosses into clk_adc with a four-phase handshake whose address and data are held stable while the request is up, and whose read data are held from the acknowledge on, through a reset of either side.
+A write to a top register takes effect in clk_adc 4 to 12 clk_adc cycles after the cfg_req edge that started it, a write to a lane register or the coefficient table within 13, and a write to a lane table within 17, which covers the reload of the working values by a commit to the active entry. cfg_ack follows within 12 clk_cfg cycles when no table access has to wait.
 Unmapped addresses read as zero, ignore writes and are acknowledged as usual.
 Register bits outside the listed fields read as zero.
 
@@ -270,6 +274,8 @@ Bits [31:12] must be zero, bits [11:9] select the target and bits [8:0] the word
      - equalizer coefficient table words
    * - 0xC00 to 0xFFF and bits [31:12] not zero
      - unmapped
+
+Words inside a target that no table below lists, such as 0x007 to 0x1FF, lane offsets 0x00A to 0x0FF and 0x180 to 0x1FF, and 0xA80 to 0xBFF, read as zero and ignore writes, like unmapped addresses.
 
 Top registers
 ^^^^^^^^^^^^^
@@ -306,7 +312,7 @@ Top registers
      - STATUS
      - RO
      - 0
-     - [0] sweep_done, [1] frame_active, [3:2] eq_state (0 off, 1 hold, 2 open, 3 run), [4] eq_selected, [13:8] active entry
+     - [0] sweep_done, [1] frame_active (a frame is running, draining or writing back a window's update), [3:2] eq_state (0 off, 1 hold, 2 open, 3 run), [4] eq_selected, [13:8] active entry
    * - 0x005
      - EQ_CONFIG
      - RW
@@ -438,8 +444,10 @@ Control changes reach the datapath only on the control grid.
 A free-running 8-bit counter starts at zero in the first cycle after the synchronized clk_adc reset is released and counts every clk_adc cycle.
 A grid edge is each clk_adc edge after which the counter reads zero, every 256 cycles.
 
-A frame is active from the grid edge that starts it until its last sample has left the pipeline, 12 cycles after that sample's capture edge.
-CTRL, PROFILE, FRAME_LEN and EQ_CONFIG are copied into the datapath at every grid edge, and FRAME_LEN counts from the frame start.
+A frame is active from the grid edge that starts it until its last sample has left the pipeline, 12 cycles after that sample's capture edge, and until the updates and table write-backs of any fresh window that its samples closed are done, in the lanes and in the equalizer.
+So a frame whose last sample is captured at edge n has ended at a grid edge from n + 12 on, once any such write-back is done.
+CTRL and EQ_CONFIG are copied into the datapath at every grid edge, inside a frame too: frame_en and eq_on act at that edge, and chop_en from the first sample captured after it.
+PROFILE and FRAME_LEN are copied only at a frame start, and FRAME_LEN counts from it.
 At a grid edge with frame_en set, all five table sweeps done and no frame active, a frame starts:
 PROFILE is latched as the active entry, ctl_load pulses to the lanes and the equalizer loads the entry, and the first sample of the frame is the one captured at the 16th clk_adc edge after the grid edge.
 The frame takes FRAME_LEN consecutive samples, one per cycle and sub-ADC.
@@ -453,7 +461,7 @@ When it is found set with the equalizer off, the always-on sequencer holds the r
 The equalizer then loads the coefficients of the active entry and restarts its window.
 The output switches to the equalized path 32 cycles after the grid edge.
 When eq_on is found clear, the output switches to the bypass path in the next cycle, the clamps close one cycle later and the region reset is asserted one cycle after that.
-STATUS.eq_state reads off once all three have happened, and only then may the board switch VDD_EQ off.
+STATUS.eq_state reads run until all three have happened, then off, and only then may the board switch VDD_EQ off.
 The latency is the same on both paths, so dec_valid does not move when the path changes.
 
 Outcomes where requests meet
@@ -472,16 +480,18 @@ Outcomes where requests meet
      - the entry and the working values both end equal to the committed value, whichever reaches the table first
    * - register read of low then high word while the datapath writes the entry between them
      - the two halves come from one snapshot and belong together
-   * - register write of PROFILE, FRAME_LEN or CTRL during a frame
-     - takes effect at a later grid edge, never inside a frame
+   * - register write of PROFILE or FRAME_LEN during a frame
+     - takes effect at the next frame start, never inside a frame
+   * - register write of CTRL or EQ_CONFIG during a frame
+     - takes effect at the next grid edge, inside the frame too (chop_en from the first sample captured after that edge)
    * - lane register write (LANE_CONFIG, LAG_MARGIN) during a frame
-     - takes effect immediately; a write within 32 cycles after the last sample of a fresh window may or may not count for that window's update (order free), so software changes these registers between frames
+     - takes effect immediately; a write within 32 cycles after the last sample of a fresh window may or may not count for that window's update, each field on its own (order free), so software changes these registers between frames
    * - cfg_req while clk_adc is in reset
-     - not accepted: cfg_ack is withheld until the clk_adc reset has ended, then the transfer completes normally
+     - not accepted: cfg_ack is withheld until the clk_adc reset has ended, then the transfer completes normally; the same holds for a request that is up when rst_adc_n falls but that the port has not yet passed to clk_adc, because it still waits for the previous transfer's handshake to go idle
    * - rst_cfg_n during a transfer
-     - the transfer is abandoned and never acknowledged; the clk_adc side completes or drops it, so a cut write may or may not have happened; no new request is accepted until both handshake signals are idle
+     - the transfer is abandoned and never acknowledged; the clk_adc side completes or drops it, so a cut write may or may not have happened, but never in part; no new request is accepted until both handshake signals are idle, and an initiator that keeps cfg_req high through the reset starts a new transfer with it once the reset has ended
    * - rst_adc_n during a transfer
-     - the transfer is acknowledged with cfg_rdata zero; a cut write may or may not have happened, and the reset and the table sweep restore every register and table to its default in either case
+     - only a transfer that the port had already passed to clk_adc when the reset fell is cut: it is acknowledged with cfg_rdata zero, or with the whole word read if the clk_adc side had finished the read; a cut write may or may not have happened, and the reset and the table sweep restore every register and table to its default in either case
    * - frame_en cleared and set again between two grid edges
      - only the value at the grid edge counts
 

@@ -143,7 +143,7 @@ Correlator j (0 to LAGS - 1) accumulates over the samples of each fresh window:
 
    C_j += s[n - base - j] ? -y : y
 
-where base is LANE_CONFIG.lag_base.
+where base is LANE_CONFIG.lag_base; sample n uses lag_base as it is in cycle n.
 The correlators are cleared at each restart and after each fresh window.
 The sample and the sign history are registered once more for each group of four correlators, so no net drives more than one group.
 
@@ -152,6 +152,7 @@ Update
 
 After each fresh window the lane computes new working values, which hold from cycle E + 32.
 Lane 0 presents its window power on cal_power with cal_power_valid high in cycle E + 16.
+PEAK_LAG, PEAK_MAG, PEAK_NEXT and the fresh-window count hold the window's results from cycle E + 32, WIN_POWER from cycle E + 16.
 
 Offset (when offset_en is set), with k = min(offset_shift, 12):
 
@@ -177,6 +178,7 @@ Lag (when lag_en is set): let j* be the correlator with the largest |C_j| (the l
 
 PEAK_LAG, PEAK_MAG and PEAK_NEXT report j*, |C_j*| and Q, and WIN_POWER reports P.
 The new entry {L', G', O'}, with the reserved bits zero, is written back to the active table entry between cycles E + 32 and E + 64.
+A commit to the active entry restarts the window in cycle r, and the working values hold the committed value from cycle r + 2.
 A restart in cycle r drops from the new window every sample captured at edge r or earlier, and cancels everything still pending from the old window: the update, the write-back, the status registers and lane 0's cal_power.
 
 Table and loads
@@ -268,8 +270,11 @@ Phase 3 takes minus the sum of the other three steps, so the steps always sum to
 With the same shifted step on all four phases, both shifts round down, the four steps sum to -2 on average and the mean drifts without bound.
 Without eq_adapt a fresh equalizer window neither steps nor writes back.
 
+The step uses EQ_CONFIG as copied in cycle E of its window.
 The new coefficients hold from cycle E + 32 and are written through the clamps into the coefficient table entry of the active profile.
+The equalizer's busy flag is high from the cycle in which the window's last sample is in the capture register at the lane outputs until that write-back is done.
 The equalizer window restarts at its reset, at a frame start whose entry differs from the active one (the coefficients then hold the new entry from cycle G + 8), and at a register commit to the active coefficient entry.
+After a load or commit whose coefficients hold from cycle r, the window starts with the first valid sample captured at or after edge r - 4.
 
 Power-down and restore
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -301,6 +306,7 @@ In run the equalizer loads the active coefficient entry, which holds from cycle 
 eq_selected rises in cycle G + 32, so samples captured from edge G + 22 on take the equalized path.
 Samples G + 22 and G + 23 are equalized with the loaded coefficients but are not counted in the window.
 When eq_on is found clear at grid edge G, eq_selected falls in cycle G + 1, the clamps close in cycle G + 2 and the region reset is asserted in cycle G + 3.
+An update or write-back that is still pending when eq_on is found clear is dropped, and the entry keeps its stored coefficients.
 The board may switch VDD_EQ off once STATUS.eq_state reads off.
 
 For the first 16,384 samples after a restore the equalizer output depends only on the stored coefficients, which lets the output match the reference model within 2,000 cycles of the restore.
@@ -310,7 +316,7 @@ Frames, grid and idle
 
 Frames start and end on the 256-cycle control grid described in the interface document.
 A frame cannot start before all five table sweeps have finished.
-A frame ends only after the pipeline has drained and any table write-back is done, because the clock gates stay open for both.
+A frame ends only after the pipeline has drained and any table write-back is done: ctrl_regs holds the frame while any lane's cal_busy or the equalizer's busy flag is high (registered once), and the clock gates stay open for both.
 
 Between frames the standard-cell power must stay within 15% of full load.
 In each lane the datapath, correlators and accumulators sit behind a root clock gate that ctl_frame controls.
@@ -479,7 +485,7 @@ Clocks and resets
 The top has three timing modes: func (equalizer on), bypass (equalizer off and isolated) and shift (scan shift, both rails up).
 The lane has func and shift.
 Each reset is synchronized once at the top with asynchronous assertion and synchronous release, and the lane's rst_adc_n is timed as a synchronous input.
-The register port crosses into clk_adc through a four-phase handshake with held data, and each side aborts its transfer when it sees the other side in reset.
+The register port crosses into clk_adc through a four-phase handshake with held data, and each side aborts its transfer when it sees the other side in reset. The held registers (the port's write, address and data, the bridge's read data) have no reset, so a reset on one side never changes what the other side may still take, and the port's copy of the bridge's ready is cleared by the rst_adc_n pin itself, so the port passes no request into a bridge in reset.
 At the top, clk_adc's branches are balanced behind their clock gates after the tree is built, and again where the port registers are measured: each clock gate whose port registers arrive more than 0.125 ns before the mean of all clk_adc port registers gets tree buffers ahead of its clock pin, on the global routes and, with extracted parasitics, in the ECO stage. A clock buffer that drives more than eight loads gets a twin for half of them.
 
 Scan uses mux-D flops and clock gates with a test enable.
@@ -542,10 +548,10 @@ The lane is timed alone against budgets at its pins, counted from the mean clk_a
      - 3.0
      - 0.0
      - launching register and up to 2.5 mm of buffered wire
-   * - out_*, bus_* outputs, cal_power, cal_power_valid, scan_out
+   * - out_*, bus_* outputs, cal_power, cal_power_valid, cal_busy, scan_out
      - 3.0
      - 0.0
-     - up to 1.5 mm of buffered wire to the capturing register in the strip
+     - up to 1.5 mm of buffered wire to the capturing register in the strip, and for cal_busy up to 2.5 mm to the one register in ctrl_regs that all four lanes share
 
 Every minimum is 0.0 ns because the lane takes no credit for the top's launch delay in hold.
 
