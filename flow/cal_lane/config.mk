@@ -32,8 +32,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 7140
 export DIE_AREA = 0 0 654.72 1013.04
 export CORE_AREA = 0.96 3.78 653.76 1009.26
 # The top is placed against the lane's abstract, so every signal pin stays where that abstract has it
-# (pins.tcl chose the edges, and the first placement the positions).
-export PRE_IO_PLACEMENT_TCL = flow/cal_lane/pin_positions.tcl
+# (pins.tcl chose the edges, and the first placement the positions); io_pins.tcl adds the pins that came
+# after it.
+export PRE_IO_PLACEMENT_TCL = flow/cal_lane/io_pins.tcl
 export IO_PLACER_V = Metal4
 export IO_PLACER_H = Metal3
 export PDN_TCL = flow/cal_lane/pdn.tcl
