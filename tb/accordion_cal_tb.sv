@@ -1210,11 +1210,36 @@ module accordion_cal_tb;
                      what, after, frames == count ? -1 : last_frame_edge(), expected));
   endtask
 
+  // Two frames on ENTRY_A from a frame start that loads it, of first_len and
+  // second_len samples, so that 16,384 of them close the entry's first window
+  // (lanes and equalizer alike); with restart_lanes, commits in the first frame
+  // restart the lanes' windows. PROFILE then changes to ENTRY_SNAP, and the
+  // third frame must wait one more grid period for the write-back.
+  task automatic window_at_frame_end(input logic [31:0] ctrl, input int first_len, input int second_len,
+                                     input bit restart_lanes, input string what);
+    int grid_edge;
+    int second_edge;
+    write_reg(PROFILE, ENTRY_A);
+    write_reg(FRAME_LEN, first_len);
+    start_frames(ctrl, grid_edge);
+    wait_cycle(grid_edge + 1000);
+    if (restart_lanes)
+      for (int lane = 0; lane < 4; lane++) write_table(lane, ENTRY_A, FRAME_END_ENTRY_A);
+    write_reg(FRAME_LEN, second_len);
+    second_edge = grid_edge + 16384;
+    wait_cycle(second_edge + 40);
+    if (last_frame_edge() != second_edge)
+      fail($sformatf("%s: the second frame started at grid edge %0d, expected %0d", what, last_frame_edge(), second_edge));
+    write_reg(PROFILE, ENTRY_SNAP);
+    expect_next_frame(second_edge, second_edge + 512, what);
+    wait_grid_window();
+    write_reg(CTRL, 32'h0);
+    adc_cycles(600);
+  endtask
+
   task automatic run_frame_end();
     int          grid_edge;
-    int          second_edge;
     logic [63:0] entry;
-    string       what;
 
     watchdog_cycles = 120_000;
     analog_inputs = 1;
@@ -1237,24 +1262,11 @@ module accordion_cal_tb;
       write_table(lane, ENTRY_A, FRAME_END_ENTRY_A);
       write_table(lane, ENTRY_SNAP, FRAME_END_ENTRY_B);
     end
-    write_reg(PROFILE, ENTRY_A);
-    write_reg(FRAME_LEN, 16170);
-    start_frames(32'h1, grid_edge);
-    wait_cycle(grid_edge + 1000);
-    write_reg(FRAME_LEN, 214);
-    second_edge = grid_edge + 16384;
-    wait_cycle(second_edge + 40);
-    if (last_frame_edge() != second_edge)
-      fail($sformatf("lane window at a frame end: the second frame started at grid edge %0d, expected %0d", last_frame_edge(), second_edge));
-    write_reg(PROFILE, ENTRY_SNAP);
-    expect_next_frame(second_edge, second_edge + 512, "lane window closed 27 cycles before a grid edge");
-    wait_grid_window();
-    write_reg(CTRL, 32'h0);
-    adc_cycles(600);
+    window_at_frame_end(32'h1, 16170, 214, 0, "lane window closed 27 cycles before a grid edge");
     for (int lane = 0; lane < 4; lane++) begin
       read_table(lane, ENTRY_A, entry);
       if (entry === FRAME_END_ENTRY_A)
-        fail($sformatf("lane window at a frame end: lane %0d entry %0d still holds 0x%h after a fresh window", lane, ENTRY_A, entry));
+        fail($sformatf("lane window closed 27 cycles before a grid edge: lane %0d entry %0d still holds 0x%h after a fresh window", lane, ENTRY_A, entry));
     end
 
     // Equalizer: the entry's first window closes with the last sample of the
@@ -1267,24 +1279,10 @@ module accordion_cal_tb;
     write_reg(CTRL, 32'h2);
     adc_cycles(600);
     expect_reg(STATUS, 32'h0000_000C, 32'h0000_000C, "equalizer in run before the frames");
-    write_reg(PROFILE, ENTRY_A);
-    write_reg(FRAME_LEN, 16155);
-    start_frames(32'h3, grid_edge);
-    wait_cycle(grid_edge + 1000);
-    for (int lane = 0; lane < 4; lane++) write_table(lane, ENTRY_A, FRAME_END_ENTRY_A);
-    write_reg(FRAME_LEN, 229);
-    second_edge = grid_edge + 16384;
-    wait_cycle(second_edge + 40);
-    if (last_frame_edge() != second_edge)
-      fail($sformatf("equalizer window at a frame end: the second frame started at grid edge %0d, expected %0d", last_frame_edge(), second_edge));
-    write_reg(PROFILE, ENTRY_SNAP);
-    expect_next_frame(second_edge, second_edge + 512, "equalizer window closed by the sample 12 cycles before a grid edge");
-    wait_grid_window();
-    write_reg(CTRL, 32'h0);
-    adc_cycles(600);
+    window_at_frame_end(32'h3, 16155, 229, 1, "equalizer window closed by the sample 12 cycles before a grid edge");
     read_table(COEF_TABLE, ENTRY_A, entry);
     if (entry === COEF_A)
-      fail($sformatf("equalizer window at a frame end: coefficient entry %0d still holds 0x%h after a fresh window with eq_adapt set", ENTRY_A, entry));
+      fail($sformatf("equalizer window closed by the sample 12 cycles before a grid edge: coefficient entry %0d still holds 0x%h after a fresh window with eq_adapt set", ENTRY_A, entry));
     $display("frame_end: coefficients 0x%h after the update", entry);
     $display("frame_end: %0d clk_adc cycles, %0d frames", adc_edges, frames);
   endtask
