@@ -7,6 +7,7 @@
 # routes were still longer than the global ones in that run (worst setup -1.78 ns on global routes,
 # -2.48 ns at sign-off).
 source flow/accordion_cal/domains.tcl
+source flow/accordion_cal/spread_hotspots.tcl
 set ::clamp_by_gate 1
 
 # Legalization leaves group cells that repair put into the keep-out beside the ring off the rows
@@ -96,6 +97,12 @@ if {[info exists ::env(GRT_REPAIR_REROUTE)] && $::env(GRT_REPAIR_REROUTE)} {
     global_route -start_incremental
     adopt_eq_cells 1
     legalize_route_cells
+    # The repairs fill the pin-dense spots that pre_route.tcl spread out again: on top_s11 the route
+    # stage ended with 823 cells outside the fence in 14 bins of 25 um over 0.22 signal pins per um2
+    # (0 after the spread before routing), south of the coefficient table's east end (x 625 to 775 um,
+    # y 1,075 to 1,275 um), and detailed routing held 226 violations there after 13 iterations. They
+    # are spread once more before the routes are finished.
+    spread_dense_bins 25 0.22
     global_route -end_incremental -allow_congestion \
         -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
 }
