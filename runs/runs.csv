@@ -161,3 +161,9 @@ top_t9,2026-12-27,f5b46a8 (placement of top_s9),tree; route and final stages wit
 top_t9_e6,2026-12-27,efabb6a's eco.tcl on top_t9's route,ECO and partial sign-off: setup met in every mode (+0.019 ns ECO figure); hold -0.008 ns at fast; 3 antenna nets; one VDD_EQ-VSS short from a held cell that adoption had moved (routing; grid and LVS fail); clock slew 164 ps at typical on one pin,0.019,0,-0.008,0,1,,
 top_s10_e5,2026-12-27,efabb6a's eco.tcl on top_s10's route,ECO and partial sign-off: three port nets routed again (FLW 819); setup -0.542 ns (eq_selected to dec_data[29]); hold met; 3 antenna nets; electrical passes,-0.542,-1.733,0.084,0,0,,
 top_t10,2026-12-27,816c463 (tree of top_t9),route stage only (six threads): the cell that shorted on top_t9 is legalized onto its row; no misoriented cell; global route -0.577 ns after repair,-0.577,,0.030,0,,,
+fn_lane_r23,2026-12-28,f8db2f2,signoff run --only lock design bench coverage mutants of the lane: pass; coverage 99.51% / 97.55%; mutants 86.7% / 85.0% (new survivors: two clock gate enables held open and bit 5 of the correlator's peak compare),,,,,,,
+fn_top_r23,2026-12-28,f8db2f2,signoff run --only lock design bench coverage mutants of the top: pass; 11 bench runs with frame_end; coverage 99.35% / 97.93%; mutants 86.7% / 85.0%,,,,,,,
+lane_s10a,2026-12-28,f8db2f2,make signoff from a clean checkout: stopped in the lane's global route (8 gcells of Metal3 overflow; cal_busy placed on the east edge by the pin placer),,,,8,,,
+lane_s10,2026-12-28,4a731f9,make signoff from a clean checkout (the RTL of f8db2f2 with cal_busy on the north edge): lane whole sign-off 28 groups pass and record fails against lane_s6 (setup 0.228 against 0.516 ns); runs/signoff.csv recorded from it; the whole sign-off again (lane_s10b) passes,0.228,0,0.095,0,0,271463,
+top_s11,2026-12-28,4a731f9,make signoff from a clean checkout (same run as lane_s10): global route -0.320 ns after repair on the repair's estimates; detailed routing held 225 violations after 14 iterations in one pin-dense spot south of the coefficient table (823 cells in 14 bins over the spread's limit after the route stage's repairs); stopped as not converging; no sign-off,-0.320,,0.029,0,225,,
+top_t12,2026-12-28,abb2646 (lane and tree of top_s11),route stage with the spread again after the repairs: 823 cells in 14 dense bins down to 233 in 4; fresh global route -0.504 ns at slow (session of our own); detailed routing started (23279 violations after the first iteration),-0.504,,0.046,0,,,

@@ -16,15 +16,15 @@ accordion_cal,timed_endpoints,32972
 accordion_cal,wire_length_um,2.60671e+06
 cal_lane,bench_latency_cycles,12
 cal_lane,bench_msps,560.22
-cal_lane,cell_area_um2,272356
+cal_lane,cell_area_um2,271463
 cal_lane,core_area_um2,656377
 cal_lane,die_area_um2,663258
 cal_lane,excepted_endpoints,0
 cal_lane,exceptions,4
-cal_lane,hold_slack_ns,0.062391
+cal_lane,hold_slack_ns,0.094876
 cal_lane,period_ns,7.14
-cal_lane,power_mw,21.4208
-cal_lane,setup_slack_ns,0.51566
-cal_lane,synth_cells,16075
-cal_lane,timed_endpoints,10462
-cal_lane,wire_length_um,1.1012e+06
+cal_lane,power_mw,21.2718
+cal_lane,setup_slack_ns,0.227732
+cal_lane,synth_cells,15973
+cal_lane,timed_endpoints,10464
+cal_lane,wire_length_um,1.11088e+06

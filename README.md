@@ -4,19 +4,22 @@ Accordion-CAL is the background offset, gain and bandwidth-mismatch calibrator b
 Four hardened lane partitions (cal_lane) correct offset and gain and find the chop alignment of each sub-ADC, and the top level (accordion_cal) runs a time-varying equalizer on a switched supply (VDD_EQ) across the interleaved stream.
 The block takes and delivers four 12-bit samples per cycle (560 MS/s) with a fixed latency of 12 cycles, and holds ten SRAM macros.
 
-![Routed top level, run top_s7: four lanes along the south edge, the VDD_EQ region with the estimate ring in the north strip, the coefficient table at its west, and the band of eight rows over the lanes](doc/images/top_routed.png)
+![Routed top level, run top_s7 (RTL before f8db2f2): four lanes along the south edge, the VDD_EQ region with the estimate ring in the north strip, the coefficient table at its west, and the band of eight rows over the lanes](doc/images/top_routed.png)
 
-The design is **not signed off**.
-`make signoff` ran in one piece from a clean checkout of commit 48a7654 (runs lane_s6 and top_s7, 3 h 21 min at eight threads beside other runs); that database is still the released one, since no later make signoff gave a better top.
-The lane passes its whole sign-off (SIGNOFF PASS; setup +0.516 ns, hold +0.062 ns) in every run since.
+The design is **not signed off**, and no layout of the top matches the current RTL.
+The RTL changed at f8db2f2: a frame ends at a grid edge from n + 12 on and only after the updates and write-backs of a window that its samples closed (each lane reports its pending update on a new port, cal_busy); a request that the register port has not yet passed to clk_adc when rst_adc_n falls is held and completed after the reset; and the registers that carry a transfer across the crossing have no reset, so a reset never leaves the other side a mixed word.
+The change goes into the layout by a new run of the flow, not by an ECO patch, so no ECO script or patch belongs to it.
+`make signoff` of 4a731f9 (runs lane_s10 and top_s11, runs/top_route.rst) rebuilt the lane, which passes its whole sign-off (SIGNOFF PASS once runs/signoff.csv holds its figures; setup +0.228 ns at slow, hold +0.095 ns at fast), and was stopped in the top's detailed routing, which held 225 violations in one pin-dense spot after 14 iterations (earlier tops: 0 after 14 to 43); the top of the current RTL has no sign-off yet.
+The last top sign-off is of the RTL before f8db2f2: `make signoff` in one piece from a clean checkout of 48a7654 (runs lane_s6 and top_s7, 3 h 21 min at eight threads beside other runs).
 The top's whole sign-off on top_s7 passes 26 groups, clocks, DRC, LVS, structure, equivalence, gate simulation, crossings, IR and mutants among them, and misses setup by 0.162 ns at slow on 12 endpoints (u_eq_core/difference_out[55] through the clamps to dec_data[23]; 0.131 ns on 9 endpoints inside u_eq_core in bypass), with 17 antenna nets (worst ratio 384.8) and one slew pin over its limit; hold is met at every corner.
 Of the project's own checks on top_s7, flat timing fails only on the setup paths of the sign-off miss, and check-domains fails on one repair buffer that the ECO released to VDD (fixed in 00c8782; make signoff of 24247d2, top_s9, passed check-domains).
 
-Since top_s7 the flow changed in four places, each from a reading of the runs (runs/top_route.rst):
+Since top_s7 the flow changed in five places, each from a reading of the runs (runs/top_route.rst):
 - The route stages estimated the long nets at 60 to 75% of their extracted capacitance, because the kit's Metal5 figure (0.086 fF/um) is a third of what sign-off's extraction gives. flow/accordion_cal/parasitics.tcl takes Metal3 and Metal5 figures fitted to the extraction (scripts/parasitics/layer_fit.py). The route stage of top_s10 then read -0.415 ns and the detailed route -0.462 ns, where top_s9 had read -0.057 ns and -1.502 ns.
 - The tree's legalizations had moved the output stage's select gates 350 to 600 um into the band over the lanes. flow/accordion_cal/output_band.tcl holds the output stage and the clamps in the north band at every legalization of the tree and route stages. On top_s9's placement (top_t9) the route before the ECO read -0.147 ns.
 - The ECO's check of the routed nets also buffers drivers over the slew limit (top_e3: electrical passes), and routes again a net that its rounds left without a wire (both ECOs of b39f1ce stopped on FLW 959 on output port nets).
 - place_in_fence's loop variable (00c8782), now through make signoff (top_s9, check-domains passes).
+- The route stage spreads the pin-dense bins outside the fence once more after its repairs (abb2646): on top_s11 the repairs had refilled one spot south of the coefficient table, where detailed routing stalled; on top_s11's tree (top_t12) the second spread left 233 cells in 4 bins over the limit instead of 823 in 14. No run of abb2646 has finished its detailed route yet.
 
 make signoff of 24247d2 (top_s9) came out worse than top_s7 (setup -1.092 ns, hold -0.040 ns), since its route stages still read the kit's capacitance (the fit was set inside load_design's scope); make signoff of b39f1ce (top_s10) stopped in the ECO on FLW 959. With efabb6a's ECO, top_s10's route ended at -0.542 ns (top_s10_e5). top_t9 (the output stage held, from top_s9's placement, the stages from the tree on at four threads, and efabb6a's ECO) is the first top route whose setup meets at every corner in every mode, with hold -0.008 ns at fast on one lane read path, but the holding had kept one cell that adoption moved into the fence in the wrong orientation, which shorts VDD_EQ to VSS (routing, grid and LVS fail); 816c463 fixes that, and its route stage on top_t9's tree (top_t10) legalized the cell onto its row, but detailed routing, the ECO and sign-off have not run with it. The flow of this commit has not run through make signoff.
 Tried and set aside, with runs: the band above the SRAMs opened next to the output pins (global routing overflowed over both macros, top_t3, top_t5), a second ECO on the ECO's result (-0.797 ns, top_e1_eco2), and the bypass registers moved out of the output band (top_s8, -1.798 ns after the ECO).
@@ -26,15 +29,16 @@ Every run is recorded in runs/ (runs/top_route.rst for the top's, runs/runs.csv 
 ## Targets and results
 
 Figures come from the runs named in the last column (runs/runs.csv, runs/*.rst).
-lane_s6 and top_s7 are the lane's and the top's whole `signoff run` and the project's own checks inside `make signoff` from a clean checkout of 48a7654; lane_s6's figures equal lane_s5's.
-runs/signoff.csv, which the record group compares with, is recorded from top_s7 and lane_s6.
+lane_s10 is the lane's whole `signoff run` on the lane that `make signoff` of 4a731f9 built, with the RTL of f8db2f2; fn_top_r23 and fn_lane_r23 are `signoff run --only lock,design,bench,coverage,mutants` of f8db2f2 at both levels.
+top_s7 is the top's whole `signoff run` and the project's own checks inside `make signoff` from a clean checkout of 48a7654, **with the RTL before f8db2f2**: its layout rows describe that RTL's top, and none is yet measured on the current RTL.
+runs/signoff.csv, which the record group compares with, is recorded from top_s7 and lane_s10.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, sustained workload | at least 560 MS/s | 560.22 MS/s | top_s7 (bench) |
-| latency, func and bypass | at most 12 cycles, equal | 12 and 12 | top_s7 (bench) |
-| lane whole sign-off, func and shift, slow and fast | SIGNOFF PASS | **SIGNOFF PASS**; setup +0.516 ns (slow), hold +0.062 ns (fast); IR 0.041%; 21.42 mW; routing 0, DRC 0 | lane_s6 |
-| lane SRAM clock lead | about 0.85 ns at slow | ring 0.852 / 0.386 ns, table 0.887 / 0.407 ns (slow / fast) | lane_s6, `make clock-lane` |
+| throughput, sustained workload | at least 560 MS/s | 560.22 MS/s | fn_top_r23 (bench) |
+| latency, func and bypass | at most 12 cycles, equal | 12 and 12 | fn_top_r23 (bench) |
+| lane whole sign-off, func and shift, slow and fast | SIGNOFF PASS | **SIGNOFF PASS** after runs/signoff.csv took lane_s10's figures (its first run failed only record, against lane_s6's setup slack); setup +0.228 ns (slow, bus_write to the table SRAM's A_REN), hold +0.095 ns (fast); cal_busy's output budget met by 1.106 ns; IR 0.035%; 21.27 mW; routing 0, DRC 0, LVS pass | lane_s10 |
+| lane SRAM clock lead | about 0.85 ns at slow | ring 0.849 / 0.386 ns, table 0.863 / 0.393 ns (slow / fast) | lane_s10, `make clock-lane` |
 | top whole sign-off, func, bypass and shift, slow and fast | SIGNOFF PASS | **FAIL**: 26 groups pass; slack and antenna open, electrical fails, record failed against top_s6 and was recorded again | top_s7 |
 | top setup, func and bypass | met | **-0.162 ns** at slow in func (12 endpoints, u_eq_core/difference_out[55] to u_out_stage/dec_data[23]), -0.131 ns in bypass (9 endpoints inside u_eq_core); +1.711 ns typical, +2.294 ns fast; shift +5.272 ns | top_s7 |
 | top setup and hold on the route with the output stage held (stages from the tree on, not make signoff) | met | setup **met** at every corner in every mode; hold -0.008 ns at fast (one lane read path); one VDD_EQ to VSS short from a held cell, fixed after the run in 816c463 | top_t9_e6 (partial sign-off) |
@@ -50,17 +54,19 @@ runs/signoff.csv, which the record group compares with, is recorded from top_s7 
 | flat timing across the hierarchy | met | **fail**: setup -0.156 ns at slow in func and -0.105 ns in bypass (sign-off's paths); hold met (+0.119 ns slow, +0.032 ns fast); crossings into and out of the lanes met (+0.095 / +0.035 ns); five faults refused | top_s7, `make timing-flat` |
 | design utilization, outline | 53%, W = 2H | 52.7%; core 2789.76 x 1394.82 um, die 2808.96 x 1409.94 um (die_area_um2 = 3,960,465) | top_r1 and top_s7, `make check-floorplan` |
 | cells | lane nearest 16,000 | lane 16,075, top without lanes 25,850 (synthesis, with three gain reference sets and the output register's gate) | top_s7, lane_s6 (size) |
-| coverage, lines and branches | 90% | top 99.3% / 97.9%, lane 99.5% / 97.5% | top_s7, lane_s6 |
-| mutants, all and control | 85% of 30, 70% of 20 | top 86.7% / 80.0%, lane 86.7% / 85.0% | top_s7, lane_s6 |
-| four-state reset and power cycle | no unknown output; match within 2,000 cycles | pass, pass | top_s7 (`make check-reset-x check-powercycle-x`) |
+| coverage, lines and branches | 90% | top 99.35% / 97.93%, lane 99.51% / 97.55% | fn_top_r23, fn_lane_r23 |
+| mutants, all and control | 85% of 30, 70% of 20 | top 86.7% / 85.0%, lane 86.7% / 85.0% | fn_top_r23, fn_lane_r23 |
+| four-state reset and power cycle | no unknown output; match within 2,000 cycles | pass, pass | CI of 4a731f9 (`make check-reset-x check-powercycle-x`) |
+| register port crossing with a wire delay on every bit, resets stepped through 603 transfers | host access whole or absent, cfg_rdata zero or whole | pass in both bit orders; fails on both fault inputs (57 and 11 errors) | `make check-crossing` at 4e5aba9 |
 | idle standard-cell power | at most 15% of full load | 10.73% on the routed netlist | top_s7, `make idle-power` |
 | scan shift through every chain | every chain whole | lane 4 chains, top 5 chains | lane_s6, top_s7 (`make check-scan-lane check-scan-top`) |
 | isolation and power domains | every VDD_EQ net into VDD through a clamp | passes through make signoff on top_s9 (24247d2); on the released top_s7 **fail**: check-domains, 1 load (core_equalized[32] reaches u_eq_clamp/wire7941 on VDD, which the ECO adopted with its chain and released again; fixed after the run in 00c8782, pass in the ECO stage on top_s6's route, top_e2); check-upf pass | top_s7 |
 | floorplan: utilization, channels, pin sides, macro orientation | as planned | pass | top_s7 (`make check-floorplan`) |
 
-Pending rows (signoff/pending, all citing top_s7): accordion_cal:slack, accordion_cal:antenna, accordion_cal:electrical, timing-flat, check-domains.
+Pending rows (signoff/pending, all citing top_s7, the last top sign-off, of the RTL before f8db2f2): accordion_cal:slack, accordion_cal:antenna, accordion_cal:electrical, timing-flat, check-domains.
 
 Open items, in order of work:
+- the top of the current RTL: `make signoff` of 4a731f9 (top_s11) was stopped in the top's detailed routing, which held 225 violations after 14 iterations in one pin-dense spot south of the coefficient table's east end, where the route stage's repairs had put 823 cells back into 14 bins of 25 um over the spread's pin limit; abb2646 spreads those bins again after the repairs (top_t12: 233 cells in 4 bins left), and its detailed route had not ended at landing; the top's sign-off, the own checks and the layout picture of the current RTL wait for a route of it;
 - setup at slow on the equalized output into dec_data and inside u_eq_core (top_s7 -0.162 ns, released): the band north of the VDD_EQ region between the two SRAMs stands about 90% full after placement, and the ECO takes 17 to 26 of its buffers and diodes out again for want of a site, so that its result on one route moves by tenths of a nanosecond and can be worse than its input (top_s10_e5: -0.462 ns before, -0.542 ns after). The fitted capacitance and the held output stage (top_t9) are the next make signoff's to judge;
 - antennas: 17 nets on top_s7, 5 on top_s9 and 3 on top_s10_e5, at output-stage and output-buffer pins in the same band, whose diodes find no site;
 - electrical: top_s7's slew pin (a lane diode on bus_wdata[20], 2.558 ns against 2.507 ns) is buffered by the ECO's slew check on top_e3 and top_s10_e5, where electrical passes; top_s9 had one load pin over (309.7 fF against 300 fF); the row stays until a make signoff passes it;
@@ -72,7 +78,7 @@ Open items, in order of work:
 
 Closed since top_s7: the route stages estimate wires with capacitance fitted to sign-off's extraction (top_s10: global route -0.415 ns, detailed route -0.462 ns); place_in_fence places its argument (top_s9: check-domains passes); the ECO buffers drivers over the slew limit and routes nets left without a wire again. Closed before, since top_s6: the ECO extracts routed nets as sign-off does; the port balance's gate loop inserts every buffer it counts; flat timing takes the port budgets' mean arrival over the top's own registers; a hold cell without a site restarts at its driver's pin.
 
-Mutant survivors: the SRAM read enable during writes, flops whose reset value equals their start, and the scan_mode term of the isolation enable, which no RTL simulation can see; the equalizer's busy term (eq_core, update_timer) and the lane's profile load (lane_input, ctl_load), whose port traces over the ten bench runs matched the unmutated design cycle for cycle in a comparison that is not kept in the repository; and the lane correlator's scan compare stuck at 1, which the sign-off command proved equivalent in one run and counted as a survivor when its proof ran out of time (top_s6, fn_top_r22c); top_s7 lists the same survivors.
+Mutant survivors (fn_top_r23, fn_lane_r23): the SRAM read enable during writes, flops whose reset value equals their start, and the scan_mode term of the isolation enable, which no RTL simulation can see; the lane's profile load (lane_input, ctl_load), whose port traces over the bench runs matched the unmutated design cycle for cycle in a comparison that is not kept in the repository (top_s6); the lane correlator's scan compare stuck at 1, which the sign-off command proved equivalent in one run and counted as a survivor when its proof ran out of time (top_s6, fn_top_r22c); in the lane's own draw, two clock gate enables held open (u_table.load_step[2] in bus_enable, data_enable at the gate), which change power only and which no bench can see, and bit 5 of the correlator's peak magnitude inverted in its compare, which the bench's windows, whose peak stands far above the runner-up, do not reach (a weakness of the bench, not answered yet). The equalizer's busy term (eq_core, update_timer), a survivor up to top_s7, is caught since the frame_end run.
 
 ## Documents
 
@@ -91,7 +97,7 @@ Mutant survivors: the SRAM read enable during writes, flops whose reset value eq
 | tb/ | the self-checking top-level testbench |
 | model/ | the bit-exact Python reference model, its vector generator and the convergence runs |
 | tests/cases/ | vectors written by model/gen_cases.py (generated, do not edit) |
-| tests/ | model self-test, four-state simulations and their models, fault inputs of the project's own checks |
+| tests/ | model self-test, four-state simulations and their models, the register port crossing bench (tests/crossing), fault inputs of the project's own checks |
 | constraints/ | SDC by mode: func, bypass and shift at the top, func and shift in the lane |
 | flow/ | the Tcl flow per block (setup, floorplan, power grid, pins, clock, scan) and shared procedures |
 | signoff/ | sign-off configurations; the limits files are locked copies of the specification's limits |
@@ -111,6 +117,6 @@ CI installs pytest and NumPy from PyPI.
 make ci
 ```
 
-It runs the model self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the four-state reset and power-cycle simulations, the lane flow through global placement, `signoff run --early` on both levels and the floorplan check with its negative case, and ends with a line `ci: N passed, N failed`.
-Other targets: `make synth-lane place-lane cts-lane route-lane final-lane views-lane abstract-lane synth-top place-top cts-top route-top final-top`, `make model` (vectors), `make convergence`, `make early`, `make check-floorplan`, and the project's own checks outside CI: `make check-scan-lane check-scan-top check-domains check-upf timing-flat clock-lane clock-top ir-maps idle-power`.
+It runs the model self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the four-state reset and power-cycle simulations, the register port crossing check with its two fault inputs, the lane flow through global placement, `signoff run --early` on both levels and the floorplan check with its negative case, and ends with a line `ci: N passed, N failed`.
+Other targets: `make synth-lane place-lane cts-lane route-lane final-lane views-lane abstract-lane synth-top place-top cts-top route-top final-top`, `make model` (vectors), `make convergence`, `make early`, `make check-floorplan`, and the project's own checks outside CI: `make check-scan-lane check-scan-top check-domains check-upf timing-flat clock-lane clock-top ir-maps idle-power` (`make check-crossing` runs in CI too).
 `make signoff` rebuilds both levels to GDS and runs `signoff run` on each level and the checks above (scripts/signoff.sh); from a clean checkout it took about two hours at eight threads (runs lane_s4 and top_s5), 3 h 7 min beside other runs (lane_s5 and top_s6), and 3 h 21 min beside other runs (lane_s6 and top_s7).
