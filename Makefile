@@ -21,7 +21,7 @@ TOP_RESULTS = build/results/ihp-sg13g2/accordion_cal/$(TOP_VARIANT)
 LANE_VIEWS = build/views/cal_lane
 
 .PHONY: all synth-lane place-lane pin-positions-lane cts-lane route-lane final-lane views-lane clock-lane abstract-lane synth-top place-top floorplan-top early early-lane early-top \
-        check-floorplan timing-lane timing-top clean ci model convergence check-reset-x check-powercycle-x check-crossing
+        check-floorplan timing-lane timing-top clean ci model convergence check-reset-x check-powercycle-x check-crossing check-mutant-load
 
 all: place-top
 
@@ -201,6 +201,9 @@ check-powercycle-x:
 
 check-crossing:
 	scripts/crossing/check.sh
+
+check-mutant-load:
+	scripts/fourstate/mutant_load.sh
 
 
 # TIMING AT THE SLOW CORNER

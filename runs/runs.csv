@@ -166,4 +166,5 @@ fn_top_r23,2026-12-28,f8db2f2,signoff run --only lock design bench coverage muta
 lane_s10a,2026-12-28,f8db2f2,make signoff from a clean checkout: stopped in the lane's global route (8 gcells of Metal3 overflow; cal_busy placed on the east edge by the pin placer),,,,8,,,
 lane_s10,2026-12-28,4a731f9,make signoff from a clean checkout (the RTL of f8db2f2 with cal_busy on the north edge): lane whole sign-off 28 groups pass and record fails against lane_s6 (setup 0.228 against 0.516 ns); runs/signoff.csv recorded from it; the whole sign-off again (lane_s10b) passes,0.228,0,0.095,0,0,271463,
 top_s11,2026-12-28,4a731f9,make signoff from a clean checkout (same run as lane_s10): global route -0.320 ns after repair on the repair's estimates; detailed routing held 225 violations after 14 iterations in one pin-dense spot south of the coefficient table (823 cells in 14 bins over the spread's limit after the route stage's repairs); stopped as not converging; no sign-off,-0.320,,0.029,0,225,,
-top_t12,2026-12-28,abb2646 (lane and tree of top_s11),route stage with the spread again after the repairs: 823 cells in 14 dense bins down to 233 in 4; fresh global route -0.504 ns at slow (session of our own); detailed routing started (23279 violations after the first iteration),-0.504,,0.046,0,,,
+top_t12,2026-12-28,abb2646 (lane and tree of top_s11),route stage with the spread again after the repairs: 823 cells in 14 dense bins down to 233 in 4; fresh global route -0.504 ns at slow (session of our own); detailed routing stopped in its second iteration (23279 violations after the first) to leave the machine to CI,-0.504,,0.046,0,,,
+fn_top_r24,2026-12-28,08eca0e with the mutants:all tool row,signoff run --only lock design bench coverage mutants of the top: pass; mutant 12 (lane_input load never reset) set aside again (26 of 30); CI of 08eca0e had counted it a survivor twice (25 of 30),,,,,,,

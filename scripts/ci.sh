@@ -20,6 +20,7 @@ step function-top signoff run signoff/accordion_cal.toml -D lane_views=build/vie
 # FOUR-STATE SIMULATIONS
 step check-reset-x scripts/fourstate/check.sh reset
 step check-powercycle-x scripts/fourstate/check.sh powercycle
+step check-mutant-load scripts/fourstate/mutant_load.sh
 
 # REGISTER PORT CROSSING WITH WIRE DELAYS
 step check-crossing scripts/crossing/check.sh

@@ -28,5 +28,6 @@ step idle-power make idle-power
 step check-reset-x make check-reset-x
 step check-powercycle-x make check-powercycle-x
 step check-crossing make check-crossing
+step check-mutant-load make check-mutant-load
 
 finish

@@ -63,10 +63,10 @@ runs/signoff.csv, which the record group compares with, is recorded from top_s7 
 | isolation and power domains | every VDD_EQ net into VDD through a clamp | passes through make signoff on top_s9 (24247d2); on the released top_s7 **fail**: check-domains, 1 load (core_equalized[32] reaches u_eq_clamp/wire7941 on VDD, which the ECO adopted with its chain and released again; fixed after the run in 00c8782, pass in the ECO stage on top_s6's route, top_e2); check-upf pass | top_s7 |
 | floorplan: utilization, channels, pin sides, macro orientation | as planned | pass | top_s7 (`make check-floorplan`) |
 
-Pending rows (signoff/pending, all citing top_s7, the last top sign-off, of the RTL before f8db2f2): accordion_cal:slack, accordion_cal:antenna, accordion_cal:electrical, timing-flat, check-domains.
+Pending rows (signoff/pending): accordion_cal:slack, accordion_cal:antenna, accordion_cal:electrical, timing-flat and check-domains, citing top_s7, the last top sign-off, of the RTL before f8db2f2; and accordion_cal:mutants:all, a 'tool:' row: the command sets one mutant of the top's draw aside only when its proof ends within its CPU limit, which it did in one CI run and not in two others on the same RTL, and `make check-mutant-load` stands in for it (below).
 
 Open items, in order of work:
-- the top of the current RTL: `make signoff` of 4a731f9 (top_s11) was stopped in the top's detailed routing, which held 225 violations after 14 iterations in one pin-dense spot south of the coefficient table's east end, where the route stage's repairs had put 823 cells back into 14 bins of 25 um over the spread's pin limit; abb2646 spreads those bins again after the repairs (top_t12: 233 cells in 4 bins left), and its detailed route had not ended at landing; the top's sign-off, the own checks and the layout picture of the current RTL wait for a route of it;
+- the top of the current RTL: `make signoff` of 4a731f9 (top_s11) was stopped in the top's detailed routing, which held 225 violations after 14 iterations in one pin-dense spot south of the coefficient table's east end, where the route stage's repairs had put 823 cells back into 14 bins of 25 um over the spread's pin limit; abb2646 spreads those bins again after the repairs (top_t12: 233 cells in 4 bins left), whose detailed route was stopped in its second iteration, so whether it converges is not known; the top's sign-off, the own checks and the layout picture of the current RTL wait for a route of it;
 - setup at slow on the equalized output into dec_data and inside u_eq_core (top_s7 -0.162 ns, released): the band north of the VDD_EQ region between the two SRAMs stands about 90% full after placement, and the ECO takes 17 to 26 of its buffers and diodes out again for want of a site, so that its result on one route moves by tenths of a nanosecond and can be worse than its input (top_s10_e5: -0.462 ns before, -0.542 ns after). The fitted capacitance and the held output stage (top_t9) are the next make signoff's to judge;
 - antennas: 17 nets on top_s7, 5 on top_s9 and 3 on top_s10_e5, at output-stage and output-buffer pins in the same band, whose diodes find no site;
 - electrical: top_s7's slew pin (a lane diode on bus_wdata[20], 2.558 ns against 2.507 ns) is buffered by the ECO's slew check on top_e3 and top_s10_e5, where electrical passes; top_s9 had one load pin over (309.7 fF against 300 fF); the row stays until a make signoff passes it;
@@ -78,7 +78,7 @@ Open items, in order of work:
 
 Closed since top_s7: the route stages estimate wires with capacitance fitted to sign-off's extraction (top_s10: global route -0.415 ns, detailed route -0.462 ns); place_in_fence places its argument (top_s9: check-domains passes); the ECO buffers drivers over the slew limit and routes nets left without a wire again. Closed before, since top_s6: the ECO extracts routed nets as sign-off does; the port balance's gate loop inserts every buffer it counts; flat timing takes the port budgets' mean arrival over the top's own registers; a hold cell without a site restarts at its driver's pin.
 
-Mutant survivors (fn_top_r23, fn_lane_r23): the SRAM read enable during writes, flops whose reset value equals their start, and the scan_mode term of the isolation enable, which no RTL simulation can see; the lane's profile load (lane_input, ctl_load), whose port traces over the bench runs matched the unmutated design cycle for cycle in a comparison that is not kept in the repository (top_s6); the lane correlator's scan compare stuck at 1, which the sign-off command proved equivalent in one run and counted as a survivor when its proof ran out of time (top_s6, fn_top_r22c); in the lane's own draw, two clock gate enables held open (u_table.load_step[2] in bus_enable, data_enable at the gate), which change power only and which no bench can see, and bit 5 of the correlator's peak magnitude inverted in its compare, which the bench's windows, whose peak stands far above the runner-up, do not reach (a weakness of the bench, not answered yet). The equalizer's busy term (eq_core, update_timer), a survivor up to top_s7, is caught since the frame_end run.
+Mutant survivors (fn_top_r23, fn_lane_r23): the SRAM read enable during writes, flops whose reset value equals their start, and the scan_mode term of the isolation enable, which no RTL simulation can see; the lane's profile load (lane_input, ctl_load), whose port traces over the bench runs matched the unmutated design cycle for cycle in a comparison that is not kept in the repository (top_s6); the lane correlator's scan compare stuck at 1, which the sign-off command proved equivalent in one run and counted as a survivor when its proof ran out of time (top_s6, fn_top_r22c); in the lane's own draw, two clock gate enables held open (u_table.load_step[2] in bus_enable, data_enable at the gate), which change power only and which no bench can see, and bit 5 of the correlator's peak magnitude inverted in its compare, which the bench's windows, whose peak stands far above the runner-up, do not reach (a weakness of the bench, not answered yet). The equalizer's busy term (eq_core, update_timer), a survivor up to top_s7, is caught since the frame_end run. The top's draw holds one mutant that the command sets aside rather than catches, the lost reset of u_lane1.u_input.load, whose only effect is on a RAM's pins while idle; on a machine busy with two flow runs that analysis did not finish in CI of 08eca0e, the mutant counted as a survivor and the top's mutant bar failed at 25 of 30, so the bar passes only when the set-aside analysis has the time it needs. The 'tool:' row accordion_cal:mutants:all covers that case, and the project's own check stands in: `make check-mutant-load` (scripts/fourstate/mutant_load.sh) runs the four-state reset simulation on the RTL with that reset removed and requires it to fail on the unknown load registers through the reset, which it does.
 
 ## Documents
 
@@ -117,6 +117,6 @@ CI installs pytest and NumPy from PyPI.
 make ci
 ```
 
-It runs the model self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the four-state reset and power-cycle simulations, the register port crossing check with its two fault inputs, the lane flow through global placement, `signoff run --early` on both levels and the floorplan check with its negative case, and ends with a line `ci: N passed, N failed`.
+It runs the model self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the four-state reset and power-cycle simulations, the stand-in for one mutant's verdict (`make check-mutant-load`), the register port crossing check with its two fault inputs, the lane flow through global placement, `signoff run --early` on both levels and the floorplan check with its negative case, and ends with a line `ci: N passed, N failed`.
 Other targets: `make synth-lane place-lane cts-lane route-lane final-lane views-lane abstract-lane synth-top place-top cts-top route-top final-top`, `make model` (vectors), `make convergence`, `make early`, `make check-floorplan`, and the project's own checks outside CI: `make check-scan-lane check-scan-top check-domains check-upf timing-flat clock-lane clock-top ir-maps idle-power` (`make check-crossing` runs in CI too).
 `make signoff` rebuilds both levels to GDS and runs `signoff run` on each level and the checks above (scripts/signoff.sh); from a clean checkout it took about two hours at eight threads (runs lane_s4 and top_s5), 3 h 7 min beside other runs (lane_s5 and top_s6), and 3 h 21 min beside other runs (lane_s6 and top_s7).
