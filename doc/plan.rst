@@ -598,6 +598,9 @@ The samples on dec_data and dec_valid are the same in every cycle, and the top's
 On the route with that gate (run top_t1a_eco) the select eq_selected, which feeds the same 64 multiplexers from the register port's end of the strip, became the worst path (-0.461 ns).
 Four copies of the select beside the output register were tried (run top_t2) and set aside: make signoff's route with them read -0.941 ns at slow, where the same flow without them (run top_s6) read -0.108 ns.
 
+The fourth change (f8db2f2) mends four defects that simulation found against the interface document: a frame start one cycle early, frame starts that cancelled a pending window update, requests passed into a clk_adc side in reset, and resets that cleared held crossing data.
+It adds the lane port cal_busy, the equalizer's window-closing term of its busy flag and the frame hold on both (Frames, grid and idle), the port's reset of its ready copy by rst_adc_n, and takes the reset off the held crossing registers; the bench run frame_end and the crossing bench (tests/crossing) cover them.
+
 Power
 -----
 
