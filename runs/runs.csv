@@ -168,3 +168,6 @@ lane_s10,2026-12-28,4a731f9,make signoff from a clean checkout (the RTL of f8db2
 top_s11,2026-12-28,4a731f9,make signoff from a clean checkout (same run as lane_s10): global route -0.320 ns after repair on the repair's estimates; detailed routing held 225 violations after 14 iterations in one pin-dense spot south of the coefficient table (823 cells in 14 bins over the spread's limit after the route stage's repairs); stopped as not converging; no sign-off,-0.320,,0.029,0,225,,
 top_t12,2026-12-28,abb2646 (lane and tree of top_s11),route stage with the spread again after the repairs: 823 cells in 14 dense bins down to 233 in 4; fresh global route -0.504 ns at slow (session of our own); detailed routing stopped in its second iteration (23279 violations after the first) to leave the machine to CI,-0.504,,0.046,0,,,
 fn_top_r24,2026-12-28,08eca0e with the mutants:all tool row,signoff run --only lock design bench coverage mutants of the top: pass; mutant 12 (lane_input load never reset) set aside again (26 of 30); CI of 08eca0e had counted it a survivor twice (25 of 30),,,,,,,
+sig_mut_r25,2026-12-28,d0ff980,signoff run --only mutants of the top with signoff 1.6d (the 'tool:' row tried again) beside a detailed route: mutant 12 (lane_input load never reset) counted a survivor when its proof reached the CPU limit; 25 of 30 (fail),,,,,,,
+fn_lane_r25,2026-12-28,d0ff980 with the window of shots in the bench,signoff run --only lock design bench coverage mutants of the lane: pass; coverage 99.51% / 98.04%; mutants 90.0% / 85.0% (bit 5 of the correlator's peak magnitude now caught by the windows run),,,,,,,
+fn_top_r25,2026-12-28,d0ff980 with the window of shots in the bench,signoff run --only lock design bench coverage mutants of the top: pass; 11 bench runs; coverage 99.35% / 98.16%; mutants 86.7% / 85.0% (mutant 12 set aside),,,,,,,

@@ -939,6 +939,61 @@ module accordion_cal_tb;
              adc_edges, frames, latency, steps_run, transfers_abandoned, reads_zeroed);
   endtask
 
+  // SHOT INPUTS
+  // A pair of shots adds 2y to one correlator and nothing to the others: the
+  // first sample y meets no returned sign within reach, the second, -y, meets a
+  // single sign lag_base + j cycles before it. All other samples are zero.
+
+  localparam int LANE_LAGS   = 8;         // cal_lane's LAGS
+  localparam int SHOT_CYCLES = 32;
+  localparam int SHOT_AT     = 16;         // sample position within a shot
+
+  // Lanes 0 and 2 bring a later lag within 32 under a running peak with bit 5
+  // set, lane 1 within 32 over one with bit 5 clear, and each gap sits at its
+  // lane's margin or one above it, so an error of 32 in the compare or in the
+  // gap changes a status word.
+  localparam int SHOT_CORRELATION [4][LANE_LAGS] = '{
+    '{   0,  96,   0,  40,   0, -96,    0,   0},
+    '{  30,  64,   0,   0,  80,  50,    0,   0},
+    '{   0,   0, 672, 600,   0,   0, -650,   0},
+    '{-256,   0,   0, 300,   0,   0,    0, 100}
+  };
+  localparam int SHOT_BASE   [4] = '{0, 0, 0, 3};
+  localparam int SHOT_MARGIN [4] = '{0, 16, 21, 43};
+
+  bit shot_inputs = 0;
+  int shot_start = 0;
+
+  // Slot s of the run holds shot s % 2 of the pair for lag s / 2.
+  function automatic logic [11:0] shot_sample(int lane, int offset);
+    int half;
+    if (offset < 0 || offset >= 2 * LANE_LAGS * SHOT_CYCLES || offset % SHOT_CYCLES != SHOT_AT) return '0;
+    half = SHOT_CORRELATION[lane][offset / (2 * SHOT_CYCLES)] / 2;
+    return 12'((offset / SHOT_CYCLES) % 2 == 1 ? -half : half);
+  endfunction
+
+  function automatic logic shot_sign(int lane, int offset);
+    int lag = offset / (2 * SHOT_CYCLES);
+    if (offset < 0 || lag >= LANE_LAGS) return 1'b0;
+    return (offset / SHOT_CYCLES) % 2 == 1 && offset % SHOT_CYCLES == SHOT_AT - SHOT_BASE[lane] - lag;
+  endfunction
+
+  // j* is the lowest lag of the largest magnitude, Q the largest magnitude at any other lag.
+  task automatic shot_peak(input int lane, output int peak_lag, output int peak, output int runner_up);
+    int magnitude [LANE_LAGS];
+    for (int j = 0; j < LANE_LAGS; j++)
+      magnitude[j] = SHOT_CORRELATION[lane][j] < 0 ? -SHOT_CORRELATION[lane][j] : SHOT_CORRELATION[lane][j];
+
+    peak_lag = 0;
+    for (int j = 1; j < LANE_LAGS; j++)
+      if (magnitude[j] > magnitude[peak_lag]) peak_lag = j;
+    peak = magnitude[peak_lag];
+
+    runner_up = 0;
+    for (int j = 0; j < LANE_LAGS; j++)
+      if (j != peak_lag && magnitude[j] > runner_up) runner_up = magnitude[j];
+  endtask
+
   // ANALOG SIDE
   // Sub-ADC k chops its input with chop_sign from SIGN_DELAY + true_lag[k]
   // cycles back and returns the sign from SIGN_DELAY cycles back.
@@ -974,6 +1029,11 @@ module accordion_cal_tb;
         adc_sample = {4{12'(STEADY_LSB)}};
         adc_sign = '0;
       end
+      if (shot_inputs)
+        for (int k = 0; k < 4; k++) begin
+          adc_sample[12 * k +: 12] = shot_sample(k, cycle - shot_start);
+          adc_sign[k] = shot_sign(k, cycle - shot_start);
+        end
     end
 
   // WINDOW UPDATES
@@ -989,6 +1049,7 @@ module accordion_cal_tb;
   localparam int ENTRY_B = 6;
   localparam int LOADED_LAG = 7;
   localparam int ENTRY_SNAP = 9;
+  localparam int ENTRY_SHOTS = 12;
   localparam logic [63:0] SNAP_VALUE = 64'h0012_3456_0000_0000;
   localparam int WINDOW_TO_OUTPUT = 16384 + 32 + 11;   // restart edge to the first output with the new offset
 
@@ -1041,11 +1102,15 @@ module accordion_cal_tb;
     string       what;
     transfer_t   result;
     int          restart_delay;
+    int          peak_lag;
+    int          peak;
+    int          runner_up;
+    int          lag;
 
     logic [31:0] low;
     logic [31:0] high;
 
-    watchdog_cycles = 100_000;
+    watchdog_cycles = 120_000;
     analog_inputs = 1;
     for (int lane = 0; lane < 4; lane++) begin
       write_table(lane, ENTRY_A, lane_entry(lane));
@@ -1178,6 +1243,34 @@ module accordion_cal_tb;
     steady_inputs = 0;
     adc_cycles(300);
     $display("windows: the commit restarted lane 0's window %0d cycles after its request edge", restart_delay);
+
+    // Frame E: one window of shots on a new entry, with only the lag search
+    // enabled. The entry's lag stays unless the gap exceeds the lane's margin.
+    for (int lane = 0; lane < 4; lane++) begin
+      write_table(lane, ENTRY_SHOTS, lane_entry(lane));
+      write_reg(lane_reg(lane, LANE_CONFIG), 32'h4000 | (SHOT_BASE[lane] << 8));
+      write_reg(lane_reg(lane, LAG_MARGIN), SHOT_MARGIN[lane]);
+    end
+    wait_grid_window();
+    write_reg(PROFILE, ENTRY_SHOTS);
+    write_reg(FRAME_LEN, 16384);
+    start_frame(grid_edge);
+    shot_start = grid_edge + 1024;
+    shot_inputs = 1;
+    wait_cycle(grid_edge + 16384 - 150);
+    write_reg(CTRL, 32'h6);
+    wait_cycle(grid_edge + 16 + 16384 + 200);
+    shot_inputs = 0;
+
+    what = "a window of shots";
+    for (int lane = 0; lane < 4; lane++) begin
+      shot_peak(lane, peak_lag, peak, runner_up);
+      lag = peak - runner_up > SHOT_MARGIN[lane] ? SHOT_BASE[lane] + peak_lag : LOADED_LAG;
+      expect_reg(lane_reg(lane, 5), peak_lag, '1, {what, ", PEAK_LAG"});
+      expect_reg(lane_reg(lane, 6), peak, '1, {what, ", PEAK_MAG"});
+      expect_reg(lane_reg(lane, 7), runner_up, '1, {what, ", PEAK_NEXT"});
+      expect_reg(lane_reg(lane, LANE_STATUS), 32'h0001_0000 | lag, 32'hFFFF_001F, {what, ", window count and lag"});
+    end
     $display("windows: %0d clk_adc cycles, %0d frames", adc_edges, frames);
   endtask
 
