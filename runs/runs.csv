@@ -171,3 +171,5 @@ fn_top_r24,2026-12-28,08eca0e with the mutants:all tool row,signoff run --only l
 sig_mut_r25,2026-12-28,d0ff980,signoff run --only mutants of the top with signoff 1.6d (the 'tool:' row tried again) beside a detailed route: mutant 12 (lane_input load never reset) counted a survivor when its proof reached the CPU limit; 25 of 30 (fail),,,,,,,
 fn_lane_r25,2026-12-28,d0ff980 with the window of shots in the bench,signoff run --only lock design bench coverage mutants of the lane: pass; coverage 99.51% / 98.04%; mutants 90.0% / 85.0% (bit 5 of the correlator's peak magnitude now caught by the windows run),,,,,,,
 fn_top_r25,2026-12-28,d0ff980 with the window of shots in the bench,signoff run --only lock design bench coverage mutants of the top: pass; 11 bench runs; coverage 99.35% / 98.16%; mutants 86.7% / 85.0% (mutant 12 set aside),,,,,,,
+top_t12_dr,2026-12-28,abb2646 (global route of top_t12),make droute-top NUM_CORES=8 on top_t12's global route: 0 violations after 20 iterations (1 h 43 min); before the ECO on sign-off's parasitics -5.789 ns at slow with 137 slew and 38 load misses; hold -0.248 ns slow / -0.101 ns fast,-5.789,-148.042,-0.248,0,0,,
+lane_s12,2026-12-28,f5e453f (lane of lane_s10),signoff run of the lane in the clone of top_t12 fast-forwarded to f5e453f: SIGNOFF PASS (29 passed; lock not applicable outside the project's own folder); setup +0.228 ns; hold +0.095 ns; 21.27 mW,0.228,0,0.095,0,0,271463,

@@ -719,7 +719,10 @@ if {$::eco_scope ni {clock electrical all}} {
 }
 set ::eco_repair [expr {$::eco_scope ne "clock"}]
 utl::info FLW 967 "ECO scope: $::eco_scope"
-if {$::eco_scope eq "all"} {
+# ECO_FANOUT_TREES=0 keeps the chains: on top_t12's route the trees' leaf buffers went into the pin-dense
+# spot south of the coefficient table, where the ECO's detailed route then stalled.
+set fanout_trees [expr {![info exists ::env(ECO_FANOUT_TREES)] || $::env(ECO_FANOUT_TREES)}]
+if {$::eco_scope eq "all" && $fanout_trees} {
     source flow/accordion_cal/fanout_trees.tcl
     rebuild_chained_fanout 32 160 4 0.2
 }
