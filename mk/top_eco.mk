@@ -9,6 +9,7 @@
 # top_r17h: 26 nets to 2, then 0). A diode of the second round that finds no site is removed (the
 # second round's legalization stopped the whole ECO of run top_r18e, DPL-0036). ECO_DRT_END_ITER caps
 # the detailed route's iterations (8 unless given).
+# ECO_FANOUT_TREES=0 leaves the buffer chains of control nets as they are (see eco.tcl).
 ECO_VARIANT ?=
 ECO_SPEF_DIR ?=
 ECO_RESULTS = build/results/ihp-sg13g2/accordion_cal/$(ECO_VARIANT)

@@ -261,13 +261,19 @@ proc buffer_overloaded_drivers {report} {
         while {[$block findInst eco_load_$added] ne "NULL"} {
             incr added
         }
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+        # insert_buffer puts the buffer into the driver's module and may append a number to its name, so the
+        # buffer is taken from its return value: a lookup by name found nothing on top_t12_e2 and the group
+        # call on that crashed the session.
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
             -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-            -buffer_name eco_load_$added -net_name eco_load_${added}_net
-        if {[$driver getGroup] ne "NULL"} {
-            [$driver getGroup] addInst [$block findInst eco_load_$added]
+            -buffer_name eco_load_$added -net_name eco_load_${added}_net]]
+        if {$buffer eq "NULL"} {
+            utl::error FLW 821 "$name: insert_buffer gave no instance"
         }
-        utl::info FLW 805 "$name: over its load or slew limit after routing, buffer eco_load_$added ahead of [llength $loads] loads"
+        if {[$driver getGroup] ne "NULL"} {
+            [$driver getGroup] addInst $buffer
+        }
+        utl::info FLW 805 "$name: over its load or slew limit after routing, buffer [$buffer getName] ahead of [llength $loads] loads"
         incr added
     }
     return [llength $drivers]
