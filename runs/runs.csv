@@ -173,6 +173,7 @@ fn_lane_r25,2026-12-28,d0ff980 with the window of shots in the bench,signoff run
 fn_top_r25,2026-12-28,d0ff980 with the window of shots in the bench,signoff run --only lock design bench coverage mutants of the top: pass; 11 bench runs; coverage 99.35% / 98.16%; mutants 86.7% / 85.0% (mutant 12 set aside),,,,,,,
 top_t12_dr,2026-12-28,abb2646 (global route of top_t12),make droute-top NUM_CORES=8 on top_t12's global route: 0 violations after 20 iterations (1 h 43 min); before the ECO on sign-off's parasitics -5.789 ns at slow with 137 slew and 38 load misses; hold -0.248 ns slow / -0.101 ns fast,-5.789,-148.042,-0.248,0,0,,
 lane_s12,2026-12-28,f5e453f (lane of lane_s10),signoff run of the lane in the clone of top_t12 fast-forwarded to f5e453f: SIGNOFF PASS (29 passed; lock not applicable outside the project's own folder); setup +0.228 ns; hold +0.095 ns; 21.27 mW,0.228,0,0.095,0,0,271463,
-top_t12_e1,2026-12-28,abb2646 (route of top_t12_dr),ECO scope all with two diode rounds: repair +0.002 ns estimated; detailed route of 433 changed nets at 3 violations after 27 iterations when the session ended; not finished,,,,,3,,
+top_t12_e1,2026-12-28,abb2646 (route of top_t12_dr),ECO scope all with two diode rounds: repair +0.002 ns estimated; detailed route of 433 changed nets 0 violations after 36 iterations; then crashed as e2 in the second round's load buffering (the session held the old procedure); nothing saved,,,,,0,,
 top_t12_e2,2026-12-28,a193b88's ECO_FANOUT_TREES=0 (route of top_t12_dr),ECO as e1 keeping the chains: detailed route 0 violations after 18 iterations; crashed in the second round's load buffering (lookup of a renamed buffer); nothing saved,,,,,0,,
-top_t12_e3,2026-12-28,e2 with the buffer lookup fixed (route of top_t12_dr),ECO as e2: started; not finished when the session's runs ended,,,,,,,
+top_t12_e3,2026-12-28,e2 with the buffer lookup fixed (route of top_t12_dr),ECO as e2: its detailed route did not repeat e2's (9,485 violations after the first iteration against 9,793) and stood at 1 after 16 iterations when the session's runs ended; not finished,,,,,1,,
+ci_8a1a011,2026-12-28,8a1a011,.ci/run in a fresh clone with an empty HOME beside two ECO runs: 12 of 12 pass (16 min); the top's mutants read 83.3% (mutant 12 not set aside) and stand open under the tool row,,,,,,,
