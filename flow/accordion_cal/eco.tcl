@@ -893,6 +893,9 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
     lap "detailed route, pass $pass"
 }
+# A copy of the first route's result, for a look at it when a later step of the ECO stops (the ECO's own
+# output is written only after fill).
+write_db $::env(ECO_OUT)/6_0_eco_route1.odb
 
 # FURTHER ANTENNA ROUNDS
 # The nets that the ECO routes again can break an antenna rule where they did not before: on top_r17g
