@@ -52,11 +52,11 @@ set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_adc]
 set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_cfg]
 
 # ASYNCHRONOUS RESETS
-# Both resets are asserted asynchronously and released through their own synchronizer. rst_adc_n also
-# clears the register port's synchronizer of the bridge's ready in clk_cfg, whose input stays low for two
-# clk_adc cycles after the pin rises. The bound keeps the pin-to-synchronizer paths within one clk_adc
-# period; in shift, where the scan bypass takes each pin to every register of its domain, within one shift
-# period.
+# Both resets are asserted asynchronously and released through their own synchronizer, and each clears
+# registers of its own domain only: the register port learns of a clk_adc reset only through its
+# synchronizers of the bridge's ready and acknowledge. The bound keeps the pin-to-synchronizer paths within
+# one clk_adc period; in shift, where the scan bypass takes each pin to every register of its domain,
+# within one shift period.
 set_max_delay $adc_period -ignore_clock_latency -from [get_ports {rst_adc_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_adc_n rst_cfg_n}]
 

@@ -491,7 +491,7 @@ Outcomes where requests meet
    * - rst_cfg_n during a transfer
      - the transfer is abandoned and never acknowledged; the clk_adc side completes or drops it, so a cut write may or may not have happened, but never in part; no new request is accepted until both handshake signals are idle, and an initiator that keeps cfg_req high through the reset starts a new transfer with it once the reset has ended
    * - rst_adc_n during a transfer
-     - only a transfer that the port had already passed to clk_adc when the reset fell is cut: it is acknowledged with cfg_rdata zero, or with the whole word read if the clk_adc side had finished the read; a cut write may or may not have happened, and the reset and the table sweep restore every register and table to its default in either case
+     - the port keeps the request up and the clk_adc side carries the transfer out once its reset has ended, so cfg_ack comes once, with the whole word read; a transfer that the clk_adc side had already carried out before the reset is carried out again after it, unless the port had taken its acknowledge first (a read then returns the word read before the reset, and a write done twice is undone by the reset and the table sweep in between)
    * - frame_en cleared and set again between two grid edges
      - only the value at the grid edge counts
 

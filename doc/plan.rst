@@ -485,7 +485,7 @@ Clocks and resets
 The top has three timing modes: func (equalizer on), bypass (equalizer off and isolated) and shift (scan shift, both rails up).
 The lane has func and shift.
 Each reset is synchronized once at the top with asynchronous assertion and synchronous release, and the lane's rst_adc_n is timed as a synchronous input.
-The register port crosses into clk_adc through a four-phase handshake with held data, and each side aborts its transfer when it sees the other side in reset. The held registers (the port's write, address and data, the bridge's read data) have no reset, so a reset on one side never changes what the other side may still take, and the port's copy of the bridge's ready is cleared by the rst_adc_n pin itself, so the port passes no request into a bridge in reset.
+The register port crosses into clk_adc through a four-phase handshake with held data. The bridge drops a transfer whose request falls before its access ends (a clk_cfg reset), and the port keeps its request up through a clk_adc reset, after which the bridge carries it out. The held registers (the port's write, address and data, the bridge's read data) have no reset, so a reset on one side never changes what the other side may still take. Each reset clears registers of its own domain only: the port learns of a clk_adc reset only through its synchronizers of the bridge's ready and acknowledge.
 At the top, clk_adc's branches are balanced behind their clock gates after the tree is built, and again where the port registers are measured: each clock gate whose port registers arrive more than 0.125 ns before the mean of all clk_adc port registers gets tree buffers ahead of its clock pin, on the global routes and, with extracted parasitics, in the ECO stage. A clock buffer that drives more than eight loads gets a twin for half of them.
 
 Scan uses mux-D flops and clock gates with a test enable.
@@ -599,7 +599,11 @@ On the route with that gate (run top_t1a_eco) the select eq_selected, which feed
 Four copies of the select beside the output register were tried (run top_t2) and set aside: make signoff's route with them read -0.941 ns at slow, where the same flow without them (run top_s6) read -0.108 ns.
 
 The fourth change (f8db2f2) mends four defects that simulation found against the interface document: a frame start one cycle early, frame starts that cancelled a pending window update, requests passed into a clk_adc side in reset, and resets that cleared held crossing data.
-It adds the lane port cal_busy, the equalizer's window-closing term of its busy flag and the frame hold on both (Frames, grid and idle), the port's reset of its ready copy by rst_adc_n, and takes the reset off the held crossing registers; the bench run frame_end and the crossing bench (tests/crossing) cover them.
+It adds the lane port cal_busy, the equalizer's window-closing term of its busy flag and the frame hold on both (Frames, grid and idle), and takes the reset off the held crossing registers; the bench run frame_end and the crossing bench (tests/crossing) cover them.
+
+The fifth change comes from a simulation of the port in which each register takes the port's copy of the bridge's ready through a delay of its own: the fourth change had that copy cleared by the rst_adc_n pin, so registers of clk_cfg took the pin's fall with no synchronizer, and a read cut near the port's capture returned part of its word or a write in flight was acknowledged twice.
+The copy is now cleared by the clk_cfg reset alone, and the port keeps a request up through a clk_adc reset, so the bridge carries it out once that reset has ended (interface, Outcomes where requests meet).
+The crossing bench's netlist run (scripts/crossing/check.sh) steps the fall of rst_adc_n in 10 ps across each clk_cfg edge of a transfer.
 
 Power
 -----

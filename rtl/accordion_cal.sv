@@ -51,7 +51,6 @@ module accordion_cal (
   cfg_port u_cfg_port (
     .clk        (clk_cfg),
     .rst_n      (cfg_rst_n),
-    .adc_rst_n  (rst_adc_n),
     .cfg_req    (cfg_req),
     .cfg_write  (cfg_write),
     .cfg_addr   (cfg_addr),

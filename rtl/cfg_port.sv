@@ -2,7 +2,6 @@
 module cfg_port (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        adc_rst_n,        // the clk_adc reset pin
   input  logic        cfg_req,
   input  logic        cfg_write,
   input  logic [31:0] cfg_addr,
@@ -19,19 +18,15 @@ module cfg_port (
 );
 
   // SYNCHRONIZERS
-  // The copy of ready is also cleared by the clk_adc reset pin itself, so the
-  // port sees that reset at once and takes no request into a bridge in reset.
-  // adc_ready stays low for two clk_adc cycles after the pin rises, so the
-  // synchronizer's own input is low when the pin releases it.
+  // The clk_adc reset reaches clk_cfg only through these two synchronizers:
+  // it clears the bridge's ready and acknowledge, and both are cleared here by
+  // the clk_cfg reset alone.
   logic ack_sync;
   logic ready_sync;
-  logic ready_rst_n;
-
-  assign ready_rst_n = rst_n & adc_rst_n;
 
   sync_2ff #(.WIDTH(1)) u_ready_sync (
     .clk  (clk),
-    .rst_n(ready_rst_n),
+    .rst_n(rst_n),
     .d    (adc_ready),
     .q    (ready_sync)
   );
@@ -45,8 +40,11 @@ module cfg_port (
 
   // HANDSHAKE
   // A new request waits for both handshake signals to be low and for the
-  // clk_adc side to be out of reset. The cycle after cfg_ack is skipped
-  // because the initiator still holds the old request in it.
+  // clk_adc side to read as out of reset. The cycle after cfg_ack is skipped
+  // because the initiator still holds the old request in it. A request stays up
+  // until its acknowledge: a clk_adc reset clears the bridge, which takes the
+  // request again once its reset has ended, so a transfer that meets that reset
+  // is acknowledged once, after the bridge has carried it out whole.
   logic take;
 
   assign take = ~cross_req & cfg_req & ~cfg_ack & ~ack_sync & ready_sync;
@@ -73,10 +71,6 @@ module cfg_port (
         if (take) begin
           cross_req <= 1'b1;
         end
-      end else if (!ready_sync) begin
-        cross_req <= 1'b0;
-        cfg_ack <= 1'b1;
-        cfg_rdata <= '0;
       end else if (ack_sync) begin
         cross_req <= 1'b0;
         cfg_ack <= 1'b1;

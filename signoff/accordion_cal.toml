@@ -79,7 +79,7 @@ reason = "the flow swaps in mux-D scan flops before placement and stitches chain
 scheme = "reset"
 from = ["rst_adc_n", "rst_cfg_n"]
 modes = ["func", "bypass"]
-reason = "outside pins, each released through the two-flop synchronizer of its own domain; rst_adc_n also clears the register port's ready synchronizer in clk_cfg, whose input stays low until two clk_adc cycles after the pin rises"
+reason = "outside pins, each asserted asynchronously on registers of its own domain only and released through the two-flop synchronizer of that domain"
 
 [[crossing]]
 scheme = "other"
@@ -100,7 +100,7 @@ reason = "held stable while the request is up and taken only once the synchroniz
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_bridge/adc_ready*", "u_cfg_bridge/cross_ack*"]
-reason = "the bridge's ready and acknowledge, taken into clk_cfg by the port's synchronizer"
+reason = "the bridge's ready and acknowledge, which the clk_adc reset clears at any time, taken into clk_cfg only by the port's synchronizers, which the clk_cfg reset alone clears"
 
 [[crossing]]
 scheme = "qualified"

@@ -806,11 +806,14 @@ module accordion_cal_tb;
       reset_after(DRIVE_DELAY + step * adc_period + 0.001, kind, ADC_MIN_CYCLES, CFG_MIN_CYCLES);
     join
 
-    // A request that the port had not yet passed to clk_adc when rst_adc_n fell
-    // (it waits for the previous handshake to go idle) is held and completed
-    // after the reset; one already passed is cut and acknowledged during it.
+    // A request that is up when rst_adc_n falls is held and carried out after the
+    // reset, and acknowledged once; only a transfer whose acknowledge the port had
+    // already taken from clk_adc can be acknowledged before the reset has ended,
+    // and the reset then clears what it wrote. A read returns the word read,
+    // before the reset or, from a table, its default after the sweep.
     held = kind == ADC && result.acked && adc_release_at > reset_at && result.ack_at > adc_release_at;
-    cut_early = result.acked && !held && between(reset_at, result.edge_at, result.edge_at + 3 * adc_period);
+    cut_early = kind == ADC && result.acked && !held && result.ack_at > reset_at
+                && between(reset_at, result.edge_at, result.edge_at + 3 * adc_period);
     steps_run++;
     if (result.abandoned) transfers_abandoned++;
     if (result.acked && result.ack_at > reset_at && result.rdata === 0 && op % 2 == 0) reads_zeroed++;
@@ -822,11 +825,13 @@ module accordion_cal_tb;
       if (op % 2 == 0) begin
         if (result.ack_at < reset_at && result.rdata !== normal)
           fail($sformatf("%s: read before the reset returned 0x%h, expected 0x%h", what, result.rdata, normal));
-        if (cut_early && result.rdata !== 0)
-          fail($sformatf("%s: transfer cut before clk_adc could act returned 0x%h, expected zero", what, result.rdata));
-        if (result.ack_at > reset_at && result.rdata !== 0 && result.rdata !== normal)
-          fail($sformatf("%s: cut read returned 0x%h, expected zero or 0x%h", what, result.rdata, normal));
+        if (result.ack_at > reset_at && result.rdata !== normal && !(held && op == 2 && result.rdata === table_default(lane)[31:0]))
+          fail($sformatf("%s: read acknowledged after rst_adc_n fell returned 0x%h, expected 0x%h%s", what, result.rdata, normal,
+                         held && op == 2 ? $sformatf(" or the default 0x%h", table_default(lane)[31:0]) : ""));
       end
+      if (cut_early)
+        fail($sformatf("%s: acknowledged at %.1f ns inside the reset, although the reset fell before clk_adc could act on the request",
+                       what, result.ack_at));
     end else begin
       if (result.acked && result.ack_at > reset_at) fail({what, ": a transfer cut by rst_cfg_n was acknowledged"});
       if (result.acked && op % 2 == 0 && result.rdata !== normal)
@@ -935,7 +940,7 @@ module accordion_cal_tb;
     step_through_transfer(BOTH);
 
     frame_after_reset();
-    $display("resets: %0d clk_adc cycles, %0d frames, latency %0d, %0d reset steps, %0d transfers abandoned, %0d cut reads returned zero",
+    $display("resets: %0d clk_adc cycles, %0d frames, latency %0d, %0d reset steps, %0d transfers abandoned, %0d reads acknowledged after the reset fell returned zero",
              adc_edges, frames, latency, steps_run, transfers_abandoned, reads_zeroed);
   endtask
 

@@ -7,8 +7,8 @@
 // three cycles and returns READ_WORD for every read. The write, address, data
 // and read-data bits reach the other side after 0.3 + 0.1 x bit ns (or
 // 0.3 + 0.1 x (31 - bit) ns with +reversed), the write bit after 3.5 ns; every
-// delay lies inside the SDC's 7.14 ns bound on these paths. rst_adc_n reaches
-// the port 5 ns after it reaches the bridge.
+// delay lies inside the SDC's 7.14 ns bound on these paths. The bridge's ready
+// and acknowledge reach the port after 0.2 ns.
 //
 // Each trial first leaves other values in the crossing registers, then starts
 // the transfer under test and asserts one reset a stepped time after an event
@@ -17,7 +17,19 @@
 //      over the cycles up to the bridge's capture: the host sees the intended
 //      access whole or not at all;
 //   b) rst_adc_n after the bridge's acknowledge, stepped over the cycles up
-//      to the port's capture: cfg_rdata is zero or the word read, whole.
+//      to the port's capture: cfg_rdata is the word read, whole.
+// With +stepped the bench runs only c), made for a netlist of the port in
+// which every register takes its input through a delay of its own
+// (scripts/crossing/check.sh):
+//   c) rst_adc_n falls in steps of 10 ps across each of the first eight
+//      clk_cfg edges of a read and of a write, from 0.5 ns before to 0.3 ns
+//      after the edge at which the bridge's ready and acknowledge reach the
+//      port.
+// In every trial cfg_ack is high for one clk_cfg cycle at a time, at most once
+// per transfer, and exactly once when only rst_adc_n was asserted; a transfer
+// that meets rst_adc_n is carried out by the host once or twice (before and
+// after the reset), whole each time, the last time after the reset unless the
+// port took the acknowledge first, and a read returns READ_WORD.
 module crossing_tb;
 
   localparam real ADC_PERIOD = 7.14;
@@ -60,7 +72,6 @@ module crossing_tb;
   logic        cfg_ack;
   logic [31:0] cfg_rdata;
 
-  logic        port_rst_adc_n;
   logic        port_req, port_write, port_ack, port_ready;
   logic [31:0] port_addr, port_wdata, port_rdata;
   logic        bridge_req, bridge_write, bridge_ack, bridge_ready;
@@ -69,7 +80,6 @@ module crossing_tb;
   cfg_port u_cfg_port (
     .clk        (clk_cfg),
     .rst_n      (cfg_rst_n),
-    .adc_rst_n  (port_rst_adc_n),
     .cfg_req    (cfg_req),
     .cfg_write  (cfg_write),
     .cfg_addr   (cfg_addr),
@@ -94,13 +104,11 @@ module crossing_tb;
   end
 
   // Transport delays: every change of a bit arrives on its own wire delay.
-  // rst_adc_n reaches the port 5 ns after the bridge's reset synchronizer,
-  // inside the SDC's 7.14 ns bound on paths from the reset pins.
-  always @(rst_adc_n) port_rst_adc_n <= #5.0 rst_adc_n;
-  always @(port_req) bridge_req <= #0.2 port_req;
+  localparam real HANDSHAKE_DELAY = 0.2;
+  always @(port_req) bridge_req <= #(HANDSHAKE_DELAY) port_req;
   always @(port_write) bridge_write <= #3.5 port_write;
-  always @(bridge_ack) port_ack <= #0.2 bridge_ack;
-  always @(bridge_ready) port_ready <= #0.2 bridge_ready;
+  always @(bridge_ack) port_ack <= #(HANDSHAKE_DELAY) bridge_ack;
+  always @(bridge_ready) port_ready <= #(HANDSHAKE_DELAY) bridge_ready;
 
   for (genvar i = 0; i < 32; i++) begin : g_wire
     always @(port_addr[i]) bridge_addr[i] <= #(bit_delay[i]) port_addr[i];
@@ -138,8 +146,24 @@ module crossing_tb;
 
   task automatic error(input string message);
     failures++;
-    if (failures <= 20) $display("ERROR at %.3f ns: %s", $realtime, message);
+    if (failures <= 20 || $test$plusargs("all_errors")) $display("ERROR at %.3f ns: %s", $realtime, message);
   endtask
+
+  // ACKNOWLEDGE
+  // cfg_ack is sampled at each falling clk_cfg edge: it is never high in two
+  // cycles in a row, and acks counts its cycles.
+  int acks = 0;
+  bit ack_before = 1'b0;
+
+  always @(negedge clk_cfg) begin
+    if (cfg_ack === 1'b1) begin
+      acks++;
+      if (ack_before) error("cfg_ack high for two clk_cfg cycles in a row");
+    end else if (cfg_ack !== 1'b0) begin
+      error($sformatf("cfg_ack is %b", cfg_ack));
+    end
+    ack_before = cfg_ack === 1'b1;
+  end
 
   // HOST
   // Each access is logged in the cycle in which the bridge raises host_req, and
@@ -149,6 +173,8 @@ module crossing_tb;
   logic [31:0] expect_wdata;
   int          accesses = 0;
   int          count = 0;
+  realtime     last_access = 0;
+  realtime     adc_release = 0;
 
   always @(posedge clk_adc or negedge adc_rst_n)
     if (!adc_rst_n) begin
@@ -159,6 +185,7 @@ module crossing_tb;
       if (host_req && !host_ack) begin
         if (count == 0) begin
           accesses++;
+          last_access = $realtime;
           if ({host_write, host_addr, host_wdata} !== {expect_write, expect_addr, expect_write ? expect_wdata : host_wdata})
             error($sformatf("host access %s 0x%h data 0x%h, but the transfer was %s 0x%h data 0x%h",
                             host_write ? "write" : "read", host_addr, host_wdata,
@@ -217,6 +244,7 @@ module crossing_tb;
       rst_adc_n = 1'b0;
       #(24 * ADC_PERIOD);
       @(negedge clk_adc) rst_adc_n = 1'b1;
+      adc_release = $realtime;
     end else begin
       rst_cfg_n = 1'b0;
       #(8 * CFG_PERIOD);
@@ -240,11 +268,37 @@ module crossing_tb;
 
   int trials = 0;
 
+  // The outcome of one transfer that met a reset: adc says which reset, and
+  // acks_before and accesses_before are the counts before the transfer began.
+  task automatic judge(input bit adc, input bit write, input int acks_before, input int accesses_before,
+                       input string what);
+    int transfer_acks;
+    int transfer_accesses;
+    transfer_acks = acks - acks_before;
+    transfer_accesses = accesses - accesses_before;
+    if (transfer_acks > 1) error($sformatf("%s: cfg_ack high %0d times for one transfer", what, transfer_acks));
+    if (adc) begin
+      if (transfer_acks == 0) error($sformatf("%s: the transfer was never acknowledged", what));
+      if (transfer_accesses < 1 || transfer_accesses > 2)
+        error($sformatf("%s: %0d host accesses for one transfer", what, transfer_accesses));
+      else if (transfer_accesses == 2 && last_access < adc_release)
+        error($sformatf("%s: the second host access came before the reset ended", what));
+      if (acked && !write && rdata !== READ_WORD)
+        error($sformatf("%s: cfg_rdata 0x%h, expected 0x%h", what, rdata, READ_WORD));
+    end else begin
+      if (transfer_accesses > 1) error($sformatf("%s: %0d host accesses for one transfer", what, transfer_accesses));
+      if (acked && rdata !== 32'h0 && !(rdata === READ_WORD && !write))
+        error($sformatf("%s: cfg_rdata 0x%h", what, rdata));
+    end
+  endtask
+
   // a) A reset after the port raises cross_req, stepped in 0.25 ns up to 40 ns.
   task automatic reset_after_request(input bit adc, input real delay, input bit write);
     int accesses_before;
+    int acks_before;
     prime();
     accesses_before = accesses;
+    acks_before = acks;
     @(posedge clk_cfg);
     fork
       transfer(write, write ? WRITE_ADDR : READ_ADDR, write ? WRITE_DATA : 32'h0);
@@ -254,17 +308,20 @@ module crossing_tb;
         pulse_reset(adc);
       end
     join
-    trials++;
-    if (accesses - accesses_before > 1) error($sformatf("%0d host accesses for one transfer", accesses - accesses_before));
-    if (acked && rdata !== 32'h0 && !(rdata === READ_WORD && !write))
-      error($sformatf("%s reset %.2f ns after cross_req: cfg_rdata 0x%h", adc ? "clk_adc" : "clk_cfg", delay, rdata));
     settle();
+    trials++;
+    judge(adc, write, acks_before, accesses_before,
+          $sformatf("%s reset %.2f ns after cross_req", adc ? "clk_adc" : "clk_cfg", delay));
   endtask
 
   // b) rst_adc_n after the bridge's acknowledge rises, stepped in 0.25 ns up to
   //    70 ns, past the port's capture two or three clk_cfg edges later.
   task automatic reset_after_ack(input real delay);
+    int accesses_before;
+    int acks_before;
     prime();
+    accesses_before = accesses;
+    acks_before = acks;
     @(posedge clk_cfg);
     fork
       transfer(1'b0, READ_ADDR, 32'h0);
@@ -274,11 +331,32 @@ module crossing_tb;
         pulse_reset(1'b1);
       end
     join
-    trials++;
-    if (!acked) error("read with rst_adc_n near its acknowledge was not acknowledged");
-    else if (rdata !== 32'h0 && rdata !== READ_WORD)
-      error($sformatf("rst_adc_n %.2f ns after the acknowledge: cfg_rdata 0x%h, expected zero or 0x%h", delay, rdata, READ_WORD));
     settle();
+    trials++;
+    judge(1'b1, 1'b0, acks_before, accesses_before, $sformatf("rst_adc_n %.2f ns after the acknowledge", delay));
+  endtask
+
+  // c) rst_adc_n falls so that the bridge's ready and acknowledge reach the
+  //    port offset ns from the edge-th clk_cfg edge after the transfer starts.
+  task automatic reset_across_edge(input int edge_index, input real offset, input bit write);
+    int accesses_before;
+    int acks_before;
+    prime();
+    accesses_before = accesses;
+    acks_before = acks;
+    @(posedge clk_cfg);
+    fork
+      transfer(write, write ? WRITE_ADDR : READ_ADDR, write ? WRITE_DATA : 32'h0);
+      begin
+        #(edge_index * CFG_PERIOD + offset - HANDSHAKE_DELAY);
+        pulse_reset(1'b1);
+      end
+    join
+    settle();
+    trials++;
+    judge(1'b1, write, acks_before, accesses_before,
+          $sformatf("%s, rst_adc_n reaching the port %.2f ns from clk_cfg edge %0d", write ? "write" : "read",
+                    offset, edge_index));
   endtask
 
   initial begin
@@ -288,9 +366,15 @@ module crossing_tb;
     @(negedge clk_adc) rst_adc_n = 1'b1;
     settle();
 
-    for (int step = 0; step <= 160; step++) reset_after_request(1'b0, 0.25 * step, 1'b1);
-    for (int step = 0; step <= 160; step++) reset_after_request(1'b1, 0.25 * step, step % 2 == 1);
-    for (int step = 0; step <= 280; step++) reset_after_ack(0.25 * step);
+    if ($test$plusargs("stepped")) begin
+      for (int edge_index = 1; edge_index <= 8; edge_index++)
+        for (int step = -50; step <= 30; step++)
+          for (int write = 0; write <= 1; write++) reset_across_edge(edge_index, 0.01 * step, write);
+    end else begin
+      for (int step = 0; step <= 160; step++) reset_after_request(1'b0, 0.25 * step, 1'b1);
+      for (int step = 0; step <= 160; step++) reset_after_request(1'b1, 0.25 * step, step % 2 == 1);
+      for (int step = 0; step <= 280; step++) reset_after_ack(0.25 * step);
+    end
 
     $display("crossing: %0d trials, %0d host accesses, wire delays %0s with the bit index", trials, accesses, reversed ? "falling" : "rising");
     if (failures == 0) $display("BENCH PASS");
@@ -299,7 +383,7 @@ module crossing_tb;
   end
 
   initial begin
-    #2ms;
+    #20ms;
     $display("BENCH FAIL: watchdog");
     $finish;
   end

@@ -6,9 +6,10 @@ The block takes and delivers four 12-bit samples per cycle (560 MS/s) with a fix
 
 ![Routed top level, run top_s7 (RTL before f8db2f2): four lanes along the south edge, the VDD_EQ region with the estimate ring in the north strip, the coefficient table at its west, and the band of eight rows over the lanes](doc/images/top_routed.png)
 
-The design is **not signed off**, and no signed-off layout of the top matches the current RTL: the top of the current RTL is routed (top_t12), but its ECO and sign-off have not finished.
-The RTL changed at f8db2f2: a frame ends at a grid edge from n + 12 on and only after the updates and write-backs of a window that its samples closed (each lane reports its pending update on a new port, cal_busy); a request that the register port has not yet passed to clk_adc when rst_adc_n falls is held and completed after the reset; and the registers that carry a transfer across the crossing have no reset, so a reset never leaves the other side a mixed word.
-The change goes into the layout by a new run of the flow, not by an ECO patch, so no ECO script or patch belongs to it.
+The design is **not signed off**, and no layout of the top matches the current RTL: the register port's change below has not been through the flow, and top_t12, the last top route (0 routing violations, ECO and sign-off not finished), is of the RTL before it.
+The RTL changed at f8db2f2: a frame ends at a grid edge from n + 12 on and only after the updates and write-backs of a window that its samples closed (each lane reports its pending update on a new port, cal_busy), and the registers that carry a transfer across the crossing have no reset, so a reset never leaves the other side a mixed word.
+It changed again in the register port: the port learns of a clk_adc reset only through its synchronizers of the bridge's ready and acknowledge, and keeps a request up through that reset, so that the bridge carries the transfer out once the reset has ended and cfg_ack comes once, with the whole word.
+Both changes go into the layout by a new run of the flow, not by an ECO patch, so no ECO script or patch belongs to them.
 `make signoff` of 4a731f9 (runs lane_s10 and top_s11, runs/top_route.rst) rebuilt the lane, which passes its whole sign-off (SIGNOFF PASS once runs/signoff.csv holds its figures; setup +0.228 ns at slow, hold +0.095 ns at fast), and was stopped in the top's detailed routing, which held 225 violations in one pin-dense spot after 14 iterations (earlier tops: 0 after 14 to 43); the top of the current RTL has no sign-off yet.
 The last top sign-off is of the RTL before f8db2f2: `make signoff` in one piece from a clean checkout of 48a7654 (runs lane_s6 and top_s7, 3 h 21 min at eight threads beside other runs).
 The top's whole sign-off on top_s7 passes 26 groups, clocks, DRC, LVS, structure, equivalence, gate simulation, crossings, IR and mutants among them, and misses setup by 0.162 ns at slow on 12 endpoints (u_eq_core/difference_out[55] through the clamps to dec_data[23]; 0.131 ns on 9 endpoints inside u_eq_core in bypass), with 17 antenna nets (worst ratio 384.8) and one slew pin over its limit; hold is met at every corner.
@@ -23,7 +24,7 @@ Since top_s7 the flow changed in five places, each from a reading of the runs (r
 
 make signoff of 24247d2 (top_s9) came out worse than top_s7 (setup -1.092 ns, hold -0.040 ns), since its route stages still read the kit's capacitance (the fit was set inside load_design's scope); make signoff of b39f1ce (top_s10) stopped in the ECO on FLW 959. With efabb6a's ECO, top_s10's route ended at -0.542 ns (top_s10_e5). top_t9 (the output stage held, from top_s9's placement, the stages from the tree on at four threads, and efabb6a's ECO) is the first top route whose setup meets at every corner in every mode, with hold -0.008 ns at fast on one lane read path, but the holding had kept one cell that adoption moved into the fence in the wrong orientation, which shorts VDD_EQ to VSS (routing, grid and LVS fail); 816c463 fixes that, and its route stage on top_t9's tree (top_t10) legalized the cell onto its row, but detailed routing, the ECO and sign-off have not run with it. The flow of this commit has not run through make signoff.
 Tried and set aside, with runs: the band above the SRAMs opened next to the output pins (global routing overflowed over both macros, top_t3, top_t5), a second ECO on the ECO's result (-0.797 ns, top_e1_eco2), and the bypass registers moved out of the output band (top_s8, -1.798 ns after the ECO).
-The RTL was changed four times after freeze, each time with a report or a failing test as its reason (doc/plan.rst, RTL freeze and Gain reference): the bus master registers the lanes' read words (top_r19c), the gain reference is kept once per lane (top_s4), the output register has a clock gate of its own instead of an enable (top_s5_eco2), and f8db2f2 mends the frame end, the pending window updates, the requests at a clk_adc reset and the held crossing data; four copies of the output select were tried after the third and set aside (top_t2).
+The RTL was changed five times after freeze, each time with a report or a failing test as its reason (doc/plan.rst, RTL freeze and Gain reference): the bus master registers the lanes' read words (top_r19c), the gain reference is kept once per lane (top_s4), the output register has a clock gate of its own instead of an enable (top_s5_eco2), f8db2f2 mends the frame end, the pending window updates, the requests at a clk_adc reset and the held crossing data, and the fifth has the register port learn of a clk_adc reset only through its synchronizers and keep its request up through that reset (the crossing bench's netlist run); four copies of the output select were tried after the third and set aside (top_t2).
 Every run is recorded in runs/ (runs/top_route.rst for the top's, runs/runs.csv for all), and every open item is listed below.
 
 ## Targets and results
