@@ -58,7 +58,8 @@ runs/signoff.csv, which the record group compares with, is recorded from top_s7 
 | coverage, lines and branches | 90% | top 99.35% / 98.16%, lane 99.51% / 98.04% | fn_top_r25, fn_lane_r25 |
 | mutants, all and control | 85% of 30, 70% of 20 | top 86.7% / 85.0%, lane 90.0% / 85.0% | fn_top_r25, fn_lane_r25 |
 | four-state reset and power cycle | no unknown output; match within 2,000 cycles | pass, pass | CI of 4a731f9 (`make check-reset-x check-powercycle-x`) |
-| register port crossing with a wire delay on every bit, resets stepped through 603 transfers | host access whole or absent, cfg_rdata zero or whole | pass in both bit orders; fails on both fault inputs (57 and 11 errors) | `make check-crossing` at 4e5aba9 |
+| register port crossing with a wire delay on every bit, resets stepped through 603 transfers | host access whole, cfg_rdata whole, cfg_ack once per transfer | pass in both bit orders; fails on both held-register fault inputs (57 and 163 errors) | `make check-crossing` at 989b403 |
+| the same with the port as a netlist, each register with its own input delay (20 to 180 ps), rst_adc_n stepped in 10 ps across each of the first eight clk_cfg edges of a read and a write | the same | pass (1,296 trials); fails on the copy of ready cleared asynchronously (28 errors) and on the port of 670ab7a (711 errors: words in part, cfg_ack twice) | `make check-crossing` at 989b403 |
 | idle standard-cell power | at most 15% of full load | 10.73% on the routed netlist | top_s7, `make idle-power` |
 | scan shift through every chain | every chain whole | lane 4 chains, top 5 chains | lane_s6, top_s7 (`make check-scan-lane check-scan-top`) |
 | isolation and power domains | every VDD_EQ net into VDD through a clamp | passes through make signoff on top_s9 (24247d2); on the released top_s7 **fail**: check-domains, 1 load (core_equalized[32] reaches u_eq_clamp/wire7941 on VDD, which the ECO adopted with its chain and released again; fixed after the run in 00c8782, pass in the ECO stage on top_s6's route, top_e2); check-upf pass | top_s7 |
