@@ -177,3 +177,6 @@ top_t12_e1,2026-12-28,abb2646 (route of top_t12_dr),ECO scope all with two diode
 top_t12_e2,2026-12-28,a193b88's ECO_FANOUT_TREES=0 (route of top_t12_dr),ECO as e1 keeping the chains: detailed route 0 violations after 18 iterations; crashed in the second round's load buffering (lookup of a renamed buffer); nothing saved,,,,,0,,
 top_t12_e3,2026-12-28,e2 with the buffer lookup fixed (route of top_t12_dr),ECO as e2: its detailed route did not repeat e2's (9,485 violations after the first iteration against 9,793) and stood at 1 after 16 iterations when the session's runs ended; not finished,,,,,1,,
 ci_8a1a011,2026-12-28,8a1a011,.ci/run in a fresh clone with an empty HOME beside two ECO runs: 12 of 12 pass (16 min); the top's mutants read 83.3% (mutant 12 not set aside) and stand open under the tool row,,,,,,,
+crossing_989b403,2026-12-28,989b403,make check-crossing: RTL runs pass in both bit orders (603 trials each); the netlist run with +stepped (port synthesized by yosys; 103 registers each with its own input delay of 20 to 180 ps; rst_adc_n stepped in 10 ps across the first eight clk_cfg edges of a read and a write) passes 1296 trials; faults: held-register resets 57 and 163 errors; copy of ready cleared by the bridge's ready 28 errors,,,,,,,
+crossing_670ab7a_port,2026-12-28,670ab7a's cfg_port with 989b403's bench,the netlist run with +stepped on the port before the change (the bench's port connection of adc_rst_n put back with 0.2 ns from rst_adc_n): BENCH FAIL 711 errors (415 reads not whole or zero; 248 transfers cut with zero and never done; 24 transfers acknowledged twice; cfg_ack high two cycles in a row),,,,,,,
+fn_top_r26,2026-12-28,989b403,signoff run --only bench of the top: 15 of 15 pass (resets: 111 reset steps; 44 transfers abandoned by rst_cfg_n; 4 reads acknowledged after the reset fell returned zero, which the bench admits only for a lane table read carried out after the sweep),,,,,,,
