@@ -22,11 +22,20 @@ remove_rebuffer_chains
 repair_timing_helper -setup -skip_buffering
 repair_timing_helper -hold
 
+# A legalization that fails leaves its database for a look at the cells that found no site.
+proc legalize_or_save {label} {
+    if {[catch {detailed_placement} message options]} {
+        write_db $::env(RESULTS_DIR)/4_1_legalize_error_$label.odb
+        utl::warn FLW 831 "tree stage legalization $label failed, database in 4_1_legalize_error_$label.odb"
+        return -options $options $message
+    }
+}
+
 # Buffers that repair put between equalizer cells join the VDD_EQ group, so that legalization keeps them
 # inside the fence and on its supply.
 source flow/accordion_cal/domains.tcl
 adopt_eq_cells 1
-detailed_placement
+legalize_or_save first
 
 # Adoption moves new cells from outside into the fence and legalization then shifts others, up to 346 um in run
 # top_r7, which took the equalizer's multiplier paths from the repair's +0.121 ns to -1.003 ns. A second
@@ -37,4 +46,4 @@ remove_rebuffer_chains
 repair_timing_helper -setup -skip_buffering
 repair_timing_helper -hold
 adopt_eq_cells 1
-detailed_placement
+legalize_or_save second
