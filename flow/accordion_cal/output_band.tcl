@@ -6,7 +6,7 @@
 # that each path from the clamps into dec_data crossed the region twice (-1.50 ns at slow before the
 # ECO). While this file is loaded, every legalization holds the output stage's and the clamps' cells that
 # stood in the band when it was loaded (FIRM), as long as they keep their master and place, and moves
-# other cells instead. A cell that has moved since is left to the legalizer: held where adoption had put
+# other cells instead, unless that leaves a cell no site (below). A cell that has moved since is left to the legalizer: held where adoption had put
 # it inside the fence, u_eq_clamp/place5596 kept the band row's orientation on a row of the other kind
 # and shorted VDD_EQ to VSS (top_t9).
 set block [ord::get_db_block]
@@ -39,6 +39,15 @@ if {[info commands ::unheld_detailed_placement] eq ""} {
         set failed [catch {::unheld_detailed_placement {*}$args} message options]
         foreach inst $held {
             $inst setPlacementStatus PLACED
+        }
+        # With the band nearly full, the held cells can leave the others no site: on top_t13's tree the
+        # repair had filled the band between the SRAMs to 102% of its rows, and the legalization failed
+        # on 6 to 8 cells with the output stage held and passed without it. The legalization is then run
+        # once more with nothing held.
+        if {$failed && [llength $held]} {
+            utl::warn FLW 832 "legalization failed with [llength $held] output-band cells held ($message);\
+                again with none held"
+            set failed [catch {::unheld_detailed_placement {*}$args} message options]
         }
         return -options $options $message
     }
