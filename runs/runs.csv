@@ -180,3 +180,4 @@ ci_8a1a011,2026-12-28,8a1a011,.ci/run in a fresh clone with an empty HOME beside
 crossing_989b403,2026-12-28,989b403,make check-crossing: RTL runs pass in both bit orders (603 trials each); the netlist run with +stepped (port synthesized by yosys; 103 registers each with its own input delay of 20 to 180 ps; rst_adc_n stepped in 10 ps across the first eight clk_cfg edges of a read and a write) passes 1296 trials; faults: held-register resets 57 and 163 errors; copy of ready cleared by the bridge's ready 28 errors,,,,,,,
 crossing_670ab7a_port,2026-12-28,670ab7a's cfg_port with 989b403's bench,the netlist run with +stepped on the port before the change (the bench's port connection of adc_rst_n put back with 0.2 ns from rst_adc_n): BENCH FAIL 711 errors (415 reads not whole or zero; 248 transfers cut with zero and never done; 24 transfers acknowledged twice; cfg_ack high two cycles in a row),,,,,,,
 fn_top_r26,2026-12-28,989b403,signoff run --only bench of the top: 15 of 15 pass (resets: 111 reset steps; 44 transfers abandoned by rst_cfg_n; 4 reads acknowledged after the reset fell returned zero, which the bench admits only for a lane table read carried out after the sweep),,,,,,,
+fn_top_r27,2026-12-28,989b403,signoff run --only lock,design,bench,coverage,mutants of the top: 5 of 5 pass; bench 15 of 15; lines 99.35% branches 98.16%; mutants 86.7% (26 of 30; one proved equivalent by the command: cross_req stuck at 0 where the port raises it; one set aside) and control 85.0%; new survivor u_lane1.bus_enable never reset,,,,,,,

@@ -30,14 +30,14 @@ Every run is recorded in runs/ (runs/top_route.rst for the top's, runs/runs.csv 
 ## Targets and results
 
 Figures come from the runs named in the last column (runs/runs.csv, runs/*.rst).
-lane_s10 is the lane's whole `signoff run` on the lane that `make signoff` of 4a731f9 built, with the RTL of f8db2f2; fn_top_r25 and fn_lane_r25 are `signoff run --only lock,design,bench,coverage,mutants` at both levels of the RTL of f8db2f2 with the bench of the commit that added the window of shots.
+lane_s10 is the lane's whole `signoff run` on the lane that `make signoff` of 4a731f9 built, with the RTL of f8db2f2; fn_top_r27 and fn_lane_r25 are `signoff run --only lock,design,bench,coverage,mutants` of the top at 989b403 (the register port change) and of the lane at f5e453f (the lane's RTL has not changed since).
 top_s7 is the top's whole `signoff run` and the project's own checks inside `make signoff` from a clean checkout of 48a7654, **with the RTL before f8db2f2**: its layout rows describe that RTL's top, and none is yet measured on the current RTL.
 runs/signoff.csv, which the record group compares with, is recorded from top_s7 and lane_s10.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, sustained workload | at least 560 MS/s | 560.22 MS/s | fn_top_r25 (bench) |
-| latency, func and bypass | at most 12 cycles, equal | 12 and 12 | fn_top_r25 (bench) |
+| throughput, sustained workload | at least 560 MS/s | 560.22 MS/s | fn_top_r27 (bench) |
+| latency, func and bypass | at most 12 cycles, equal | 12 and 12 | fn_top_r27 (bench) |
 | lane whole sign-off, func and shift, slow and fast | SIGNOFF PASS | **SIGNOFF PASS** after runs/signoff.csv took lane_s10's figures (its first run failed only record, against lane_s6's setup slack); setup +0.228 ns (slow, bus_write to the table SRAM's A_REN), hold +0.095 ns (fast); cal_busy's output budget met by 1.106 ns; IR 0.035%; 21.27 mW; routing 0, DRC 0, LVS pass | lane_s10 |
 | lane SRAM clock lead | about 0.85 ns at slow | ring 0.849 / 0.386 ns, table 0.863 / 0.393 ns (slow / fast) | lane_s10, `make clock-lane` |
 | top whole sign-off, func, bypass and shift, slow and fast | SIGNOFF PASS | **FAIL**: 26 groups pass; slack and antenna open, electrical fails, record failed against top_s6 and was recorded again | top_s7 |
@@ -55,8 +55,8 @@ runs/signoff.csv, which the record group compares with, is recorded from top_s7 
 | flat timing across the hierarchy | met | **fail**: setup -0.156 ns at slow in func and -0.105 ns in bypass (sign-off's paths); hold met (+0.119 ns slow, +0.032 ns fast); crossings into and out of the lanes met (+0.095 / +0.035 ns); five faults refused | top_s7, `make timing-flat` |
 | design utilization, outline | 53%, W = 2H | 52.7%; core 2789.76 x 1394.82 um, die 2808.96 x 1409.94 um (die_area_um2 = 3,960,465) | top_r1 and top_s7, `make check-floorplan` |
 | cells | lane nearest 16,000 | lane 16,075, top without lanes 25,850 (synthesis, with three gain reference sets and the output register's gate) | top_s7, lane_s6 (size) |
-| coverage, lines and branches | 90% | top 99.35% / 98.16%, lane 99.51% / 98.04% | fn_top_r25, fn_lane_r25 |
-| mutants, all and control | 85% of 30, 70% of 20 | top 86.7% / 85.0%, lane 90.0% / 85.0% | fn_top_r25, fn_lane_r25 |
+| coverage, lines and branches | 90% | top 99.35% / 98.16%, lane 99.51% / 98.04% | fn_top_r27, fn_lane_r25 |
+| mutants, all and control | 85% of 30, 70% of 20 | top 86.7% / 85.0%, lane 90.0% / 85.0% | fn_top_r27, fn_lane_r25 |
 | four-state reset and power cycle | no unknown output; match within 2,000 cycles | pass, pass | CI of 4a731f9 (`make check-reset-x check-powercycle-x`) |
 | register port crossing with a wire delay on every bit, resets stepped through 603 transfers | host access whole, cfg_rdata whole, cfg_ack once per transfer | pass in both bit orders; fails on both held-register fault inputs (57 and 163 errors) | `make check-crossing` at 989b403 |
 | the same with the port as a netlist, each register with its own input delay (20 to 180 ps), rst_adc_n stepped in 10 ps across each of the first eight clk_cfg edges of a read and a write | the same | pass (1,296 trials); fails on the copy of ready cleared asynchronously (28 errors) and on the port of 670ab7a (711 errors: words in part, cfg_ack twice) | `make check-crossing` at 989b403 |
@@ -80,7 +80,7 @@ Open items, in order of work:
 
 Closed since top_s7: the route stages estimate wires with capacitance fitted to sign-off's extraction (top_s10: global route -0.415 ns, detailed route -0.462 ns); place_in_fence places its argument (top_s9: check-domains passes); the ECO buffers drivers over the slew limit and routes nets left without a wire again. Closed before, since top_s6: the ECO extracts routed nets as sign-off does; the port balance's gate loop inserts every buffer it counts; flat timing takes the port budgets' mean arrival over the top's own registers; a hold cell without a site restarts at its driver's pin.
 
-Mutant survivors (fn_top_r25, fn_lane_r25): the SRAM read enable during writes, flops whose reset value equals their start, and the scan_mode term of the isolation enable, which no RTL simulation can see; the lane's profile load (lane_input, ctl_load), whose port traces over the bench runs matched the unmutated design cycle for cycle in a comparison that is not kept in the repository (top_s6); the lane correlator's scan compare stuck at 1, which the sign-off command proved equivalent in one run and counted as a survivor when its proof ran out of time (top_s6, fn_top_r22c); in the lane's own draw, two clock gate enables held open (u_table.load_step[2] in bus_enable, data_enable at the gate), which change power only and which no bench can see. Bit 5 of the correlator's peak magnitude inverted outside the peak scan, a survivor of fn_lane_r23 because the bench's windows had their peak far above the runner-up, is caught since fn_lane_r25 by the windows run's window of shots, whose lag magnitudes lie within 32 of one another and whose peak gaps sit at each lane's margin or one above it. The equalizer's busy term (eq_core, update_timer), a survivor up to top_s7, is caught since the frame_end run. The top's draw holds one mutant that the command sets aside rather than catches, the lost reset of u_lane1.u_input.load, whose only effect is on a RAM's pins while idle; on a machine busy with two flow runs that analysis did not finish in CI of 08eca0e, the mutant counted as a survivor and the top's mutant bar failed at 25 of 30, so the bar passes only when the set-aside analysis has the time it needs. The 'tool:' row accordion_cal:mutants:all covers that case, and the project's own check stands in: `make check-mutant-load` (scripts/fourstate/mutant_load.sh) runs the four-state reset simulation on the RTL with that reset removed and requires it to fail on the unknown load registers through the reset, which it does.
+Mutant survivors (fn_top_r27, fn_lane_r25): the SRAM read enable during writes, flops whose reset value equals their start (in fn_top_r27's draw, u_lane1.bus_enable never reset), and the scan_mode term of the isolation enable, which no RTL simulation can see; the lane's profile load (lane_input, ctl_load), whose port traces over the bench runs matched the unmutated design cycle for cycle in a comparison that is not kept in the repository (top_s6); the lane correlator's scan compare stuck at 1, which the sign-off command proved equivalent in one run and counted as a survivor when its proof ran out of time (top_s6, fn_top_r22c); in the lane's own draw, two clock gate enables held open (u_table.load_step[2] in bus_enable, data_enable at the gate), which change power only and which no bench can see. Bit 5 of the correlator's peak magnitude inverted outside the peak scan, a survivor of fn_lane_r23 because the bench's windows had their peak far above the runner-up, is caught since fn_lane_r25 by the windows run's window of shots, whose lag magnitudes lie within 32 of one another and whose peak gaps sit at each lane's margin or one above it. The equalizer's busy term (eq_core, update_timer), a survivor up to top_s7, is caught since the frame_end run. The top's draw holds one mutant that the command sets aside rather than catches, the lost reset of u_lane1.u_input.load, whose only effect is on a RAM's pins while idle; on a machine busy with two flow runs that analysis did not finish in CI of 08eca0e, the mutant counted as a survivor and the top's mutant bar failed at 25 of 30, so the bar passes only when the set-aside analysis has the time it needs. The 'tool:' row accordion_cal:mutants:all covers that case, and the project's own check stands in: `make check-mutant-load` (scripts/fourstate/mutant_load.sh) runs the four-state reset simulation on the RTL with that reset removed and requires it to fail on the unknown load registers through the reset, which it does. In fn_top_r27's draw the command reports one mutant as proved equivalent, u_cfg_port.cross_req stuck at 0 where the port raises its request, although by the RTL that mutant stops every register transfer; it was read here, not run on the bench, and it stays out of the count as the command decides (26 of 30 caught, one equivalent, one set aside).
 
 ## Documents
 
