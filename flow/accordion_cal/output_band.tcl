@@ -22,10 +22,92 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 818 "[llength $::output_band_cells] cells of the output stage and the clamps held in the north band"
 
+# CELLS OF OTHER LOGIC IN THE BAND
+# Between the two SRAMs the band is closed on every side: the keep-outs over the SRAMs east and west, the
+# fence south and the die edge north. The repairs of the tree stage put buffers of other logic into it
+# (top_t13: 99 cells of u_ctrl_regs, u_gain_ref2, u_eq_coef_table and top-level fanout and wire buffers,
+# with the band at 101.9% of its rows), and the legalization with the output stage held then found no
+# site for 6 cells. Before each legalization, while the band stands over 95% full, the cells there that
+# are not the output stage, the clamps, the bypass, the equalizer's or a clock tree's go to the band over
+# the lanes below the fence at the same x, where the legalizer gives them a site.
+proc band_segment {block} {
+    set fence [lindex [[$block findRegion VDD_EQ] getBoundaries] 0]
+    set west [$fence xMin]
+    set east [$fence xMax]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box yMin] < [$fence yMin]} {
+            continue
+        }
+        # a macro in the north strip: the segment lies east of the western one and west of the eastern one
+        if {[$box xMax] <= [$fence xMin] + ([$fence xMax] - [$fence xMin]) / 4} {
+            set west [expr {max($west, [$box xMax])}]
+        } else {
+            set east [expr {min($east, [$box xMin])}]
+        }
+    }
+    return [list $west [$fence yMax] $east [[$block getDieArea] yMax]]
+}
+
+proc band_member {inst} {
+    set name [$inst getName]
+    if {[regexp {^(u_out_stage|u_eq_clamp|u_eq_bypass|u_eq_core)/} $name]} {
+        return 1
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return [string match clk* [lindex [split $name /] end]]
+}
+
+proc clear_output_band {} {
+    set block [ord::get_db_block]
+    lassign [band_segment $block] x0 y0 x1 y1
+    set rows 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $y0 && [$box yMax] <= $y1} {
+            set rows [expr {$rows + double(min([$box xMax], $x1) - max([$box xMin], $x0)) * [$box dy]}]
+        }
+    }
+    set area 0.0
+    set others {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[[$inst getMaster] isBlock] || $x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1 || [$inst isFixed]} {
+            continue
+        }
+        set area [expr {$area + double([$box getDX]) * [$box getDY]}]
+        if {![band_member $inst]} {
+            lappend others $inst
+        }
+    }
+    if {$rows <= 0 || $area <= 0.95 * $rows || ![llength $others]} {
+        return
+    }
+    set fence [lindex [[$block findRegion VDD_EQ] getBoundaries] 0]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    foreach inst $others {
+        lassign [$inst getLocation] x y
+        $inst setLocation $x [expr {[$fence yMin] - 2 * $row_height}]
+    }
+    utl::info FLW 833 [format "output band at %.1f%% of its rows: %d cells of other logic moved below the fence" \
+        [expr {100.0 * $area / $rows}] [llength $others]]
+}
+
 if {[info commands ::unheld_detailed_placement] eq ""} {
     rename ::detailed_placement ::unheld_detailed_placement
     proc ::detailed_placement {args} {
         set block [ord::get_db_block]
+        clear_output_band
         set held {}
         foreach item $::output_band_cells {
             lassign $item name master location
@@ -40,10 +122,9 @@ if {[info commands ::unheld_detailed_placement] eq ""} {
         foreach inst $held {
             $inst setPlacementStatus PLACED
         }
-        # With the band nearly full, the held cells can leave the others no site: on top_t13's tree the
-        # repair had filled the band between the SRAMs to 102% of its rows, and the legalization failed
-        # on 6 to 8 cells with the output stage held and passed without it. The legalization is then run
-        # once more with nothing held.
+        # Should the held cells still leave another cell no site, the legalization runs once more with
+        # nothing held (on top_t13's tree, before the band was cleared, that moved 1,948 cells over 50 um,
+        # against 593 on top_t12's, and fed the congestion south of the coefficient table).
         if {$failed && [llength $held]} {
             utl::warn FLW 832 "legalization failed with [llength $held] output-band cells held ($message);\
                 again with none held"
