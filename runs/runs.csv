@@ -183,3 +183,5 @@ fn_top_r26,2026-12-28,989b403,signoff run --only bench of the top: 15 of 15 pass
 fn_top_r27,2026-12-28,989b403,signoff run --only lock,design,bench,coverage,mutants of the top: 5 of 5 pass; bench 15 of 15; lines 99.35% branches 98.16%; mutants 86.7% (26 of 30; one proved equivalent by the command: cross_req stuck at 0 where the port raises it; one set aside) and control 85.0%; new survivor u_lane1.bus_enable never reset,,,,,,,
 top_t12_e4,2026-12-28,670ab7a's ECO (route of top_t12_dr),ECO as e3 (six threads; first route's database now kept): ran through (167 min); detailed route 0 violations; second round buffered drivers over their limits and took 12 of its buffers and 6 diodes out again for want of a site; after the ECO on the ECO's own extraction: setup -2.271 ns slow (TNS -12.09; lane_word_q[95] through u_ctrl_regs/_1901_ (or4_1; 5.6 ns slew) into host_rdata[31]); hold -0.011 ns fast; 18 slew and 8 load misses; RTL before 989b403 so not signed off,-2.271,-12.092,-0.011,,0,,
 top_t13,2026-12-28,989b403 (lane of lane_s10),make place-top to route-top at eight threads: placement 8 min; tree stage DPL-0036 on 6 cells (band between the SRAMs at 101.9%); with e99d05c's unheld retry the tree passed but moved 1948 cells over 50 um (top_t12's tree: 593) and the route stage's spread found 1639 cells in 29 dense bins (top_t12: 162 in 3); its first global route still overflowed after over two hours (thousands of congested edges at x 400 to 800 um and y 900 to 1400 um); stopped as not converging,,,,,,,
+top_t13b,2026-12-28,5833af0 (placement of top_t13),make cts-top and route-top at eight threads: tree stage cleared the band (105.7%: 83 cells; 99.3%: 66 cells) but its first legalization after repair still failed held on 4 cells and passed unheld; 1855 cells moved over 50 um; the route stage's spread found 1754 cells in 31 dense bins (583 in 12 after it); first global route at 7831 overflow after 20 extra iterations (x 600 to 800 um and y 1000 to 1400 um: 5229); stopped as not converging,,,,,,,
+ci_5833af0,2026-12-28,5833af0,.ci/run in a fresh clone with an empty HOME beside top_t13b's tree stage: 12 of 12 pass (11 min 32 s); check-crossing with its netlist run passes,,,,,,,
