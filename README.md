@@ -21,7 +21,6 @@ Since top_s7 the flow changed in six places, each from a reading of the runs (ru
 - The ECO's check of the routed nets also buffers drivers over the slew limit (top_e3: electrical passes), and routes again a net that its rounds left without a wire (both ECOs of b39f1ce stopped on FLW 959 on output port nets).
 - place_in_fence's loop variable (00c8782), now through make signoff (top_s9, check-domains passes).
 - The route stage spreads the pin-dense bins outside the fence once more after its repairs (abb2646): on top_s11 the repairs had refilled one spot south of the coefficient table, where detailed routing stalled; on top_s11's tree (top_t12) the second spread left 233 cells in 4 bins over the limit instead of 823 in 14, and the detailed route ended with 0 violations after 20 iterations (1 h 43 min at eight threads).
-
 - The band north of the fence between the two SRAMs is closed on every side; before each legalization of the tree and route stages, while it stands over 95% full, cells of other logic there go below the fence (5833af0), and a legalization that still fails with the output stage held runs again with nothing held (e99d05c). Both came from top_t13, whose band stood at 101.9%; neither has run through make signoff.
 
 make signoff of 24247d2 (top_s9) came out worse than top_s7 (setup -1.092 ns, hold -0.040 ns), since its route stages still read the kit's capacitance (the fit was set inside load_design's scope); make signoff of b39f1ce (top_s10) stopped in the ECO on FLW 959. With efabb6a's ECO, top_s10's route ended at -0.542 ns (top_s10_e5). top_t9 (the output stage held, from top_s9's placement, the stages from the tree on at four threads, and efabb6a's ECO) is the first top route whose setup meets at every corner in every mode, with hold -0.008 ns at fast on one lane read path, but the holding had kept one cell that adoption moved into the fence in the wrong orientation, which shorts VDD_EQ to VSS (routing, grid and LVS fail); 816c463 fixes that, and its route stage on top_t9's tree (top_t10) legalized the cell onto its row, but detailed routing, the ECO and sign-off have not run with it. The flow of this commit has not run through make signoff.
