@@ -48,6 +48,7 @@ export PLACE_DENSITY = 0.62
 # placement (+4%) the strip north of the fence filled up and the tree's legalization failed there
 # (DPL-0036, run top_r18b).
 export GLOBAL_PLACEMENT_ARGS = -routability_max_density 0.85
+export PRE_GLOBAL_PLACE_TCL = flow/accordion_cal/strip_density.tcl
 export POST_GLOBAL_PLACE_TCL = flow/accordion_cal/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = flow/accordion_cal/eq_cells.tcl
 # Global placement spills some logic into the channels beside the 1,000 um tall lanes, from where the

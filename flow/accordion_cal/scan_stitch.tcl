@@ -1,3 +1,9 @@
+# The strip's partial blockage (strip_density.tcl) served global placement only.
+if {[info exists ::strip_density_blockage]} {
+    odb::dbBlockage_destroy $::strip_density_blockage
+    unset ::strip_density_blockage
+}
+
 source flow/lib/scan.tcl
 source flow/accordion_cal/domains.tcl
 
