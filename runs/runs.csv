@@ -185,3 +185,4 @@ top_t12_e4,2026-12-28,670ab7a's ECO (route of top_t12_dr),ECO as e3 (six threads
 top_t13,2026-12-28,989b403 (lane of lane_s10),make place-top to route-top at eight threads: placement 8 min; tree stage DPL-0036 on 6 cells (band between the SRAMs at 101.9%); with e99d05c's unheld retry the tree passed but moved 1948 cells over 50 um (top_t12's tree: 593) and the route stage's spread found 1639 cells in 29 dense bins (top_t12: 162 in 3); its first global route still overflowed after over two hours (thousands of congested edges at x 400 to 800 um and y 900 to 1400 um); stopped as not converging,,,,,,,
 top_t13b,2026-12-28,5833af0 (placement of top_t13),make cts-top and route-top at eight threads: tree stage cleared the band (105.7%: 83 cells; 99.3%: 66 cells) but its first legalization after repair still failed held on 4 cells and passed unheld; 1855 cells moved over 50 um; the route stage's spread found 1754 cells in 31 dense bins (583 in 12 after it); first global route at 7831 overflow after 20 extra iterations (x 600 to 800 um and y 1000 to 1400 um: 5229); stopped as not converging,,,,,,,
 ci_5833af0,2026-12-28,5833af0,.ci/run in a fresh clone with an empty HOME beside top_t13b's tree stage: 12 of 12 pass (11 min 32 s); check-crossing with its netlist run passes,,,,,,,
+top_t13p,2026-12-28,probe on top_t13's floorplan (variant t13p),global placement with a partial blockage of 45% over x 600 to 818 um and y 1073 to 1312 um: 870 cells there against 1782 (749 to 425 in the last 100 um before the fence); the detailed placer then took the blockage as a hard one (0 cells left there) and the placement's repair legalization failed on 15 cells; so the blockage serves global placement only,,,,,,,
