@@ -6,7 +6,7 @@ The block takes and delivers four 12-bit samples per cycle (560 MS/s) with a fix
 
 ![Routed top level, run top_s7 (RTL before f8db2f2): four lanes along the south edge, the VDD_EQ region with the estimate ring in the north strip, the coefficient table at its west, and the band of eight rows over the lanes](doc/images/top_routed.png)
 
-The design is **not signed off**, and no layout of the top matches the current RTL. The flow on the current RTL (top_t13, runs/top_route.rst) stopped in the route stage's first global route, which still overflowed after more than two hours in the strip between the coefficient table and the fence (placement put 858 cells into x 720 to 818 um there, against 557 on top_t12). top_t12, the last routed top, is of the RTL before the register port's change; its whole ECO (top_t12_e4) ran through and reads -2.271 ns at slow, and it has no sign-off.
+The design is **not signed off**, and no layout of the top matches the current RTL. The flow on the current RTL has not yet placed and routed the top: top_t13's route stage did not converge in the strip between the coefficient table and the fence, and with that strip's density held down (top_t13c) the tree stage found no room for its repair in the band north of the fence between the SRAMs (runs/top_route.rst). top_t12, the last routed top, is of the RTL before the register port's change; its whole ECO (top_t12_e4) ran through and reads -2.271 ns at slow, and it has no sign-off.
 The RTL changed at f8db2f2: a frame ends at a grid edge from n + 12 on and only after the updates and write-backs of a window that its samples closed (each lane reports its pending update on a new port, cal_busy), and the registers that carry a transfer across the crossing have no reset, so a reset never leaves the other side a mixed word.
 It changed again in the register port: the port learns of a clk_adc reset only through its synchronizers of the bridge's ready and acknowledge, and keeps a request up through that reset, so that the bridge carries the transfer out once the reset has ended and cfg_ack comes once, with the whole word.
 Both changes go into the layout by a new run of the flow, not by an ECO patch, so no ECO script or patch belongs to them.
@@ -15,12 +15,13 @@ The last top sign-off is of the RTL before f8db2f2: `make signoff` in one piece 
 The top's whole sign-off on top_s7 passes 26 groups, clocks, DRC, LVS, structure, equivalence, gate simulation, crossings, IR and mutants among them, and misses setup by 0.162 ns at slow on 12 endpoints (u_eq_core/difference_out[55] through the clamps to dec_data[23]; 0.131 ns on 9 endpoints inside u_eq_core in bypass), with 17 antenna nets (worst ratio 384.8) and one slew pin over its limit; hold is met at every corner.
 Of the project's own checks on top_s7, flat timing fails only on the setup paths of the sign-off miss, and check-domains fails on one repair buffer that the ECO released to VDD (fixed in 00c8782; make signoff of 24247d2, top_s9, passed check-domains).
 
-Since top_s7 the flow changed in six places, each from a reading of the runs (runs/top_route.rst):
+Since top_s7 the flow changed in seven places, each from a reading of the runs (runs/top_route.rst):
 - The route stages estimated the long nets at 60 to 75% of their extracted capacitance, because the kit's Metal5 figure (0.086 fF/um) is a third of what sign-off's extraction gives. flow/accordion_cal/parasitics.tcl takes Metal3 and Metal5 figures fitted to the extraction (scripts/parasitics/layer_fit.py). The route stage of top_s10 then read -0.415 ns and the detailed route -0.462 ns, where top_s9 had read -0.057 ns and -1.502 ns.
 - The tree's legalizations had moved the output stage's select gates 350 to 600 um into the band over the lanes. flow/accordion_cal/output_band.tcl holds the output stage and the clamps in the north band at every legalization of the tree and route stages. On top_s9's placement (top_t9) the route before the ECO read -0.147 ns.
 - The ECO's check of the routed nets also buffers drivers over the slew limit (top_e3: electrical passes), and routes again a net that its rounds left without a wire (both ECOs of b39f1ce stopped on FLW 959 on output port nets).
 - place_in_fence's loop variable (00c8782), now through make signoff (top_s9, check-domains passes).
 - The route stage spreads the pin-dense bins outside the fence once more after its repairs (abb2646): on top_s11 the repairs had refilled one spot south of the coefficient table, where detailed routing stalled; on top_s11's tree (top_t12) the second spread left 233 cells in 4 bins over the limit instead of 823 in 14, and the detailed route ended with 0 violations after 20 iterations (1 h 43 min at eight threads).
+- Global placement holds the strip south of the coefficient table to 45% density by a partial blockage that it alone sees (3b083dd; top_t13c: 1,084 cells there against 1,943 on top_t13).
 - The band north of the fence between the two SRAMs is closed on every side; before each legalization of the tree and route stages, while it stands over 95% full, cells of other logic there go below the fence (5833af0), and a legalization that still fails with the output stage held runs again with nothing held (e99d05c). Both came from top_t13, whose band stood at 101.9%; neither has run through make signoff.
 
 make signoff of 24247d2 (top_s9) came out worse than top_s7 (setup -1.092 ns, hold -0.040 ns), since its route stages still read the kit's capacitance (the fit was set inside load_design's scope); make signoff of b39f1ce (top_s10) stopped in the ECO on FLW 959. With efabb6a's ECO, top_s10's route ended at -0.542 ns (top_s10_e5). top_t9 (the output stage held, from top_s9's placement, the stages from the tree on at four threads, and efabb6a's ECO) is the first top route whose setup meets at every corner in every mode, with hold -0.008 ns at fast on one lane read path, but the holding had kept one cell that adoption moved into the fence in the wrong orientation, which shorts VDD_EQ to VSS (routing, grid and LVS fail); 816c463 fixes that, and its route stage on top_t9's tree (top_t10) legalized the cell onto its row, but detailed routing, the ECO and sign-off have not run with it. The flow of this commit has not run through make signoff.
@@ -69,7 +70,7 @@ runs/signoff.csv, which the record group compares with, is recorded from top_s7 
 Pending rows (signoff/pending): accordion_cal:slack, accordion_cal:antenna, accordion_cal:electrical, timing-flat and check-domains, citing top_s7, the last top sign-off, of the RTL before f8db2f2; and accordion_cal:mutants:all, a 'tool:' row: the command sets one mutant of the top's draw aside only when its proof ends within its CPU limit, which it did in one CI run and not in two others on the same RTL, and `make check-mutant-load` stands in for it (below).
 
 Open items, in order of work:
-- the top of the current RTL (989b403): top_t13's placement crowds the strip between the coefficient table and the fence (858 cells at x 720 to 818 um against 557 on top_t12), the tree stage then pushes cells westward there (1,855 to 1,948 cells moved over 50 um, against 593 on top_t12), and the route stage's first global route did not converge (top_t13, top_t13b; stopped). The band north of the fence between the SRAMs overflows in the tree stage's legalization (101.9%); the legalization now clears cells of other logic out of it (5833af0) and, where that is not enough, runs again with the output stage not held (e99d05c), as it had to on top_t13b. Still to do: limit the placement density of that strip, then route, the ECO, sign-off, the own checks and the layout picture;
+- the top of the current RTL (989b403): top_t13's placement crowded the strip between the coefficient table and the fence (858 cells at x 720 to 818 um against 557 on top_t12), and the route stage's first global route did not converge there (top_t13, top_t13b; stopped). 3b083dd holds that strip to 45% in global placement, which brought it to 538 cells (top_t13c), but top_t13c's tree stage then stopped in its legalization: the band north of the fence between the SRAMs stood at 109.4% after the repair, and its own logic (output stage, bypass, their clock tree, clamps) fills 90.7% of its five rows. The legalization clears cells of other logic out of that band (5833af0) and, where that is not enough, runs again with the output stage not held (e99d05c). Still to do: a floorplan with more rows in that band, then route, the ECO, sign-off, the own checks and the layout picture (runs/top_route.rst);
 - the ECO's second round takes out again each load buffer that finds no site, which leaves its driver with its whole load (top_t12_e4: u_ctrl_regs/_1901_, 5.6 ns of slew, -2.271 ns at slow on the ECO's own extraction); its first-round and second-round code ran through to the end on top_t12_e4;
 - setup at slow on the equalized output into dec_data and inside u_eq_core (top_s7 -0.162 ns, released): the band north of the VDD_EQ region between the two SRAMs stands about 90% full after placement, and the ECO takes 17 to 26 of its buffers and diodes out again for want of a site, so that its result on one route moves by tenths of a nanosecond and can be worse than its input (top_s10_e5: -0.462 ns before, -0.542 ns after). The fitted capacitance and the held output stage (top_t9) are the next make signoff's to judge;
 - antennas: 17 nets on top_s7, 5 on top_s9 and 3 on top_s10_e5, at output-stage and output-buffer pins in the same band, whose diodes find no site;
