@@ -292,8 +292,15 @@ module crossing_tb;
     end
   endtask
 
-  // a) A reset after the port raises cross_req, stepped in 0.25 ns up to 40 ns.
-  task automatic reset_after_request(input bit adc, input real delay, input bit write);
+  // One trial: prime, start the transfer, and assert the reset delay ns after
+  // its anchor: the port's cross_req rising (ANCHOR_REQUEST), the bridge's
+  // acknowledge rising (ANCHOR_ACK) or the clk_cfg edge that starts the
+  // transfer (ANCHOR_START); then judge the outcome.
+  localparam int ANCHOR_REQUEST = 0;
+  localparam int ANCHOR_ACK = 1;
+  localparam int ANCHOR_START = 2;
+
+  task automatic reset_trial(input int anchor, input bit adc, input real delay, input bit write, input string what);
     int accesses_before;
     int acks_before;
     prime();
@@ -303,60 +310,34 @@ module crossing_tb;
     fork
       transfer(write, write ? WRITE_ADDR : READ_ADDR, write ? WRITE_DATA : 32'h0);
       begin
-        @(posedge port_req);
+        if (anchor == ANCHOR_REQUEST) @(posedge port_req);
+        else if (anchor == ANCHOR_ACK) @(posedge bridge_ack);
         #(delay);
         pulse_reset(adc);
       end
     join
     settle();
     trials++;
-    judge(adc, write, acks_before, accesses_before,
-          $sformatf("%s reset %.2f ns after cross_req", adc ? "clk_adc" : "clk_cfg", delay));
+    judge(adc, write, acks_before, accesses_before, what);
+  endtask
+
+  // a) A reset after the port raises cross_req, stepped in 0.25 ns up to 40 ns.
+  task automatic reset_after_request(input bit adc, input real delay, input bit write);
+    reset_trial(ANCHOR_REQUEST, adc, delay, write, $sformatf("%s reset %.2f ns after cross_req", adc ? "clk_adc" : "clk_cfg", delay));
   endtask
 
   // b) rst_adc_n after the bridge's acknowledge rises, stepped in 0.25 ns up to
   //    70 ns, past the port's capture two or three clk_cfg edges later.
   task automatic reset_after_ack(input real delay);
-    int accesses_before;
-    int acks_before;
-    prime();
-    accesses_before = accesses;
-    acks_before = acks;
-    @(posedge clk_cfg);
-    fork
-      transfer(1'b0, READ_ADDR, 32'h0);
-      begin
-        @(posedge bridge_ack);
-        #(delay);
-        pulse_reset(1'b1);
-      end
-    join
-    settle();
-    trials++;
-    judge(1'b1, 1'b0, acks_before, accesses_before, $sformatf("rst_adc_n %.2f ns after the acknowledge", delay));
+    reset_trial(ANCHOR_ACK, 1'b1, delay, 1'b0, $sformatf("rst_adc_n %.2f ns after the acknowledge", delay));
   endtask
 
   // c) rst_adc_n falls so that the bridge's ready and acknowledge reach the
   //    port offset ns from the edge-th clk_cfg edge after the transfer starts.
   task automatic reset_across_edge(input int edge_index, input real offset, input bit write);
-    int accesses_before;
-    int acks_before;
-    prime();
-    accesses_before = accesses;
-    acks_before = acks;
-    @(posedge clk_cfg);
-    fork
-      transfer(write, write ? WRITE_ADDR : READ_ADDR, write ? WRITE_DATA : 32'h0);
-      begin
-        #(edge_index * CFG_PERIOD + offset - HANDSHAKE_DELAY);
-        pulse_reset(1'b1);
-      end
-    join
-    settle();
-    trials++;
-    judge(1'b1, write, acks_before, accesses_before,
-          $sformatf("%s, rst_adc_n reaching the port %.2f ns from clk_cfg edge %0d", write ? "write" : "read",
-                    offset, edge_index));
+    reset_trial(ANCHOR_START, 1'b1, edge_index * CFG_PERIOD + offset - HANDSHAKE_DELAY, write,
+                $sformatf("%s, rst_adc_n reaching the port %.2f ns from clk_cfg edge %0d", write ? "write" : "read",
+                          offset, edge_index));
   endtask
 
   initial begin
