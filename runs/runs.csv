@@ -187,3 +187,4 @@ top_t13b,2026-12-28,5833af0 (placement of top_t13),make cts-top and route-top at
 ci_5833af0,2026-12-28,5833af0,.ci/run in a fresh clone with an empty HOME beside top_t13b's tree stage: 12 of 12 pass (11 min 32 s); check-crossing with its netlist run passes,,,,,,,
 top_t13p,2026-12-28,probe on top_t13's floorplan (variant t13p),global placement with a partial blockage of 45% over x 600 to 818 um and y 1073 to 1312 um: 870 cells there against 1782 (749 to 425 in the last 100 um before the fence); the detailed placer then took the blockage as a hard one (0 cells left there) and the placement's repair legalization failed on 15 cells; so the blockage serves global placement only,,,,,,,
 top_t13c,2026-12-28,3b083dd (989b403's RTL),make place-top and cts-top at eight threads: the strip's density limit held x 600 to 818 um south of the coefficient table to 1084 cells after placement (top_t13: 1943; last 100 um before the fence 538 against 876); the tree stage's first legalization found the band between the SRAMs at 109.4% after repair (57 cells of other logic moved out) and failed on 49 cells held and 1 unheld (u_eq_core/fanout8471); band members alone fill 90.7% of its rows (output stage 43.0%; bypass 36.0%; clock tree 6.7%; clamps 4.3%; equalizer 0.7%); stopped,,,,,,,
+ci_f18eb1c,2026-12-28,f18eb1c,.ci/run in a fresh clone with an empty HOME on an idle machine: 12 of 12 pass (10 min 24 s),,,,,,,
