@@ -160,9 +160,17 @@ foreach k {1 2 3} {
 # SRAMS
 # Both stand unturned below the band with their pin edge facing south into their logic, the lower
 # edge on a row edge.
+# The estimate ring stands east of the region's middle by RING_EAST_SHIFT of the room between the middle
+# and the region's east end (1: its keep-out at that end). The keep-out over the band above each SRAM
+# leaves the output stage, the bypass and the clamps the band between the two, beside the stream's pins.
+# With the ring in the middle that segment was 593 um long and their own cells filled 90.7% of its
+# rows, and the tree stage's legalization failed there (run top_t13c).
 set ring [find_macro u_eq_core/*]
+set ring_width [[$ring getMaster] getWidth]
+set ring_middle [expr {($region_west + $region_east - $ring_width) / 2}]
+set ring_east_end [expr {$region_east - 10 * $site_width - $ring_width}]
 $ring setOrient R0
-$ring setLocation [site_edge [expr {($region_west + $region_east - [[$ring getMaster] getWidth]) / 2}]] \
+$ring setLocation [site_edge [expr {$ring_middle + $::env(RING_EAST_SHIFT) * ($ring_east_end - $ring_middle)}]] \
     [row_edge_below [expr {$band_bottom - [[$ring getMaster] getHeight]}]]
 $ring setPlacementStatus FIRM
 
