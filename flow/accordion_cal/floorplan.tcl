@@ -161,7 +161,8 @@ foreach k {1 2 3} {
 # Both stand unturned below the band with their pin edge facing south into their logic, the lower
 # edge on a row edge.
 # The estimate ring stands east of the region's middle by RING_EAST_SHIFT of the room between the middle
-# and the region's east end (1: its keep-out at that end). The keep-out over the band above each SRAM
+# and the region's east end (1: its keep-out at that end; at 1 the 2.4 um of rows left east of the
+# keep-out reached no VDD_EQ strap, PDN-0179 in run top_t14a, while 0.95 leaves them 29 um). The keep-out over the band above each SRAM
 # leaves the output stage, the bypass and the clamps the band between the two, beside the stream's pins.
 # With the ring in the middle that segment was 593 um long and their own cells filled 90.7% of its
 # rows, and the tree stage's legalization failed there (run top_t13c).
