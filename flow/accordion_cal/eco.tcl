@@ -294,10 +294,13 @@ proc clock_or_register {inst} {
     return 0
 }
 
-# Hold delay cells and fanout tree leaf buffers may stand further from their place than other new buffers.
+# Hold delay cells, fanout tree leaf buffers and the load buffers of the routed-net check may stand
+# further from their place than other new buffers. Taken out for want of a site in the second round,
+# eco_load_69636 left u_ctrl_regs/_1901_ (sg13g2_or4_1) with its whole load again, and its path read
+# -2.271 ns at slow (top_t12_e4).
 proc far_allowed {name} {
     set leaf [lindex [split $name /] end]
-    return [expr {[string match hold* $leaf] || [string match fanout_tree* $leaf]}]
+    return [expr {[string match hold* $leaf] || [string match fanout_tree* $leaf] || [string match eco_load_* $leaf]}]
 }
 
 # Where the cells without a site stand, so that the log shows why they found none: master, place in um
@@ -363,11 +366,11 @@ proc legalize_changed {states {free {}} {drop_diodes 0}} {
     # A new buffer or diode that finds no site after that, within 160 um, is taken out again, and a
     # resized cell takes its old master back (below).
     # Each entry: placer reach {x y} in um, neighbourhood freed for it in um and in rows.
-    # A hold delay cell or a fanout tree's leaf buffer that finds no site within 160 um goes up to 300 um
-    # away (fifth try) rather than out: taken out, the delay cell of top_s3's last hold endpoint left
-    # it at -0.078 ns, and the leaf buffers of two trees left their loads on the tree's root (fanout up
-    # to 28 against 8). Either serves from further away at the cost of wire, which the ECO's own timing
-    # report and sign-off then read. Other new buffers (setup and slew repair) are taken out at 160 um.
+    # A hold delay cell, a fanout tree's leaf buffer or a load buffer (far_allowed) that finds no site
+    # within 160 um goes up to 300 um away (fifth try) rather than out: taken out, the delay cell of
+    # top_s3's last hold endpoint left it at -0.078 ns, and the leaf buffers of two trees left their
+    # loads on the tree's root (fanout up to 28 against 8). Each serves from further away at the cost of wire, which the ECO's own timing
+    # report and sign-off then read. Other new buffers (repair_timing's) are taken out at 160 um.
     set tries {{{40 40} 0 0} {{80 80} 25 3} {{40 40} 60 8} {{160 160} 0 0} {{300 300} 0 0} {{500 1100} 0 0}}
     set room_try 3
     set last_try 4
@@ -452,7 +455,7 @@ proc legalize_changed {states {free {}} {drop_diodes 0}} {
                 continue
             }
             if {[llength $far]} {
-                utl::warn FLW 977 "[llength $far] hold and fanout tree buffers found no site within $limit um and go\
+                utl::warn FLW 977 "[llength $far] hold, fanout tree and load buffers found no site within $limit um and go\
                     up to [lindex $tries $attempt 0] um away: $far"
                 # A hold delay cell starts again from its driver's place, where the rows can be emptier
                 # (top_r21e: u_chop_gen0/hold8606 found no site within 300 um of the scan input that it
