@@ -75,7 +75,7 @@ set strip_bottom [expr {[$core yMin] + $south_margin + $lane_height}]
 # region, whose cells filled about 67% of it. Two more rows in the north band as well moved both SRAMs
 # down and overflowed global routing under the table's east end (48, run top_r19a).
 set south_rows 8
-set north_rows 6
+set north_rows $::env(NORTH_BAND_ROWS)
 set region_bottom [ground_edge [expr {$strip_bottom + $south_rows * $row_height}]]
 set band_bottom [ground_edge [expr {[$core yMax] - $north_rows * $row_height}]]
 set region_west [site_edge [expr {[$core xMin] + [$core dx] * 29 / 100}]]
@@ -160,18 +160,9 @@ foreach k {1 2 3} {
 # SRAMS
 # Both stand unturned below the band with their pin edge facing south into their logic, the lower
 # edge on a row edge.
-# The estimate ring stands east of the region's middle by RING_EAST_SHIFT of the room between the middle
-# and the region's east end (1: its keep-out at that end; at 1 the 2.4 um of rows left east of the
-# keep-out reached no VDD_EQ strap, PDN-0179 in run top_t14a, while 0.95 leaves them 29 um). The keep-out over the band above each SRAM
-# leaves the output stage, the bypass and the clamps the band between the two, beside the stream's pins.
-# With the ring in the middle that segment was 593 um long and their own cells filled 90.7% of its
-# rows, and the tree stage's legalization failed there (run top_t13c).
 set ring [find_macro u_eq_core/*]
-set ring_width [[$ring getMaster] getWidth]
-set ring_middle [expr {($region_west + $region_east - $ring_width) / 2}]
-set ring_east_end [expr {$region_east - 10 * $site_width - $ring_width}]
 $ring setOrient R0
-$ring setLocation [site_edge [expr {$ring_middle + $::env(RING_EAST_SHIFT) * ($ring_east_end - $ring_middle)}]] \
+$ring setLocation [site_edge [expr {($region_west + $region_east - [[$ring getMaster] getWidth]) / 2}]] \
     [row_edge_below [expr {$band_bottom - [[$ring getMaster] getHeight]}]]
 $ring setPlacementStatus FIRM
 
