@@ -36,6 +36,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 7140
 export DIE_AREA = 0 0 2808.96 1409.94
 export CORE_AREA = 9.6 7.56 2799.36 1402.38
 export POST_FLOORPLAN_TCL = flow/accordion_cal/floorplan.tcl
+# Where the estimate ring stands between the region's middle (0) and its east end (1); see floorplan.tcl.
+export RING_EAST_SHIFT ?= 0.95
 # Rows of the VDD band along the north edge, counted to the VSS rail below them (floorplan.tcl).
 export NORTH_BAND_ROWS ?= 6
 export PDN_TCL = flow/accordion_cal/pdn.tcl

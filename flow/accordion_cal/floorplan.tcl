@@ -160,9 +160,22 @@ foreach k {1 2 3} {
 # SRAMS
 # Both stand unturned below the band with their pin edge facing south into their logic, the lower
 # edge on a row edge.
+# The estimate ring stands east of the region's middle by RING_EAST_SHIFT of the room between the middle
+# and the region's east end (1: its keep-out at that end). The keep-out over the band above each SRAM
+# leaves the output stage, the bypass and the clamps the band between the two, beside the stream's pins.
+# With the ring in the middle that segment was 593 um long, and the tree stage's legalization failed
+# there: at 109.4% of its rows after repair (run top_t13c), and with seven or nine rows in the band
+# instead of five at 100.8% and 96.0%, since placement filled the larger band as well (top_t15a,
+# top_t15b: setup -1.79 and -3.37 ns after the tree's repair, from the unheld retry). At 0.5 the band
+# stood at 100.2% (top_t14b). At 0.95 its segment is 1,176 um long and stood at 88.1% after the tree's
+# repair, which passed with the output stage held (top_t14a: -0.655 ns). At 1 the 2.4 um of rows left
+# east of the ring's keep-out reached no VDD_EQ strap (PDN-0179), while 0.95 leaves them 29 um.
 set ring [find_macro u_eq_core/*]
+set ring_width [[$ring getMaster] getWidth]
+set ring_middle [expr {($region_west + $region_east - $ring_width) / 2}]
+set ring_east_end [expr {$region_east - 10 * $site_width - $ring_width}]
 $ring setOrient R0
-$ring setLocation [site_edge [expr {($region_west + $region_east - [[$ring getMaster] getWidth]) / 2}]] \
+$ring setLocation [site_edge [expr {$ring_middle + $::env(RING_EAST_SHIFT) * ($ring_east_end - $ring_middle)}]] \
     [row_edge_below [expr {$band_bottom - [[$ring getMaster] getHeight]}]]
 $ring setPlacementStatus FIRM
 

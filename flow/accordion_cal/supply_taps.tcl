@@ -54,37 +54,57 @@ proc add_taps {net layer xs half} {
 set core [$block getCoreArea]
 set fence [lindex [[$block findRegion VDD_EQ] getBoundaries] 0]
 
-# The taps stand in the two stretches of the strip that no SRAM covers, between the region's west edge
-# and the ring and between the ring and the region's east edge, since the spines that join the taps to
-# the lanes cannot cross an SRAM's supply vias. Each stretch takes eight pads, VSS and VDD alternately
-# with two VSS at the east end, and two VDD_EQ taps on their own strap above the second and sixth. The
-# supply spines widen the VDD taps into pads 110 um wide and the VSS taps into pads 40 um wide: VDD has
-# no grid in the region, so its spines under the pads carry all of its current.
+# The taps stand in the stretches of the strip that no SRAM covers, between the region's west edge and
+# the ring and between the ring and the region's east edge, since the spines that join the taps to the
+# lanes cannot cross an SRAM's supply vias. The sixteen pads go in one row, VSS and VDD alternately with
+# two VSS after each third VDD, and VDD_EQ taps on their own strap above the first and third VDD of
+# each eight. A stretch takes pads in that order as long as they fit with 5.1 um between them (TopMetal2's
+# wide spacing), and the pads of a stretch stand at equal gaps. With the ring in the middle of the region
+# each stretch takes eight; with the ring at the region's east end (29 um left east of its keep-out) the
+# west stretch takes all sixteen, 5.75 um apart (run top_t14a). The supply spines widen the VDD taps into
+# pads 110 um wide and the VSS taps into pads 40 um wide: VDD has no grid in the region, so its spines
+# under the pads carry all of its current.
 set ring [[$block findInst u_eq_core/u_ring/u_macro] getBBox]
 set tap_pad_width [dict create VDD [expr {110 * $dbu}] VSS [expr {40 * $dbu}]]
-set kinds {VSS VDD VSS VDD VSS VDD VSS VSS}
+set kinds {VSS VDD VSS VDD VSS VDD VSS VSS VSS VDD VSS VDD VSS VDD VSS VSS}
+set min_gap [expr {round(5.1 * $dbu)}]
 set vdd_taps {}
 set eq_taps {}
 set vss_taps {}
+set next 0
 foreach {left right} [list [$fence xMin] [$ring xMin] [$ring xMax] [$fence xMax]] {
     set used 0
-    foreach kind $kinds {
-        incr used [dict get $tap_pad_width $kind]
+    set count 0
+    foreach kind [lrange $kinds $next end] {
+        set width [dict get $tap_pad_width $kind]
+        if {$used + $width + ($count + 1) * $min_gap > $right - $left} {
+            break
+        }
+        incr used $width
+        incr count
     }
-    set gap [expr {($right - $left - $used) / [llength $kinds]}]
+    if {$count == 0} {
+        continue
+    }
+    set gap [expr {($right - $left - $used) / $count}]
     set x [expr {$left + $gap / 2}]
-    foreach kind $kinds index {0 1 2 3 4 5 6 7} {
+    for {set index $next} {$index < $next + $count} {incr index} {
+        set kind [lindex $kinds $index]
         set centre [expr {$x + [dict get $tap_pad_width $kind] / 2}]
         if {$kind eq "VDD"} {
             lappend vdd_taps $centre
         } else {
             lappend vss_taps $centre
         }
-        if {$index == 1 || $index == 5} {
+        if {$index % 8 == 1 || $index % 8 == 5} {
             lappend eq_taps $centre
         }
         set x [expr {$x + [dict get $tap_pad_width $kind] + $gap}]
     }
+    incr next $count
+}
+if {$next < [llength $kinds]} {
+    utl::error FLW 837 "[expr {[llength $kinds] - $next}] of [llength $kinds] supply pads find no room in the stretches that no SRAM covers"
 }
 add_taps [$block findNet VDD] $layer $vdd_taps $tap_half
 add_taps [$block findNet VDD_EQ] $layer $eq_taps $tap_half
