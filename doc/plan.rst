@@ -524,7 +524,7 @@ The figures below are from the plan's estimate of 21 um2 per cell and are replac
 - The four lanes stand in a row along the south edge, lane 0 at the west. Channels between lanes and the margin to the core's south edge are at most 30 um.
 - A 784 um macro does not fit across a 720 um lane, so the lane SRAMs are turned a quarter turn with their pin edge facing the lane's logic. The ring stands at the lane's west side and the table at its east side.
 - In each lane the data flows north. Sample and sign pins are on the lane's south edge with the correlator bank behind them, and the output, bus, control and calibration pins are on its north edge.
-- The top strip north of the lanes holds the register port and bridge at its west end and the VDD_EQ region with eq_core and the estimate ring in the middle. A VDD band between that region and the north edge holds the clamps, the bypass and out_stage, and the coefficient table stands beside the region on VDD.
+- The top strip north of the lanes holds the register port and bridge at its west end and the VDD_EQ region with eq_core east of them; the estimate ring stands in the region's north-east, 29 um from its east edge. A VDD band between that region and the north edge holds the clamps, the bypass and out_stage, and the coefficient table stands beside the region on VDD.
 - Top-level cells in the south margin hold the input buffers, the chop output buffers and the clk_adc root with the buffers at the lanes' clock and reset pins. Everything else, the chop generators and their registers included, stands in the strip: left in the margin and the channels, their clock and control nets had no way to the strip but across the lanes (flow/accordion_cal/channel_cells.tcl moves them after global placement and again before global routing).
 - The stream's pins (dec_*) stand on the north edge between the coefficient table and the estimate ring, which reaches within 13 um of the core's north edge.
 
@@ -621,7 +621,7 @@ The peak workload is a full-scale random input with all correlators running and 
 
 - Lanes route signals on Metal1 to Metal5 and carry their grid on Metal5 (horizontal) and TopMetal1 (vertical), with pins on TopMetal1. The turned SRAMs' Metal4 supply pins then run east to west and are reached from TopMetal1 straps.
 - The top routes signals on Metal1 to Metal5 and uses both TopMetals for power. TopMetal2 straps cross the lanes and join the lanes' TopMetal1 pins, and TopMetal1 trunks run north to south in the channels and margins.
-- VDD enters at six taps and VDD_EQ at four, with ten VSS taps among them. The taps stand in the two stretches of the strip that no SRAM covers (between the region's west edge and the ring, and between the ring and the region's east edge), eight to a stretch: VSS and VDD alternately with two VSS at the east end. Each VDD and VSS tap is a pad on the northmost TopMetal2 strap of its net (VSS at y = 1398 um, VDD at 1386 um), 110 um wide for VDD and 40 um for VSS, reaching up and down from the strap as far as TopMetal2's spacing to the next strap allows. The VDD_EQ taps are 10 um pins on the region's northmost strap (1361 um), above the second and sixth pad of each stretch. The grids themselves carry no pins, so the top's IR analysis is fed only at these taps.
+- VDD enters at six taps and VDD_EQ at four, with ten VSS taps among them. The taps stand where no SRAM covers the strip, since the spines below them cannot cross an SRAM's supply vias: with the ring at the region's east end, all sixteen stand in one row between the region's west edge and the ring, 5.75 um apart, in two runs of eight, each VSS and VDD alternately from its west end with two VSS at its east end. Each VDD and VSS tap is a pad on the northmost TopMetal2 strap of its net (the lower edges of those straps: VSS at y = 1396.90 um, VDD at 1389.31 um, from the route stage's log of run top_t14a), 110 um wide for VDD and 40 um for VSS, reaching up and down from the strap as far as TopMetal2's spacing to the next strap allows. The VDD_EQ taps are 10 um pins on the region's northmost strap (1368.52 um), above the second, sixth, tenth and fourteenth pad. The grids themselves carry no pins, so the top's IR analysis is fed only at these taps.
 - The rows of the strip are cut five sites short of the VDD_EQ region's west edge and end at its east edge, so that no row carries rails of both domains and the NWells of the two supplies stay 1.8 um apart. The coefficient table stands one row below the band, where a VDD and a VSS strap both cross its supply pins whole.
 - The VDD_EQ region holds no VDD or VSS grid of the core, so the lanes' current has a path of its own to the taps. Each lane supply pin that reaches the lane's north edge is carried on TopMetal1 to its net's strap in the gap between the lanes and the region, on a bridge up to 4 um wider than the pin on each side as its neighbours allow, so that it meets the strap with several rows and columns of TopVia2 cuts, the region's VSS stripes are carried down to the gap's VSS strap, and TopMetal1 spines run under every pad from its net's gap strap to the pad, between the region's and the band's own stripes. Short core stripes in the gap and the band that stand in their way are removed, and each new stripe over those rows takes their via stack down to the rails.
 - At the final stage every VDD and VSS TopMetal2 strap is widened to 6.4 um where its neighbours allow (TopMetal2 stays under its 70% density limit), keeping 5 um from lines it runs beside, and gets TopVia2 cuts wherever it crosses TopMetal1 of its net, the lanes' pins included.

@@ -188,3 +188,7 @@ ci_5833af0,2026-12-28,5833af0,.ci/run in a fresh clone with an empty HOME beside
 top_t13p,2026-12-28,probe on top_t13's floorplan (variant t13p),global placement with a partial blockage of 45% over x 600 to 818 um and y 1073 to 1312 um: 870 cells there against 1782 (749 to 425 in the last 100 um before the fence); the detailed placer then took the blockage as a hard one (0 cells left there) and the placement's repair legalization failed on 15 cells; so the blockage serves global placement only,,,,,,,
 top_t13c,2026-12-28,3b083dd (989b403's RTL),make place-top and cts-top at eight threads: the strip's density limit held x 600 to 818 um south of the coefficient table to 1084 cells after placement (top_t13: 1943; last 100 um before the fence 538 against 876); the tree stage's first legalization found the band between the SRAMs at 109.4% after repair (57 cells of other logic moved out) and failed on 49 cells held and 1 unheld (u_eq_core/fanout8471); band members alone fill 90.7% of its rows (output stage 43.0%; bypass 36.0%; clock tree 6.7%; clamps 4.3%; equalizer 0.7%); stopped,,,,,,,
 ci_f18eb1c,2026-12-28,f18eb1c,.ci/run in a fresh clone with an empty HOME on an idle machine: 12 of 12 pass (10 min 24 s),,,,,,,
+top_t14b,2026-12-28,9d0895d (989b403's RTL; RING_EAST_SHIFT=0.5),make place-top and cts-top at seven threads: the estimate ring half way from the region's middle to its east end; the band between the SRAMs stood at 100.2% and 97.2% before the tree's legalizations (77 and 49 cells of other logic moved below the fence); legalized with the output stage held; setup -1.803 ns after the tree's repair (u_ctrl_regs/eq_clock_en); not routed,,,,,,,
+top_t14a,2026-12-28,63a9cf6 (989b403's RTL; RING_EAST_SHIFT=0.95),make place-top and cts-top at seven threads: the ring 29 um west of the region's east edge and the band segment between the SRAMs 1176 um long; after the tree's repair it held 19583 of 22232 um2 (88.1%; bypass 10025 um2 and output stage 5318 um2) and every legalization passed with the output stage held; setup -0.655 ns after the tree's repair (u_ctrl_regs/update_pending); the first route stage stopped on FLW 933 since the eight supply pads east of the ring had 34 um,,,,,,,
+top_t15a,2026-12-28,a3d0f0e (989b403's RTL; NORTH_BAND_ROWS=8),make place-top and cts-top at seven threads: ring in the middle and seven rows in the north band; before the tree's legalizations the band between the SRAMs stood at 95.8% and 100.8% (79 and 61 cells moved out); the legalization failed with 414 output-band cells held and passed unheld; setup -1.794 ns after the tree's repair (u_ctrl_regs/host_rdata[19]); not routed,,,,,,,
+top_t15b,2026-12-28,a3d0f0e (989b403's RTL; NORTH_BAND_ROWS=10),make place-top and cts-top at seven threads: ring in the middle and nine rows in the north band; the band between the SRAMs stood at 96.0% before the tree's first legalization (188 cells moved out); that failed with 411 output-band cells held and passed unheld; setup -3.366 ns after the tree's repair (u_ctrl_regs/sweep_all); not routed,,,,,,,

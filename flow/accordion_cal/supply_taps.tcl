@@ -56,9 +56,9 @@ set fence [lindex [[$block findRegion VDD_EQ] getBoundaries] 0]
 
 # The taps stand in the stretches of the strip that no SRAM covers, between the region's west edge and
 # the ring and between the ring and the region's east edge, since the spines that join the taps to the
-# lanes cannot cross an SRAM's supply vias. The sixteen pads go in one row, VSS and VDD alternately with
-# two VSS after each third VDD, and VDD_EQ taps on their own strap above the first and third VDD of
-# each eight. A stretch takes pads in that order as long as they fit with 5.1 um between them (TopMetal2's
+# lanes cannot cross an SRAM's supply vias. The sixteen pads go in one row of two runs of eight, each VSS
+# and VDD alternately with two VSS at its east end, and VDD_EQ taps on their own strap above the first and
+# third VDD of each run. A stretch takes pads in that order as long as they fit with 5.1 um between them (TopMetal2's
 # wide spacing), and the pads of a stretch stand at equal gaps. With the ring in the middle of the region
 # each stretch takes eight; with the ring at the region's east end (29 um left east of its keep-out) the
 # west stretch takes all sixteen, 5.75 um apart (run top_t14a). The supply spines widen the VDD taps into
