@@ -192,3 +192,4 @@ top_t14b,2026-12-28,9d0895d (989b403's RTL; RING_EAST_SHIFT=0.5),make place-top 
 top_t14a,2026-12-28,63a9cf6 (989b403's RTL; RING_EAST_SHIFT=0.95),make place-top and cts-top at seven threads: the ring 29 um west of the region's east edge and the band segment between the SRAMs 1176 um long; after the tree's repair it held 19583 of 22232 um2 (88.1%; bypass 10025 um2 and output stage 5318 um2) and every legalization passed with the output stage held; setup -0.655 ns after the tree's repair (u_ctrl_regs/update_pending); the first route stage stopped on FLW 933 since the eight supply pads east of the ring had 34 um,,,,,,,
 top_t15a,2026-12-28,a3d0f0e (989b403's RTL; NORTH_BAND_ROWS=8),make place-top and cts-top at seven threads: ring in the middle and seven rows in the north band; before the tree's legalizations the band between the SRAMs stood at 95.8% and 100.8% (79 and 61 cells moved out); the legalization failed with 414 output-band cells held and passed unheld; setup -1.794 ns after the tree's repair (u_ctrl_regs/host_rdata[19]); not routed,,,,,,,
 top_t15b,2026-12-28,a3d0f0e (989b403's RTL; NORTH_BAND_ROWS=10),make place-top and cts-top at seven threads: ring in the middle and nine rows in the north band; the band between the SRAMs stood at 96.0% before the tree's first legalization (188 cells moved out); that failed with 411 output-band cells held and passed unheld; setup -3.366 ns after the tree's repair (u_ctrl_regs/sweep_all); not routed,,,,,,,
+sig_mut_r28,2026-12-28,e67eba0 (RTL of 989b403),signoff run --only mutants of the top with signoff 1.6d beside top_t14a's twelve-thread detailed route (the 'tool:' row tried again): mutants pass; all 86.7% (26 of 30; cross_req stuck at 0 proved equivalent by the command; mutant 12 the lost reset of u_lane1.u_input.load set aside by rule without proof and redrawn) and control 85.0% (17 of 20); the command reports that nothing fails under the pending row; the row is removed,,,,,,,

@@ -67,7 +67,7 @@ runs/signoff.csv, which the record group compares with, is recorded from top_s7 
 | isolation and power domains | every VDD_EQ net into VDD through a clamp | passes through make signoff on top_s9 (24247d2); on the released top_s7 **fail**: check-domains, 1 load (core_equalized[32] reaches u_eq_clamp/wire7941 on VDD, which the ECO adopted with its chain and released again; fixed after the run in 00c8782, pass in the ECO stage on top_s6's route, top_e2); check-upf pass | top_s7 |
 | floorplan: utilization, channels, pin sides, macro orientation | as planned | pass | top_s7 (`make check-floorplan`) |
 
-Pending rows (signoff/pending): accordion_cal:slack, accordion_cal:antenna, accordion_cal:electrical, timing-flat and check-domains, citing top_s7, the last top sign-off, of the RTL before f8db2f2; and accordion_cal:mutants:all, a 'tool:' row: the command sets one mutant of the top's draw aside only when its proof ends within its CPU limit, which it did in one CI run and not in two others on the same RTL, and `make check-mutant-load` stands in for it (below).
+Pending rows (signoff/pending): accordion_cal:slack, accordion_cal:antenna, accordion_cal:electrical, timing-flat and check-domains, citing top_s7, the last top sign-off, of the RTL before f8db2f2. The 'tool:' row accordion_cal:mutants:all is removed: tried again with signoff 1.6d (run sig_mut_r28), the command sets the top's mutant 12 aside by rule, without a proof and so without a CPU limit, and reports that nothing fails under the row (26 of 30 caught).
 
 Open items, in order of work:
 - the top of the current RTL (989b403): top_t13's placement crowded the strip between the coefficient table and the fence (858 cells at x 720 to 818 um against 557 on top_t12), and the route stage's first global route did not converge there (top_t13, top_t13b; stopped). 3b083dd holds that strip to 45% in global placement, which brought it to 538 cells (top_t13c), but top_t13c's tree stage then stopped in its legalization: the band north of the fence between the SRAMs stood at 109.4% after the repair, and its own logic (output stage, bypass, their clock tree, clamps) fills 90.7% of its five rows. The legalization clears cells of other logic out of that band (5833af0) and, where that is not enough, runs again with the output stage not held (e99d05c). Still to do: a floorplan with more rows in that band, then route, the ECO, sign-off, the own checks and the layout picture (runs/top_route.rst);
@@ -83,7 +83,7 @@ Open items, in order of work:
 
 Closed since top_s7: the route stages estimate wires with capacitance fitted to sign-off's extraction (top_s10: global route -0.415 ns, detailed route -0.462 ns); place_in_fence places its argument (top_s9: check-domains passes); the ECO buffers drivers over the slew limit and routes nets left without a wire again. Closed before, since top_s6: the ECO extracts routed nets as sign-off does; the port balance's gate loop inserts every buffer it counts; flat timing takes the port budgets' mean arrival over the top's own registers; a hold cell without a site restarts at its driver's pin.
 
-Mutant survivors (fn_top_r27, fn_lane_r25): the SRAM read enable during writes, flops whose reset value equals their start (in fn_top_r27's draw, u_lane1.bus_enable never reset), and the scan_mode term of the isolation enable, which no RTL simulation can see; the lane's profile load (lane_input, ctl_load), whose port traces over the bench runs matched the unmutated design cycle for cycle in a comparison that is not kept in the repository (top_s6); the lane correlator's scan compare stuck at 1, which the sign-off command proved equivalent in one run and counted as a survivor when its proof ran out of time (top_s6, fn_top_r22c); in the lane's own draw, two clock gate enables held open (u_table.load_step[2] in bus_enable, data_enable at the gate), which change power only and which no bench can see. Bit 5 of the correlator's peak magnitude inverted outside the peak scan, a survivor of fn_lane_r23 because the bench's windows had their peak far above the runner-up, is caught since fn_lane_r25 by the windows run's window of shots, whose lag magnitudes lie within 32 of one another and whose peak gaps sit at each lane's margin or one above it. The equalizer's busy term (eq_core, update_timer), a survivor up to top_s7, is caught since the frame_end run. The top's draw holds one mutant that the command sets aside rather than catches, the lost reset of u_lane1.u_input.load, whose only effect is on a RAM's pins while idle; on a machine busy with two flow runs that analysis did not finish in CI of 08eca0e, the mutant counted as a survivor and the top's mutant bar failed at 25 of 30, so the bar passes only when the set-aside analysis has the time it needs. The 'tool:' row accordion_cal:mutants:all covers that case, and the project's own check stands in: `make check-mutant-load` (scripts/fourstate/mutant_load.sh) runs the four-state reset simulation on the RTL with that reset removed and requires it to fail on the unknown load registers through the reset, which it does. In fn_top_r27's draw the command reports one mutant as proved equivalent, u_cfg_port.cross_req stuck at 0 where the port raises its request, although by the RTL that mutant stops every register transfer; it was read here, not run on the bench, and it stays out of the count as the command decides (26 of 30 caught, one equivalent, one set aside).
+Mutant survivors (fn_top_r27, fn_lane_r25): the SRAM read enable during writes, flops whose reset value equals their start (in fn_top_r27's draw, u_lane1.bus_enable never reset), and the scan_mode term of the isolation enable, which no RTL simulation can see; the lane's profile load (lane_input, ctl_load), whose port traces over the bench runs matched the unmutated design cycle for cycle in a comparison that is not kept in the repository (top_s6); the lane correlator's scan compare stuck at 1, which the sign-off command proved equivalent in one run and counted as a survivor when its proof ran out of time (top_s6, fn_top_r22c); in the lane's own draw, two clock gate enables held open (u_table.load_step[2] in bus_enable, data_enable at the gate), which change power only and which no bench can see. Bit 5 of the correlator's peak magnitude inverted outside the peak scan, a survivor of fn_lane_r23 because the bench's windows had their peak far above the runner-up, is caught since fn_lane_r25 by the windows run's window of shots, whose lag magnitudes lie within 32 of one another and whose peak gaps sit at each lane's margin or one above it. The equalizer's busy term (eq_core, update_timer), a survivor up to top_s7, is caught since the frame_end run. The top's draw holds one mutant that the command sets aside rather than catches, the lost reset of u_lane1.u_input.load, whose only effect is on a RAM's pins while idle. Up to fn_top_r27 the command set it aside only when its proof ended within a CPU limit, which a busy machine could make it miss (CI of 08eca0e: 25 of 30, fail); in sig_mut_r28 it set it aside by rule, without a proof. The project's own check of that reset stays in CI: `make check-mutant-load` (scripts/fourstate/mutant_load.sh) runs the four-state reset simulation on the RTL with that reset removed and requires it to fail on the unknown load registers through the reset, which it does. In fn_top_r27's draw the command reports one mutant as proved equivalent, u_cfg_port.cross_req stuck at 0 where the port raises its request, although by the RTL that mutant stops every register transfer; it was read here, not run on the bench, and it stays out of the count as the command decides (26 of 30 caught, one equivalent, one set aside).
 
 ## Documents
 
@@ -122,6 +122,6 @@ CI installs pytest and NumPy from PyPI.
 make ci
 ```
 
-It runs the model self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the four-state reset and power-cycle simulations, the stand-in for one mutant's verdict (`make check-mutant-load`), the register port crossing check with its two fault inputs, the lane flow through global placement, `signoff run --early` on both levels and the floorplan check with its negative case, and ends with a line `ci: N passed, N failed`.
+It runs the model self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the four-state reset and power-cycle simulations, the four-state check of one mutant's lost reset (`make check-mutant-load`), the register port crossing check with its two fault inputs, the lane flow through global placement, `signoff run --early` on both levels and the floorplan check with its negative case, and ends with a line `ci: N passed, N failed`.
 Other targets: `make synth-lane place-lane cts-lane route-lane final-lane views-lane abstract-lane synth-top place-top cts-top route-top final-top`, `make model` (vectors), `make convergence`, `make early`, `make check-floorplan`, and the project's own checks outside CI: `make check-scan-lane check-scan-top check-domains check-upf timing-flat clock-lane clock-top ir-maps idle-power` (`make check-crossing` runs in CI too).
 `make signoff` rebuilds both levels to GDS and runs `signoff run` on each level and the checks above (scripts/signoff.sh); from a clean checkout it took about two hours at eight threads (runs lane_s4 and top_s5), 3 h 7 min beside other runs (lane_s5 and top_s6), and 3 h 21 min beside other runs (lane_s6 and top_s7).
