@@ -1,7 +1,6 @@
 #!/bin/bash
-# Stand-in for the sign-off command's verdict on one mutant of the top's draw (signoff/pending,
-# accordion_cal:mutants:all): u_input.load in lane_input without its reset changes no port, and the
-# command sets it aside only when its proof ends within its CPU limit. With that reset removed, the
+# The project's check of one mutant of the top's draw: u_input.load in lane_input without its reset
+# changes no port, and the sign-off command sets that mutant aside by rule. With that reset removed, the
 # four-state reset simulation must fail on the unknown load registers during the reset.
 set -u
 name=check-mutant-load
