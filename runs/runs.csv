@@ -193,3 +193,4 @@ top_t14a,2026-12-28,63a9cf6 (989b403's RTL; RING_EAST_SHIFT=0.95),make place-top
 top_t15a,2026-12-28,a3d0f0e (989b403's RTL; NORTH_BAND_ROWS=8),make place-top and cts-top at seven threads: ring in the middle and seven rows in the north band; before the tree's legalizations the band between the SRAMs stood at 95.8% and 100.8% (79 and 61 cells moved out); the legalization failed with 414 output-band cells held and passed unheld; setup -1.794 ns after the tree's repair (u_ctrl_regs/host_rdata[19]); not routed,,,,,,,
 top_t15b,2026-12-28,a3d0f0e (989b403's RTL; NORTH_BAND_ROWS=10),make place-top and cts-top at seven threads: ring in the middle and nine rows in the north band; the band between the SRAMs stood at 96.0% before the tree's first legalization (188 cells moved out); that failed with 411 output-band cells held and passed unheld; setup -3.366 ns after the tree's repair (u_ctrl_regs/sweep_all); not routed,,,,,,,
 sig_mut_r28,2026-12-28,e67eba0 (RTL of 989b403),signoff run --only mutants of the top with signoff 1.6d beside top_t14a's twelve-thread detailed route (the 'tool:' row tried again): mutants pass; all 86.7% (26 of 30; cross_req stuck at 0 proved equivalent by the command; mutant 12 the lost reset of u_lane1.u_input.load set aside by rule without proof and redrawn) and control 85.0% (17 of 20); the command reports that nothing fails under the pending row; the row is removed,,,,,,,
+top_t14a_route,2026-12-28,e67eba0 (989b403's RTL; placement and tree of top_t14a),make route-top at twelve threads and final-top: global route 0 overflow in its first pass (2902312 um); -0.579 ns and hold +0.050 ns on the flow's estimate after the route stage's repair; detailed route 0 violations after 34 min 42 s; sign-off's parasitics pass (59 s); on them before the ECO: setup -0.703 ns at slow (TNS -0.733 ns) and +2.376 ns at fast; hold -0.538 ns at slow and -0.255 ns at fast; 0 slew/load/fanout,-0.703,-0.733,-0.538,0,0,,
