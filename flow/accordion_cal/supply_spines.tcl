@@ -496,19 +496,9 @@ proc place_spines {name x0 x1 y0 y1} {
     return $count
 }
 
-# SPINES
-# Under each pad, from the net's gap strap to the pad's top.
 set removed 0
 set vias 0
-set spines 0
 set ::skipped_rails 0
-foreach pad $pads {
-    lassign $pad name x0 - x1 pad_top
-    lassign [dict get $gap_strap $name] - strap_bottom
-    incr spines [place_spines $name $x0 $x1 $strap_bottom $pad_top]
-}
-utl::info FLW 935 "$spines spines from the gap straps to the north pads"
-
 # BRIDGES
 # Each lane supply pin that reaches the lane's north edge is carried on to its net's gap strap. A bridge
 # as narrow as the pin met the strap with two TopVia2 cuts, which took 8 mV of VDD drop at the busiest
@@ -556,6 +546,21 @@ foreach lane $lanes {
     }
 }
 utl::info FLW 934 "$bridges bridges from the lanes' supply pins to the gap straps, $wide_bridges of them widened"
+
+# SPINES
+# Under each pad, from the net's gap strap to the pad's top, in the spans that the bridges leave free. The
+# gap strap of VSS lies below that of VDD, so a VSS spine crosses the rows where the VDD bridges run: with
+# the spines placed first, the VDD pins of the lanes under VSS pads got no bridge (top_t14a, with all
+# sixteen pads west of the ring: 139 bridges against top_t12's 153, none on lane 1's VDD pins and 5
+# between x 1,400 and 2,000 um against 25), and VDD dropped 1.245% at lane 1's north edge (top_t12:
+# 0.695%).
+set spines 0
+foreach pad $pads {
+    lassign $pad name x0 - x1 pad_top
+    lassign [dict get $gap_strap $name] - strap_bottom
+    incr spines [place_spines $name $x0 $x1 $strap_bottom $pad_top]
+}
+utl::info FLW 935 "$spines spines from the gap straps to the north pads"
 
 # REGION VSS
 # The VDD_EQ grid's VSS stripes end at the region's south edge. Each is carried down to the VSS gap
