@@ -415,8 +415,9 @@ proc crossing_vias {wire net x0 x1 y0 y1} {
 
 # A TopMetal1 stripe of the net, which may cover shapes of its own net within its width and removes
 # short stripes in its way (with keep_others, only those of its own net). Returns 0 where anything else
-# stands closer than TopMetal1's spacing.
-proc place_stripe {name x0 x1 y0 y1 {keep_others 0}} {
+# stands closer than TopMetal1's spacing. With merge_own, the stripe also joins shapes of its own net that
+# reach beyond its width (a spine over the bridges of its net).
+proc place_stripe {name x0 x1 y0 y1 {keep_others 0} {merge_own 0}} {
     global tm1_shapes stubs stacks tm1_space tm1 removed vias
     set in_way {}
     foreach shape $tm1_shapes {
@@ -424,7 +425,7 @@ proc place_stripe {name x0 x1 y0 y1 {keep_others 0}} {
         if {$v1 + $tm1_space <= $y0 || $v0 - $tm1_space >= $y1 || $u1 + $tm1_space <= $x0 || $u0 - $tm1_space >= $x1} {
             continue
         }
-        if {$other eq $name && $u0 >= $x0 && $u1 <= $x1} {
+        if {$other eq $name && (($u0 >= $x0 && $u1 <= $x1) || ($merge_own && $key eq ""))} {
             continue
         }
         if {$key eq "" || ($keep_others && $other ne $name)} {
@@ -482,15 +483,16 @@ proc place_stripe {name x0 x1 y0 y1 {keep_others 0}} {
     return 1
 }
 
-# Stripes in every span under the pads that is free apart from short stripes.
+# Stripes in every span under the pads that is free apart from short stripes and shapes of the same net,
+# which the stripes join (the net's bridges).
 proc place_spines {name x0 x1 y0 y1} {
     global tm1_shapes tm1_space
-    set fixed [lsearch -all -inline -index 6 -exact $tm1_shapes {}]
+    set fixed [lsearch -all -inline -not -index 0 -exact [lsearch -all -inline -index 6 -exact $tm1_shapes {}] $name]
     set count 0
     foreach span [free_spans $fixed $x0 $x1 $y0 $y1 $tm1_space] {
         lassign $span s0 s1
         if {$s1 - $s0 >= round(2.2 * [[ord::get_db_block] getDbUnitsPerMicron])} {
-            incr count [place_stripe $name $s0 $s1 $y0 $y1]
+            incr count [place_stripe $name $s0 $s1 $y0 $y1 0 1]
         }
     }
     return $count
