@@ -194,3 +194,6 @@ top_t15a,2026-12-28,a3d0f0e (989b403's RTL; NORTH_BAND_ROWS=8),make place-top an
 top_t15b,2026-12-28,a3d0f0e (989b403's RTL; NORTH_BAND_ROWS=10),make place-top and cts-top at seven threads: ring in the middle and nine rows in the north band; the band between the SRAMs stood at 96.0% before the tree's first legalization (188 cells moved out); that failed with 411 output-band cells held and passed unheld; setup -3.366 ns after the tree's repair (u_ctrl_regs/sweep_all); not routed,,,,,,,
 sig_mut_r28,2026-12-28,e67eba0 (RTL of 989b403),signoff run --only mutants of the top with signoff 1.6d beside top_t14a's twelve-thread detailed route (the 'tool:' row tried again): mutants pass; all 86.7% (26 of 30; cross_req stuck at 0 proved equivalent by the command; mutant 12 the lost reset of u_lane1.u_input.load set aside by rule without proof and redrawn) and control 85.0% (17 of 20); the command reports that nothing fails under the pending row; the row is removed,,,,,,,
 top_t14a_route,2026-12-28,e67eba0 (989b403's RTL; placement and tree of top_t14a),make route-top at twelve threads and final-top: global route 0 overflow in its first pass (2902312 um); -0.579 ns and hold +0.050 ns on the flow's estimate after the route stage's repair; detailed route 0 violations after 34 min 42 s; sign-off's parasitics pass (59 s); on them before the ECO: setup -0.703 ns at slow (TNS -0.733 ns) and +2.376 ns at fast; hold -0.538 ns at slow and -0.255 ns at fast; 0 slew/load/fanout,-0.703,-0.733,-0.538,0,0,,
+top_t14a_ir,2026-12-28,e67eba0,signoff run --only power,ir on top_t14a's final database (before the ECO; all sixteen supply pads west of the ring): power 142.69 mW pass; ir fail: VDD 1.2452% (14.9 mV at clkbuf_1_0_1_clk_adc at x 1125.8 y 1046.6 um: lane 1's north edge) against 1.1%; VSS 0.469%; VDD_EQ 0.361%; 139 bridges from the lanes' supply pins (top_t12: 153) and none on lane 1's VDD pins,,,,,,,
+top_t12_ir,2026-12-28,e67eba0 (database of top_t12 at 5853547),signoff run --only power,ir on top_t12's final database for comparison: power 142.52 mW; ir pass: VDD 0.695% (8.34 mV at u_cg_pipe/delaybuf_17_clk_adc); VSS 0.499%; VDD_EQ 0.298%,,,,,,,
+top_t14a_eco,2026-12-28,e67eba0,make eco-top at fourteen threads on top_t14a (ECO_SCOPE=all; two diode rounds): on sign-off's extraction before it -0.703 ns at slow (TNS -0.733 ns); after its repair +0.044 ns and hold +0.070 ns on the estimate; 176 cells added; 8 setup buffers and 6 diodes taken out for want of a site; stopped in its detailed route in favour of top_t14c (IR),,,,,,,
