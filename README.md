@@ -15,7 +15,7 @@ The last top sign-off is of the RTL before f8db2f2: `make signoff` in one piece 
 The top's whole sign-off on top_s7 passes 26 groups, clocks, DRC, LVS, structure, equivalence, gate simulation, crossings, IR and mutants among them, and misses setup by 0.162 ns at slow on 12 endpoints (u_eq_core/difference_out[55] through the clamps to dec_data[23]; 0.131 ns on 9 endpoints inside u_eq_core in bypass), with 17 antenna nets (worst ratio 384.8) and one slew pin over its limit; hold is met at every corner.
 Of the project's own checks on top_s7, flat timing fails only on the setup paths of the sign-off miss, and check-domains fails on one repair buffer that the ECO released to VDD (fixed in 00c8782; make signoff of 24247d2, top_s9, passed check-domains).
 
-Since top_s7 the flow changed in nine places, each from a reading of the runs (runs/top_route.rst):
+Since top_s7 the flow changed in ten places, each from a reading of the runs (runs/top_route.rst):
 - The route stages estimated the long nets at 60 to 75% of their extracted capacitance, because the kit's Metal5 figure (0.086 fF/um) is a third of what sign-off's extraction gives. flow/accordion_cal/parasitics.tcl takes Metal3 and Metal5 figures fitted to the extraction (scripts/parasitics/layer_fit.py). The route stage of top_s10 then read -0.415 ns and the detailed route -0.462 ns, where top_s9 had read -0.057 ns and -1.502 ns.
 - The tree's legalizations had moved the output stage's select gates 350 to 600 um into the band over the lanes. flow/accordion_cal/output_band.tcl holds the output stage and the clamps in the north band at every legalization of the tree and route stages. On top_s9's placement (top_t9) the route before the ECO read -0.147 ns.
 - The ECO's check of the routed nets also buffers drivers over the slew limit (top_e3: electrical passes), and routes again a net that its rounds left without a wire (both ECOs of b39f1ce stopped on FLW 959 on output port nets).
@@ -24,6 +24,7 @@ Since top_s7 the flow changed in nine places, each from a reading of the runs (r
 - Global placement holds the strip south of the coefficient table to 45% density by a partial blockage that it alone sees (3b083dd; top_t13c: 1,084 cells there against 1,943 on top_t13).
 - The band north of the fence between the two SRAMs is closed on every side; before each legalization of the tree and route stages, while it stands over 95% full, cells of other logic there go below the fence (5833af0), and a legalization that still fails with the output stage held runs again with nothing held (e99d05c). Both came from top_t13, whose band stood at 101.9%; neither has run through make signoff.
 - The estimate ring stands at the VDD_EQ region's east end (29 um from its edge) instead of its middle, so that the band north of the fence between the SRAMs, which the output stage, the bypass and the clamps fill, is 1,176 um long instead of 593 um; the sixteen supply pads, which no longer fit east of the ring, all stand west of it, 5.75 um apart (e67eba0). With the ring in the middle the tree stage's legalization failed in that band even with seven or nine rows in it (top_t13c, top_t15a, top_t15b); on top_t14a it passed with the output stage held, the global route had no overflow in its first pass and the detailed route ended with 0 violations in 35 minutes at twelve threads.
+- The route stage places the bridges from the lanes' supply pins before the spines under the supply pads, and a spine joins the bridges of its own net. With the spines first and all pads west of the ring, the VSS spines, which cross the rows of the VDD bridges, had left 14 more VDD pins without a bridge (none on lane 1) and VDD dropped 1.245% against the limit of 1.1% (top_t14a; top_t12: 0.695%); top_t14c's route stage built 192 bridges against 139.
 - A load buffer of the ECO's routed-net check that finds no site within 160 um goes up to 300 um away instead of being taken out (b6ad377), since taking it out left its driver with its whole load (top_t12_e4: -2.271 ns).
 
 make signoff of 24247d2 (top_s9) came out worse than top_s7 (setup -1.092 ns, hold -0.040 ns), since its route stages still read the kit's capacitance (the fit was set inside load_design's scope); make signoff of b39f1ce (top_s10) stopped in the ECO on FLW 959. With efabb6a's ECO, top_s10's route ended at -0.542 ns (top_s10_e5). top_t9 (the output stage held, from top_s9's placement, the stages from the tree on at four threads, and efabb6a's ECO) is the first top route whose setup meets at every corner in every mode, with hold -0.008 ns at fast on one lane read path, but the holding had kept one cell that adoption moved into the fence in the wrong orientation, which shorts VDD_EQ to VSS (routing, grid and LVS fail); 816c463 fixes that, and its route stage on top_t9's tree (top_t10) legalized the cell onto its row, but detailed routing, the ECO and sign-off have not run with it. The flow of this commit has not run through make signoff.
