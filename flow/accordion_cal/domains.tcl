@@ -178,7 +178,7 @@ proc adopt_eq_cells {{keep_inside 0}} {
     }
     utl::info FLW 904 "VDD_EQ group adopts $total new cells"
     if {[info exists ::adopt_eq_chains] && $::adopt_eq_chains} {
-        adopt_eq_chains $keep_inside
+        adopt_eq_chains
     }
     connect_eq_supply
 }
@@ -228,7 +228,21 @@ proc eq_chain_from {start group} {
     return [expr {$touches ? $members : {}}]
 }
 
-proc adopt_eq_chains {{keep_inside 0}} {
+# A chain's cells move the shortest way into the fence, not to the middle of their neighbours: a chain
+# runs along the fence to a clamp that can stand far from its driver, and on top_t14c's ECO the middle
+# of the neighbours took u_eq_clamp/place5027, one row south of the fence and 38 um from its driver
+# u_eq_core/_19413_ (sg13g2_o21ai_1), 306 um west, where the driver's slew reached 1.73 ns and the path
+# to u_ctrl_regs/update_pending read -1.121 ns at slow after the ECO (-0.438 ns worst before it).
+proc move_to_fence_edge {inst} {
+    set fence [lindex [[[ord::get_db_block] findRegion VDD_EQ] getBoundaries] 0]
+    set box [$inst getBBox]
+    if {[$box xMin] >= [$fence xMin] && [$box xMax] <= [$fence xMax] && [$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax]} {
+        return
+    }
+    place_in_fence $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc adopt_eq_chains {} {
     set block [ord::get_db_block]
     set group [$block findGroup VDD_EQ]
     set total 0
@@ -265,7 +279,7 @@ proc adopt_eq_chains {{keep_inside 0}} {
             $group addInst $member
         }
         foreach member $members {
-            move_into_region $member $keep_inside
+            move_to_fence_edge $member
         }
         incr total [llength $members]
         incr chains
