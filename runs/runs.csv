@@ -199,3 +199,4 @@ top_t12_ir,2026-12-28,e67eba0 (database of top_t12 at 5853547),signoff run --onl
 top_t14a_eco,2026-12-28,e67eba0,make eco-top at fourteen threads on top_t14a (ECO_SCOPE=all; two diode rounds): on sign-off's extraction before it -0.703 ns at slow (TNS -0.733 ns); after its repair +0.044 ns and hold +0.070 ns on the estimate; 176 cells added; 8 setup buffers and 6 diodes taken out for want of a site; stopped in its detailed route in favour of top_t14c (IR),,,,,,,
 top_t14c_route,2026-12-28,ace541d (989b403's RTL; tree of top_t14a),make route-top and final-top at fourteen threads with the bridges before the spines: 192 bridges and 87 spines; global route 0 overflow in its first pass; -0.565 ns and hold +0.050 ns on the flow's estimate after the route stage's repair; detailed route 0 violations after 21 min 30 s; sign-off's parasitics pass; on them before the ECO: setup -0.438 ns at slow (TNS -0.535 ns) and +2.406 ns at fast; hold +0.016 ns at slow and -0.053 ns at fast; 0 slew/load/fanout,-0.438,-0.535,-0.053,0,0,,
 top_t14c_ir,2026-12-28,ace541d,signoff run --only power,ir on top_t14c's final database (before the ECO): power 142.74 mW pass; ir pass: VDD 0.492% (5.9 mV at u_chop_gen0/wire7515); VSS 0.441%; VDD_EQ 0.360%,,,,,,,
+ci_c8a9b8b,2026-12-28,c8a9b8b,.ci/run in a fresh clone with an empty HOME beside top_t14c's ECO: 12 of 12 pass (steps 613 s in all),,,,,,,

@@ -721,12 +721,15 @@ if {[info exists ::env(ECO_ANTENNA_DIODES)] && $::env(ECO_ANTENNA_DIODES)} {
 est::set_parasitics_src placement
 # ECO_SCOPE=clock makes only the clock edits below (clock root twins and the port registers' balance),
 # so that few nets are routed again; ECO_SCOPE=electrical adds electrical and hold repair but no setup
-# repair; ECO_SCOPE=all (the default) repairs all three.
+# repair; ECO_SCOPE=all (the default) repairs all three. ECO_SCOPE=sizing makes the clock edits and
+# setup repair by cell sizing and pin swaps alone, with no buffer added, removed or cloned and no
+# electrical or hold repair: each net keeps its routed topology, so that the repair reads the extracted
+# wires of the nets that it does not resize (see below).
 set ::eco_scope [expr {[info exists ::env(ECO_SCOPE)] && $::env(ECO_SCOPE) ne "" ? $::env(ECO_SCOPE) : "all"}]
-if {$::eco_scope ni {clock electrical all}} {
-    utl::error FLW 966 "ECO_SCOPE is $::eco_scope, not one of clock, electrical or all"
+if {$::eco_scope ni {clock sizing electrical all}} {
+    utl::error FLW 966 "ECO_SCOPE is $::eco_scope, not one of clock, sizing, electrical or all"
 }
-set ::eco_repair [expr {$::eco_scope ne "clock"}]
+set ::eco_repair [expr {$::eco_scope in {electrical all}}]
 utl::info FLW 967 "ECO scope: $::eco_scope"
 # ECO_FANOUT_TREES=0 keeps the chains: on top_t12's route the trees' leaf buffers went into the pin-dense
 # spot south of the coefficient table, where the ECO's detailed route then stalled.
@@ -764,6 +767,15 @@ if {$::eco_scope eq "all"} {
     remove_rebuffer_chains $cells_before
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -verbose
     lap "setup repair"
+}
+# On top_t14c's ECO (all), repair read +0.101 ns at slow with the changed nets estimated from their
+# placement, and sign-off read -0.788 ns on the extracted result at u_gain_ref2/cal_ref[0], behind a
+# fanout buffer that electrical repair had added (fanout9171, sg13g2_buf_1 at 233 fF, 1.47 ns slew).
+# A second round on that result with ECO_SCOPE=sizing starts from sign-off's extraction of it.
+if {$::eco_scope eq "sizing"} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal \
+        -skip_gate_cloning -verbose
+    lap "setup repair by sizing"
 }
 if {$::eco_repair} {
     repair_timing -hold -hold_margin 0.03 -setup_margin $setup_margin -verbose
@@ -993,6 +1005,10 @@ check_placement
 # Fill inside the fence takes VDD_EQ in the final report's hook (region_supply.tcl), as in the flow.
 global_connect
 connect_eq_supply
+# TopMetal1 gaps between supply shapes of one net (flow/accordion_cal/tm1_gaps.tcl), for routes made
+# before the route stage closed them.
+source flow/accordion_cal/tm1_gaps.tcl
+close_tm1_gaps
 
 write_db $::env(ECO_OUT)/6_1_fill.odb
 file copy -force $::env(ECO_SDC) $::env(ECO_OUT)/6_1_fill.sdc

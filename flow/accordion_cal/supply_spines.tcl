@@ -595,3 +595,5 @@ foreach pad $pads {
 utl::info FLW 936 "$extended VSS stripes of the region carried down to the gap strap, $band_spines spines over the band"
 utl::info FLW 937 "$vias TopVia2 cuts added, $removed short stripes removed"
 utl::info FLW 943 "$skipped vias and cuts left out for their spacing to vias already there, and $::skipped_rails rails of copied stacks"
+source flow/accordion_cal/tm1_gaps.tcl
+close_tm1_gaps
