@@ -4,7 +4,7 @@
 # new variant (ECO_VARIANT), from which the flow's own final report and GDS steps continue.
 # ECO_SCOPE=clock limits it to the clock edits (clock root twins, port registers' balance);
 # ECO_SCOPE=electrical adds electrical and hold repair; ECO_SCOPE=all (the default) adds setup repair.
-# ECO_SCOPE=sizing makes the clock edits and setup repair by sizing and pin swaps alone, for a second
+# ECO_SCOPE=sizing makes the clock edits and setup repair by cell sizing alone, for a second
 # round on an ECO's result with sign-off's extraction of it.
 # ECO_ANTENNA_DIODES=1 puts a diode at each pin where check_antennas finds a violation on the routed
 # database; ECO_ANTENNA_ROUNDS=2 checks the routed result again and adds a second round of diodes (run

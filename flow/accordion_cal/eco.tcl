@@ -773,8 +773,10 @@ if {$::eco_scope eq "all"} {
 # fanout buffer that electrical repair had added (fanout9171, sg13g2_buf_1 at 233 fF, 1.47 ns slew).
 # A second round on that result with ECO_SCOPE=sizing starts from sign-off's extraction of it.
 if {$::eco_scope eq "sizing"} {
+    # Pin swaps stay out: the first try of top_t14c_eco3 stopped with a segmentation fault in
+    # SwapPinsMove (grt::GlobalRouter::addDirtyNet from dbITerm::disconnect) on its first endpoint.
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal \
-        -skip_gate_cloning -verbose
+        -skip_gate_cloning -skip_pin_swap -verbose
     lap "setup repair by sizing"
 }
 if {$::eco_repair} {
