@@ -722,7 +722,7 @@ est::set_parasitics_src placement
 # ECO_SCOPE=clock makes only the clock edits below (clock root twins and the port registers' balance),
 # so that few nets are routed again; ECO_SCOPE=electrical adds electrical and hold repair but no setup
 # repair; ECO_SCOPE=all (the default) repairs all three. ECO_SCOPE=sizing makes the clock edits and
-# setup repair by cell sizing and pin swaps alone, with no buffer added, removed or cloned and no
+# setup repair by cell sizing alone, with no buffer added, removed or cloned and no
 # electrical or hold repair: each net keeps its routed topology, so that the repair reads the extracted
 # wires of the nets that it does not resize (see below).
 set ::eco_scope [expr {[info exists ::env(ECO_SCOPE)] && $::env(ECO_SCOPE) ne "" ? $::env(ECO_SCOPE) : "all"}]
