@@ -773,6 +773,11 @@ if {$::eco_scope eq "all"} {
 # fanout buffer that electrical repair had added (fanout9171, sg13g2_buf_1 at 233 fF, 1.47 ns slew).
 # A second round on that result with ECO_SCOPE=sizing starts from sign-off's extraction of it.
 if {$::eco_scope eq "sizing"} {
+    # Without a repair_design in the session, sizing stopped on its first move with a segmentation fault
+    # in the global router's dirty-net list (grt::GlobalRouter::addDirtyNet from dbInst::swapMaster,
+    # second try of top_t14c_eco3). With no margins it repairs nothing here: the routed input has no
+    # slew, load or fanout violation (FLW 952 above).
+    repair_design -slew_margin 0 -cap_margin 0 -verbose
     # Pin swaps stay out: the first try of top_t14c_eco3 stopped with a segmentation fault in
     # SwapPinsMove (grt::GlobalRouter::addDirtyNet from dbITerm::disconnect) on its first endpoint.
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal \
