@@ -35,3 +35,26 @@ eco-top:
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_FLOW) do-6_report
 	$(ECO_FLOW) do-gds
+
+# TOP: SUPPLY PATCH ON THE ROUTED DATABASE
+# Closes the TopMetal1 gaps between supply shapes of one net (flow/accordion_cal/tm1_gaps.tcl) on a
+# routed top (TOP_VARIANT) made before the route stage and the ECO closed them, and writes the result
+# as the fill stage of a new variant (PATCH_VARIANT). It touches no cell and no signal wire.
+PATCH_VARIANT ?=
+PATCH_RESULTS = build/results/ihp-sg13g2/accordion_cal/$(PATCH_VARIANT)
+PATCH_FLOW = $(TOP_ROUTE_FLOW) FLOW_VARIANT=$(PATCH_VARIANT)
+
+.PHONY: supply-patch-top
+
+supply-patch-top:
+	@[ -n "$(PATCH_VARIANT)" ] && [ "$(PATCH_VARIANT)" != "$(TOP_VARIANT)" ] \
+	    || { echo "MISS supply-patch-top: PATCH_VARIANT must name a variant other than TOP_VARIANT"; exit 1; }
+	@[ -r $(TOP_RESULTS)/6_final.odb ] || { echo "MISS supply-patch-top: missing file $(TOP_RESULTS)/6_final.odb"; exit 1; }
+	mkdir -p $(PATCH_RESULTS)
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(PATCH_RESULTS)/
+	cp $(TOP_RESULTS)/6_final.sdc $(PATCH_RESULTS)/6_1_fill.sdc
+	$(PATCH_FLOW) PATCH_ODB=$(TOP_RESULTS)/6_final.odb PATCH_OUT=$(PATCH_RESULTS) \
+	    RUN_SCRIPT=flow/accordion_cal/supply_patch.tcl RUN_LOG_NAME_STEM=6_0_patch run
+	cp $(PATCH_RESULTS)/6_1_fill.sdc $(PATCH_RESULTS)/6_final.sdc
+	$(PATCH_FLOW) do-6_report
+	$(PATCH_FLOW) do-gds
