@@ -771,7 +771,11 @@ if {$::eco_scope eq "all"} {
 # On top_t14c's ECO (all), repair read +0.101 ns at slow with the changed nets estimated from their
 # placement, and sign-off read -0.788 ns on the extracted result at u_gain_ref2/cal_ref[0], behind a
 # fanout buffer that electrical repair had added (fanout9171, sg13g2_buf_1 at 233 fF, 1.47 ns slew).
-# A second round on that result with ECO_SCOPE=sizing starts from sign-off's extraction of it.
+# A second round on that result with ECO_SCOPE=sizing starts from sign-off's extraction of it. Its one
+# run (top_t14c_eco3, on top_t14c_eco2 at -0.142 ns) sized four cells up for an estimate of -0.146 ns,
+# and stopped in the check after legalization (DPL-0033): a resized cell that legalization had moved
+# over 100 um took its old master and place back (revert_far_resizes), where wire7619 overlapped
+# u_rst_adc_sync/u_sync/q. Neither the sizing nor that overlap has been taken further.
 if {$::eco_scope eq "sizing"} {
     # Without a repair_design in the session, sizing stopped on its first move with a segmentation fault
     # in the global router's dirty-net list (grt::GlobalRouter::addDirtyNet from dbInst::swapMaster,
