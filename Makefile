@@ -139,7 +139,8 @@ TOP_ROUTE_SCRIPTS = flow/accordion_cal/clock.tcl flow/accordion_cal/clock_lead.t
                     flow/accordion_cal/supply_straps.tcl flow/accordion_cal/eco.tcl \
                     flow/accordion_cal/clock_gates.tcl flow/accordion_cal/grt_repair.tcl flow/accordion_cal/port_clock.tcl \
                     flow/accordion_cal/port_buffers.tcl flow/accordion_cal/fanout_trees.tcl flow/accordion_cal/recentre.tcl flow/accordion_cal/spread_hotspots.tcl \
-                    flow/accordion_cal/output_band.tcl flow/accordion_cal/tm1_gaps.tcl flow/accordion_cal/supply_patch.tcl
+                    flow/accordion_cal/output_band.tcl flow/accordion_cal/tm1_gaps.tcl flow/accordion_cal/supply_patch.tcl \
+                    flow/accordion_cal/clock_patch.tcl
 $(TOP_RESULTS)/2_1_floorplan.odb: $(SRAM_LIBS) $(filter-out $(TOP_ROUTE_SCRIPTS),$(wildcard flow/accordion_cal/* flow/lib/*)) \
                                   constraints/accordion_cal.sdc $(TOP_RTL) | $(LANE_VIEWS)/cal_lane.lef
 	$(TOP_FLOW) $(TOP_RESULTS)/1_synth.odb

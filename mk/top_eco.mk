@@ -36,25 +36,39 @@ eco-top:
 	$(ECO_FLOW) do-6_report
 	$(ECO_FLOW) do-gds
 
-# TOP: SUPPLY PATCH ON THE ROUTED DATABASE
-# Closes the TopMetal1 gaps between supply shapes of one net (flow/accordion_cal/tm1_gaps.tcl) on a
-# routed top (TOP_VARIANT) made before the route stage and the ECO closed them, and writes the result
-# as the fill stage of a new variant (PATCH_VARIANT). It touches no cell and no signal wire.
+# TOP: PATCHES ON THE ROUTED DATABASE
+# Each writes its result as the fill stage of a new variant (PATCH_VARIANT), from which the flow's own
+# final report and GDS steps continue.
+# supply-patch-top closes the TopMetal1 gaps between supply shapes of one net
+# (flow/accordion_cal/tm1_gaps.tcl) on a top (TOP_VARIANT) routed before the route stage and the ECO
+# closed them. It touches no cell and no signal wire.
+# clock-patch-top takes out the clock buffers named in PATCH_CLOCK_BUFFERS, each with a single input
+# and loads on its output only, hangs their loads on their input nets, routes those nets again and
+# fills the sites (flow/accordion_cal/clock_patch.tcl).
 PATCH_VARIANT ?=
+PATCH_CLOCK_BUFFERS ?=
 PATCH_RESULTS = build/results/ihp-sg13g2/accordion_cal/$(PATCH_VARIANT)
 PATCH_FLOW = $(TOP_ROUTE_FLOW) FLOW_VARIANT=$(PATCH_VARIANT)
 
-.PHONY: supply-patch-top
-
-supply-patch-top:
+define patch_top
 	@[ -n "$(PATCH_VARIANT)" ] && [ "$(PATCH_VARIANT)" != "$(TOP_VARIANT)" ] \
-	    || { echo "MISS supply-patch-top: PATCH_VARIANT must name a variant other than TOP_VARIANT"; exit 1; }
-	@[ -r $(TOP_RESULTS)/6_final.odb ] || { echo "MISS supply-patch-top: missing file $(TOP_RESULTS)/6_final.odb"; exit 1; }
+	    || { echo "MISS $@: PATCH_VARIANT must name a variant other than TOP_VARIANT"; exit 1; }
+	@[ -r $(TOP_RESULTS)/6_final.odb ] || { echo "MISS $@: missing file $(TOP_RESULTS)/6_final.odb"; exit 1; }
 	mkdir -p $(PATCH_RESULTS)
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(PATCH_RESULTS)/
 	cp $(TOP_RESULTS)/6_final.sdc $(PATCH_RESULTS)/6_1_fill.sdc
 	$(PATCH_FLOW) PATCH_ODB=$(TOP_RESULTS)/6_final.odb PATCH_OUT=$(PATCH_RESULTS) \
-	    RUN_SCRIPT=flow/accordion_cal/supply_patch.tcl RUN_LOG_NAME_STEM=6_0_patch run
+	    PATCH_CLOCK_BUFFERS="$(PATCH_CLOCK_BUFFERS)" RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=6_0_patch run
 	cp $(PATCH_RESULTS)/6_1_fill.sdc $(PATCH_RESULTS)/6_final.sdc
 	$(PATCH_FLOW) do-6_report
 	$(PATCH_FLOW) do-gds
+endef
+
+.PHONY: supply-patch-top clock-patch-top
+
+supply-patch-top:
+	$(call patch_top,flow/accordion_cal/supply_patch.tcl)
+
+clock-patch-top:
+	@[ -n "$(PATCH_CLOCK_BUFFERS)" ] || { echo "MISS clock-patch-top: PATCH_CLOCK_BUFFERS names no buffer"; exit 1; }
+	$(call patch_top,flow/accordion_cal/clock_patch.tcl)
