@@ -14,16 +14,16 @@ set changed {}
 foreach name $::env(PATCH_CLOCK_BUFFERS) {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-        utl::error FLW 925 "no instance $name"
+        utl::error FLW 840 "no instance $name"
     }
     set master [[$inst getMaster] getName]
     if {![string match sg13g2_buf_* $master]} {
-        utl::error FLW 926 "$name is $master, not a buffer"
+        utl::error FLW 841 "$name is $master, not a buffer"
     }
     set in_net [[$inst findITerm A] getNet]
     set out_net [[$inst findITerm X] getNet]
     if {$in_net eq "NULL" || $out_net eq "NULL" || [$in_net getSigType] ne "CLOCK" || [llength [$out_net getBTerms]]} {
-        utl::error FLW 927 "$name does not stand between two clock nets inside the block"
+        utl::error FLW 842 "$name does not stand between two clock nets inside the block"
     }
     set loads {}
     foreach iterm [$out_net getITerms] {
@@ -41,7 +41,7 @@ foreach name $::env(PATCH_CLOCK_BUFFERS) {
         odb::dbWire_destroy [$in_net getWire]
     }
     lappend changed $in_net
-    utl::info FLW 928 "$name ($master) taken out; [llength $loads] loads go onto [$in_net getName]"
+    utl::info FLW 843 "$name ($master) taken out; [llength $loads] loads go onto [$in_net getName]"
 }
 
 # FILL AND SUPPLY, as in the ECO.
@@ -60,14 +60,14 @@ set drc_report $::env(REPORTS_DIR)/6_patch_route_drc.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 if {![design_is_routed -verbose]} {
-    utl::error FLW 929 "the clock patch left nets unrouted"
+    utl::error FLW 844 "the clock patch left nets unrouted"
 }
 if {[file exists $drc_report]} {
     set stream [open $drc_report]
     set markers [read $stream]
     close $stream
     if {[regexp {violation} $markers]} {
-        utl::error FLW 930 "the clock patch's detailed route left violations, see $drc_report"
+        utl::error FLW 845 "the clock patch's detailed route left violations, see $drc_report"
     }
 }
 

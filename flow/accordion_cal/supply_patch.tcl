@@ -3,6 +3,6 @@
 read_db $::env(PATCH_ODB)
 source flow/accordion_cal/tm1_gaps.tcl
 if {[close_tm1_gaps] == 0} {
-    utl::warn FLW 935 "no TopMetal1 gap of one net on $::env(PATCH_ODB)"
+    utl::warn FLW 850 "no TopMetal1 gap of one net on $::env(PATCH_ODB)"
 }
 write_db $::env(PATCH_OUT)/6_1_fill.odb

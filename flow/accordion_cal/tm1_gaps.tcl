@@ -48,7 +48,7 @@ proc tm1_gap_rects {tm1} {
         }
         # Every block of this floorplan stands in R0.
         if {[$inst getOrient] ne "R0"} {
-            utl::error FLW 934 "[$inst getName] stands in [$inst getOrient]; close_tm1_gaps reads blocks in R0 only"
+            utl::error FLW 849 "[$inst getName] stands in [$inst getOrient]; close_tm1_gaps reads blocks in R0 only"
         }
         lassign [$inst getLocation] ix iy
         set shapes {}
@@ -186,13 +186,13 @@ proc close_tm1_gaps {} {
         foreach key [tm1_gap_cells $x0 $y0 $x1 $y1 $cell] {
             dict lappend buckets $key [list $net $x0 $y0 $x1 $y1]
         }
-        utl::info FLW 931 "TopMetal1 gap of one net filled: $where"
+        utl::info FLW 846 "TopMetal1 gap of one net filled: $where"
         incr added
     }
     if {[llength $refused]} {
-        utl::warn FLW 932 "[llength $refused] TopMetal1 gaps of one net left open for their spacing to another net, the first\
+        utl::warn FLW 847 "[llength $refused] TopMetal1 gaps of one net left open for their spacing to another net, the first\
             twenty: [lrange $refused 0 19]"
     }
-    utl::info FLW 933 "$added TopMetal1 gaps between shapes of one net filled"
+    utl::info FLW 848 "$added TopMetal1 gaps between shapes of one net filled"
     return $added
 }
