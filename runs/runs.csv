@@ -200,3 +200,14 @@ top_t14a_eco,2026-12-28,e67eba0,make eco-top at fourteen threads on top_t14a (EC
 top_t14c_route,2026-12-28,ace541d (989b403's RTL; tree of top_t14a),make route-top and final-top at fourteen threads with the bridges before the spines: 192 bridges and 87 spines; global route 0 overflow in its first pass; -0.565 ns and hold +0.050 ns on the flow's estimate after the route stage's repair; detailed route 0 violations after 21 min 30 s; sign-off's parasitics pass; on them before the ECO: setup -0.438 ns at slow (TNS -0.535 ns) and +2.406 ns at fast; hold +0.016 ns at slow and -0.053 ns at fast; 0 slew/load/fanout,-0.438,-0.535,-0.053,0,0,,
 top_t14c_ir,2026-12-28,ace541d,signoff run --only power,ir on top_t14c's final database (before the ECO): power 142.74 mW pass; ir pass: VDD 0.492% (5.9 mV at u_chop_gen0/wire7515); VSS 0.441%; VDD_EQ 0.360%,,,,,,,
 ci_c8a9b8b,2026-12-28,c8a9b8b,.ci/run in a fresh clone with an empty HOME beside top_t14c's ECO: 12 of 12 pass (steps 613 s in all),,,,,,,
+top_t14c_eco,2026-12-28,2f17c57,make eco-top at fourteen threads on top_t14c (ECO_SCOPE=all; two diode rounds): +0.101 ns at slow after its repair on the estimate; on its own extraction -1.121 ns (TNS -3.551 ns) at slow and hold +0.042 ns at fast; the worst path to u_ctrl_regs/update_pending behind u_eq_clamp/place5027, which the chain adoption moved 306 um from its driver,-1.121,-3.551,0.042,,0,,
+top_t14c_eco_sig,2026-12-29,2f17c57,signoff run of top_t14c_eco in a folder of its own: 24 groups pass (LVS and mutants among them); DRC fails on 24 TM1.b markers between supply shapes of one net; levels fails (the lane's sign-off older than the RTL); electrical passes; slack -1.121 ns at slow in func and -0.788 ns in bypass (u_lane0/cal_power_valid to u_gain_ref2/cal_ref[0]); 5 antenna nets,-1.121,,0.042,0,24,,
+lane_s16,2026-12-29,8110fe6 (lane of lane_s10),signoff run of the lane into the folder that top_t14c_eco_sig read: SIGNOFF PASS (29 passed); setup +0.228 ns; hold +0.095 ns; 21.27 mW,0.228,0,0.095,0,0,271463,
+top_t14c_eco2,2026-12-29,8110fe6,make eco-top at seven threads on top_t14c (ECO_SCOPE=all; three diode rounds) with a chain's cells moved the shortest way into the fence: +0.101 ns after its repair on the estimate; on its own extraction -0.142 ns (TNS -0.243 ns) at slow and hold +0.042 ns at fast; 116 cells added; 4 resized; 7 buffers and diodes taken out for want of a site; 0 nets in routing violations; 5 antenna nets,-0.142,-0.243,0.042,,0,,
+top_t14c_eco3,2026-12-29,510fbc4 to f909f2f,make eco-top ECO_SCOPE=sizing on top_t14c_eco2 with sign-off's extraction of it: two tries stopped with a segmentation fault in the global router's dirty-net list (pin swap; size-up); the third sized four cells up for -0.146 ns on the estimate and stopped in the check after legalization (DPL-0033); set aside,,,,,,,
+top_t14c_eco2p,2026-12-29,17eb91b,make supply-patch-top on top_t14c_eco2: 40 TopMetal1 gaps of one net filled; none refused; no cell or signal wire touched,,,,,,,
+top_t14c_eco2p_sig,2026-12-29,17eb91b,signoff run of top_t14c_eco2p with the lane's sign-off outside build/signoff: lvs ERROR (inside/cal_lane: nothing shows that the macro is clean) and DRC reading the lanes' insides (stopped after 40 min); clocks fail on port skew 0.50223 ns against 0.5 at slow (u_ctrl_regs/lane_word_q[69]); electrical passes; slack -0.142 ns at slow in func and -0.029 ns in bypass; 5 antenna nets; stopped for top_t14c_eco2q,-0.142,-0.243,0.042,0,,,
+lane_s17,2026-12-29,2adcaa9 (lane of lane_s10),signoff run of the lane into build/signoff/cal_lane (the folder where the top's lvs and levels look): SIGNOFF PASS (29 passed); setup +0.228 ns; hold +0.095 ns; 21.27 mW; the top's lvs and levels then pass (--only lvs,levels),0.228,0,0.095,0,0,271463,
+top_t14c_eco2q,2026-12-29,2adcaa9,make clock-patch-top on top_t14c_eco2p at five threads: u_ctrl_regs/clock_leaf_58303 taken out and its one load moved to u_ctrl_regs/net7439; detailed route 0 violations; signoff run --only parasitics,slack,clocks,electrical,antenna,routing: clocks pass (port skew 0.406 ns); slack -0.144 ns,-0.144,-0.244,0.042,0,,,
+top_t14c_eco2q_sig,2026-12-29,2d213ae,signoff run of top_t14c_eco2q (eight threads): 27 groups pass (DRC 0; LVS; clocks; electrical; IR VDD 0.483% VSS 0.432% VDD_EQ 0.360%; levels; mutants); slack open (-0.144 ns at slow in func on 3 endpoints; -0.027 ns in bypass; hold +0.042 ns at fast); antenna open (5 nets); record fails against top_s7's wire length and excepted endpoints; 142.7 mW; 23 min,-0.144,-0.244,0.042,0,0,532423,85.55
+checks_t14c_eco2q,2026-12-29,2d213ae,the project's own checks of scripts/signoff.sh one by one on top_t14c_eco2q: check-floorplan; clock-top (table lead 0.838 ns; ring 0.890 ns at slow); check-scan-top (5 chains); check-domains; check-upf; idle-power (11.66%); check-reset-x; check-powercycle-x; check-crossing; check-mutant-load pass; timing-flat fails (run flat_t14c_eco2q_6_final: -0.233 ns at slow in func; -0.097 ns in bypass; hold +0.017 ns),-0.233,-0.582,0.017,,,,

@@ -4,18 +4,25 @@ Accordion-CAL is the background offset, gain and bandwidth-mismatch calibrator b
 Four hardened lane partitions (cal_lane) correct offset and gain and find the chop alignment of each sub-ADC, and the top level (accordion_cal) runs a time-varying equalizer on a switched supply (VDD_EQ) across the interleaved stream.
 The block takes and delivers four 12-bit samples per cycle (560 MS/s) with a fixed latency of 12 cycles, and holds ten SRAM macros.
 
-![Routed top level, run top_s7 (RTL before f8db2f2): four lanes along the south edge, the VDD_EQ region with the estimate ring in the north strip, the coefficient table at its west, and the band of eight rows over the lanes](doc/images/top_routed.png)
+![Routed top level, run top_t14c_eco2q (RTL of 989b403): four lanes along the south edge; in the north strip the coefficient table at the west end and the VDD_EQ region with the estimate ring at its east end](doc/images/top_routed.png)
 
-The design is **not signed off**, and no layout of the top matches the current RTL. The flow on the current RTL has not yet placed and routed the top: top_t13's route stage did not converge in the strip between the coefficient table and the fence, and with that strip's density held down (top_t13c) the tree stage found no room for its repair in the band north of the fence between the SRAMs (runs/top_route.rst). top_t12, the last routed top, is of the RTL before the register port's change; its whole ECO (top_t12_e4) ran through and reads -2.271 ns at slow, and it has no sign-off.
+The design is **not signed off**. Both levels are laid out on the current RTL (989b403), and their whole sign-offs ran on the results:
+- the lane's whole `signoff run` passes: **SIGNOFF PASS** (lane_s17; setup +0.228 ns at slow, hold +0.095 ns at fast);
+- the top's whole `signoff run` on top_t14c_eco2q (run top_t14c_eco2q_sig) passes 27 groups, DRC, LVS, clocks, electrical, IR, structure, equivalence, gate simulation, crossings, mutants and levels among them, and leaves two open: setup misses by **0.144 ns** at slow on three endpoints (capture_valid through u_eq_core's busy term and the clamps to u_ctrl_regs/update_pending and eq_clock_en, and the reset synchronizer to u_lane0/rst_adc_n, -0.027 ns, the last also in bypass), and five nets break the antenna ratio (scan_in[4] at 1245 against 200, and four at 245 to 286); hold is met at every corner (+0.042 ns at fast). Its record group failed against top_s7's wire length and excepted endpoints; runs/signoff.csv now holds top_t14c_eco2q's figures (run top_t14c_eco2q_rec), and the whole run again on them is top_t14c_eco2q_sig2 (see the table below for its verdict).
+
 The RTL changed at f8db2f2: a frame ends at a grid edge from n + 12 on and only after the updates and write-backs of a window that its samples closed (each lane reports its pending update on a new port, cal_busy), and the registers that carry a transfer across the crossing have no reset, so a reset never leaves the other side a mixed word.
-It changed again in the register port: the port learns of a clk_adc reset only through its synchronizers of the bridge's ready and acknowledge, and keeps a request up through that reset, so that the bridge carries the transfer out once the reset has ended and cfg_ack comes once, with the whole word.
-Both changes go into the layout by a new run of the flow, not by an ECO patch, so no ECO script or patch belongs to them.
-`make signoff` of 4a731f9 (runs lane_s10 and top_s11, runs/top_route.rst) rebuilt the lane, which passes its whole sign-off (SIGNOFF PASS once runs/signoff.csv holds its figures; setup +0.228 ns at slow, hold +0.095 ns at fast), and was stopped in the top's detailed routing, which held 225 violations in one pin-dense spot after 14 iterations (earlier tops: 0 after 14 to 43); the top of the current RTL has no sign-off yet.
-The last top sign-off is of the RTL before f8db2f2: `make signoff` in one piece from a clean checkout of 48a7654 (runs lane_s6 and top_s7, 3 h 21 min at eight threads beside other runs).
-The top's whole sign-off on top_s7 passes 26 groups, clocks, DRC, LVS, structure, equivalence, gate simulation, crossings, IR and mutants among them, and misses setup by 0.162 ns at slow on 12 endpoints (u_eq_core/difference_out[55] through the clamps to dec_data[23]; 0.131 ns on 9 endpoints inside u_eq_core in bypass), with 17 antenna nets (worst ratio 384.8) and one slew pin over its limit; hold is met at every corner.
-Of the project's own checks on top_s7, flat timing fails only on the setup paths of the sign-off miss, and check-domains fails on one repair buffer that the ECO released to VDD (fixed in 00c8782; make signoff of 24247d2, top_s9, passed check-domains).
+It changed again in the register port (989b403): the port learns of a clk_adc reset only through its synchronizers of the bridge's ready and acknowledge, and keeps a request up through that reset, so that the bridge carries the transfer out once the reset has ended and cfg_ack comes once, with the whole word.
+Both changes went into the layout by a new run of the flow (top_t13 to top_t14c), not by an ECO patch, so no ECO script or patch belongs to them.
 
-Since top_s7 the flow changed in ten places, each from a reading of the runs (runs/top_route.rst):
+The top's layout was built in steps, each recorded in runs/top_route.rst, and not yet by `make signoff` in one piece:
+1. placement and tree of top_t14a (`make place-top cts-top` at 63a9cf6 with RING_EAST_SHIFT=0.95, now the default, seven threads);
+2. route stage top_t14c from that tree (`make route-top final-top` at ace541d, fourteen threads): 0 global-route overflow, 0 detailed-route violations;
+3. ECO top_t14c_eco2 (`make eco-top ECO_SCOPE=all ECO_FANOUT_TREES=0 ECO_ANTENNA_DIODES=1 ECO_ANTENNA_ROUNDS=3 ECO_DRT_END_ITER=64` at 8110fe6, seven threads, on sign-off's extraction of top_t14c);
+4. supply patch top_t14c_eco2p (`make supply-patch-top` at 17eb91b): 40 TopMetal1 gaps between supply shapes of one net filled, which sign-off's DRC had found on the first ECO's result (24 TM1.b markers);
+5. clock patch top_t14c_eco2q (`make clock-patch-top PATCH_CLOCK_BUFFERS=u_ctrl_regs/clock_leaf_58303` at 2adcaa9, five threads): the last buffer of the balance chain in front of u_ctrl_regs/lane_word_q[69], the register behind scan_out[18], taken out, since that register's clock stood 0.50223 ns after the port registers' mean at slow against the limit of 0.5 ns (now 0.406 ns).
+The route stage of this commit closes the TopMetal1 gaps itself (tm1_gaps.tcl after the spines), so a new route needs no supply patch; the clock patch is specific to this route and runs only by name.
+
+Since top_s7 the flow changed in thirteen places, each from a reading of the runs (runs/top_route.rst):
 - The route stages estimated the long nets at 60 to 75% of their extracted capacitance, because the kit's Metal5 figure (0.086 fF/um) is a third of what sign-off's extraction gives. flow/accordion_cal/parasitics.tcl takes Metal3 and Metal5 figures fitted to the extraction (scripts/parasitics/layer_fit.py). The route stage of top_s10 then read -0.415 ns and the detailed route -0.462 ns, where top_s9 had read -0.057 ns and -1.502 ns.
 - The tree's legalizations had moved the output stage's select gates 350 to 600 um into the band over the lanes. flow/accordion_cal/output_band.tcl holds the output stage and the clamps in the north band at every legalization of the tree and route stages. On top_s9's placement (top_t9) the route before the ECO read -0.147 ns.
 - The ECO's check of the routed nets also buffers drivers over the slew limit (top_e3: electrical passes), and routes again a net that its rounds left without a wire (both ECOs of b39f1ce stopped on FLW 959 on output port nets).
@@ -26,6 +33,9 @@ Since top_s7 the flow changed in ten places, each from a reading of the runs (ru
 - The estimate ring stands at the VDD_EQ region's east end (29 um from its edge) instead of its middle, so that the band north of the fence between the SRAMs, which the output stage, the bypass and the clamps fill, is 1,176 um long instead of 593 um; the sixteen supply pads, which no longer fit east of the ring, all stand west of it, 5.75 um apart (e67eba0). With the ring in the middle the tree stage's legalization failed in that band even with seven or nine rows in it (top_t13c, top_t15a, top_t15b); on top_t14a it passed with the output stage held, the global route had no overflow in its first pass and the detailed route ended with 0 violations in 35 minutes at twelve threads.
 - The route stage places the bridges from the lanes' supply pins before the spines under the supply pads, and a spine joins the bridges of its own net. With the spines first and all pads west of the ring, the VSS spines, which cross the rows of the VDD bridges, had left 14 more VDD pins without a bridge (none on lane 1) and VDD dropped 1.245% against the limit of 1.1% (top_t14a; top_t12: 0.695%); top_t14c's route stage built 192 bridges against 139.
 - A load buffer of the ECO's routed-net check that finds no site within 160 um goes up to 300 um away instead of being taken out (b6ad377), since taking it out left its driver with its whole load (top_t12_e4: -2.271 ns).
+- The ECO moves the cells of a chain that it adopts into VDD_EQ the shortest way into the fence, not to the middle of their neighbours (8110fe6): on top_t14c's first ECO that middle took u_eq_clamp/place5027 306 um from its driver, and the ECO's result read -1.121 ns (top_t14c_eco) against -0.142 ns with the change (top_t14c_eco2).
+- The route stage and the ECO fill every TopMetal1 gap under the spacing between two supply shapes of one net (510fbc4): a spine that joins the bridges of its own net had stopped short of some of them (ace541d), which sign-off's DRC found as 24 TM1.b markers on top_t14c_eco.
+- Two patches on a routed top write a new variant's fill stage: `make supply-patch-top` (the TopMetal1 gaps alone) and `make clock-patch-top` (named clock buffers taken out and their nets routed again). A second ECO round by sizing alone (ECO_SCOPE=sizing) was tried on top_t14c_eco2 and stopped (top_t14c_eco3: no gain on the estimate, then DPL-0033 after legalization); it stays in eco.tcl with that record and is not part of any result.
 
 make signoff of 24247d2 (top_s9) came out worse than top_s7 (setup -1.092 ns, hold -0.040 ns), since its route stages still read the kit's capacitance (the fit was set inside load_design's scope); make signoff of b39f1ce (top_s10) stopped in the ECO on FLW 959. With efabb6a's ECO, top_s10's route ended at -0.542 ns (top_s10_e5). top_t9 (the output stage held, from top_s9's placement, the stages from the tree on at four threads, and efabb6a's ECO) is the first top route whose setup meets at every corner in every mode, with hold -0.008 ns at fast on one lane read path, but the holding had kept one cell that adoption moved into the fence in the wrong orientation, which shorts VDD_EQ to VSS (routing, grid and LVS fail); 816c463 fixes that, and its route stage on top_t9's tree (top_t10) legalized the cell onto its row, but detailed routing, the ECO and sign-off have not run with it. The flow of this commit has not run through make signoff.
 Tried and set aside, with runs: the band above the SRAMs opened next to the output pins (global routing overflowed over both macros, top_t3, top_t5), a second ECO on the ECO's result (-0.797 ns, top_e1_eco2), and the bypass registers moved out of the output band (top_s8, -1.798 ns after the ECO).
@@ -36,55 +46,54 @@ Every run is recorded in runs/ (runs/top_route.rst for the top's, runs/runs.csv 
 
 Figures come from the runs named in the last column (runs/runs.csv, runs/*.rst).
 lane_s10 is the lane's whole `signoff run` on the lane that `make signoff` of 4a731f9 built, with the RTL of f8db2f2; fn_top_r27 and fn_lane_r25 are `signoff run --only lock,design,bench,coverage,mutants` of the top at 989b403 (the register port change) and of the lane at f5e453f (the lane's RTL has not changed since).
-top_s7 is the top's whole `signoff run` and the project's own checks inside `make signoff` from a clean checkout of 48a7654, **with the RTL before f8db2f2**: its layout rows describe that RTL's top, and none is yet measured on the current RTL.
-runs/signoff.csv, which the record group compares with, is recorded from top_s7 and lane_s10.
+top_t14c_eco2q_sig is the top's whole `signoff run` on the layout of the current RTL (the steps above), and checks_t14c_eco2q the project's own checks of scripts/signoff.sh run one by one on that layout (not through `make signoff`); lane_s17 is the lane's whole `signoff run` on the current RTL. Rows that cite top_s7 describe the top of the RTL before f8db2f2 and are kept where no newer run measured the figure.
+runs/signoff.csv, which the record group compares with, is recorded from top_t14c_eco2q (run top_t14c_eco2q_rec) and lane_s10.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, sustained workload | at least 560 MS/s | 560.22 MS/s | fn_top_r27 (bench) |
 | latency, func and bypass | at most 12 cycles, equal | 12 and 12 | fn_top_r27 (bench) |
-| lane whole sign-off, func and shift, slow and fast | SIGNOFF PASS | **SIGNOFF PASS** after runs/signoff.csv took lane_s10's figures (its first run failed only record, against lane_s6's setup slack); setup +0.228 ns (slow, bus_write to the table SRAM's A_REN), hold +0.095 ns (fast); cal_busy's output budget met by 1.106 ns; IR 0.035%; 21.27 mW; routing 0, DRC 0, LVS pass | lane_s10 |
+| lane whole sign-off, func and shift, slow and fast | SIGNOFF PASS | **SIGNOFF PASS** on the current RTL; setup +0.228 ns (slow, bus_write to the table SRAM's A_REN), hold +0.095 ns (fast); IR 0.035%; 21.27 mW; routing 0, DRC 0, LVS pass | lane_s17 (lane_s10's layout) |
 | lane SRAM clock lead | about 0.85 ns at slow | ring 0.849 / 0.386 ns, table 0.863 / 0.393 ns (slow / fast) | lane_s10, `make clock-lane` |
-| top whole sign-off, func, bypass and shift, slow and fast | SIGNOFF PASS | **FAIL**: 26 groups pass; slack and antenna open, electrical fails, record failed against top_s6 and was recorded again | top_s7 |
-| top setup, func and bypass | met | **-0.162 ns** at slow in func (12 endpoints, u_eq_core/difference_out[55] to u_out_stage/dec_data[23]), -0.131 ns in bypass (9 endpoints inside u_eq_core); +1.711 ns typical, +2.294 ns fast; shift +5.272 ns | top_s7 |
-| top setup and hold on the route with the output stage held (stages from the tree on, not make signoff) | met | setup **met** at every corner in every mode; hold -0.008 ns at fast (one lane read path); one VDD_EQ to VSS short from a held cell, fixed after the run in 816c463 | top_t9_e6 (partial sign-off) |
-| top hold, every mode | met | **met**: +0.034 ns (slow), +0.053 ns (typical), +0.037 ns (fast) | top_s7 |
-| top clock slew, port-register skew | 150 ps; 0.5 ns | 93 ps; clk_adc 0.360 ns | top_s7 |
-| top electrical limits | no miss | pass on top_e3 and top_s10_e5 with the ECO's slew check; on the released top_s7 **fail**: one slew pin at slow, lane_diode_u_lane3_133912/A 2.558 ns against 2.507 ns (net7641, bus_wdata[20] to lanes 1 to 3 from an sg13g2_buf_2); load and fanout pass | top_s7 |
-| top antennas | no miss | **fail**: 17 nets (ratio up to 384.8 against 200) | top_s7 |
-| top structure, equivalence, gate simulation, crossings | pass | pass | top_s7 |
-| top routing, DRC, LVS | 0, 0, pass | 0 violations, **DRC 0**, LVS pass | top_s7 |
-| top static IR drop, fed at the north taps only | at most 1.1% | VDD 0.83%, VSS 0.48%, VDD_EQ 0.30% (`make ir-maps` pass) | top_s7 |
-| top power, workload at typical | recorded | 144.3 mW (lanes 4 x 21.42 mW) | top_s7 |
-| top SRAM clock lead (R10) | about 0.85 ns at slow | built, clock-top passes; table 0.829 / 0.391 ns, ring 0.837 / 0.391 ns (slow / fast) | top_s7, `make clock-top` |
-| flat timing across the hierarchy | met | **fail**: setup -0.156 ns at slow in func and -0.105 ns in bypass (sign-off's paths); hold met (+0.119 ns slow, +0.032 ns fast); crossings into and out of the lanes met (+0.095 / +0.035 ns); five faults refused | top_s7, `make timing-flat` |
-| design utilization, outline | 53%, W = 2H | 52.7%; core 2789.76 x 1394.82 um, die 2808.96 x 1409.94 um (die_area_um2 = 3,960,465) | top_r1 and top_s7, `make check-floorplan` |
-| cells | lane nearest 16,000 | lane 16,075, top without lanes 25,850 (synthesis, with three gain reference sets and the output register's gate) | top_s7, lane_s6 (size) |
+| top whole sign-off, func, bypass and shift, slow and fast | SIGNOFF PASS | **not passed**: 27 groups pass; slack and antenna open; record failed against top_s7's figures (wire length, excepted endpoints) and was recorded from this layout | top_t14c_eco2q_sig |
+| top setup, func and bypass | met | **-0.144 ns** at slow in func (3 endpoints: u_ctrl_regs/update_pending, eq_clock_en, u_lane0/rst_adc_n; TNS -0.244 ns), -0.027 ns in bypass (u_lane0/rst_adc_n); +1.639 ns typical, +2.457 ns fast; shift +5.216 ns | top_t14c_eco2q_sig |
+| top hold, every mode | met | **met**: +0.085 ns (slow), +0.099 ns (typical), +0.042 ns (fast) | top_t14c_eco2q_sig |
+| top clock slew, port-register skew | 150 ps; 0.5 ns | 88 ps; clk_adc 0.406 ns (0.502 ns before the clock patch, top_t14c_eco2p) | top_t14c_eco2q_sig |
+| top electrical limits | no miss | pass (slew, load and fanout at every corner) | top_t14c_eco2q_sig |
+| top antennas | no miss | **fail**: 5 nets (scan_in[4] at input695/A 1245.1, u_eq_bypass/stage[314] and [318] D 285.7 and 255.0, u_out_stage/dec_data[39] SCD 245.3, net9167; limit 200) | top_t14c_eco2q_sig |
+| top structure, equivalence, gate simulation, crossings | pass | pass | top_t14c_eco2q_sig |
+| top routing, DRC, LVS | 0, 0, pass | 0 violations, **DRC 0**, LVS pass (24 TM1.b on the first ECO's result, top_t14c_eco_sig, before the gaps were filled) | top_t14c_eco2q_sig |
+| top static IR drop, fed at the north taps only | at most 1.1% | VDD 0.483%, VSS 0.432%, VDD_EQ 0.360% | top_t14c_eco2q_sig (ir) |
+| top power, workload at typical | recorded | 142.7 mW | top_t14c_eco2q_sig |
+| top SRAM clock lead (R10) | about 0.85 ns at slow | table 0.838 / 0.387 ns, ring 0.890 / 0.409 ns (slow / fast); clock-top passes | checks_t14c_eco2q (`make clock-top`) |
+| flat timing across the hierarchy | met | **fail**: setup -0.233 ns at slow in func (update_pending; eq_clock_en -0.156 ns) and -0.097 ns in func and bypass on the crossing out of u_lane0 (u_update/cal_power_valid to u_gain_ref2/cal_ref[21]); hold met (+0.203 ns slow, +0.017 ns fast) | checks_t14c_eco2q (`make timing-flat`) |
+| design utilization, outline | 53%, W = 2H | 52.7%; core 2789.76 x 1394.82 um, die 2808.96 x 1409.94 um (die_area_um2 = 3,960,465) | top_r1; die area top_t14c_eco2q_sig; check-floorplan passes on checks_t14c_eco2q |
+| cells | lane nearest 16,000 | lane 15,973, top without lanes 25,821 (synthesis; logic cells without buffers and ties: lane 15,182, top 24,347) | lane_s17, top_t14c_eco2q_sig (size) |
 | coverage, lines and branches | 90% | top 99.35% / 98.16%, lane 99.51% / 98.04% | fn_top_r27, fn_lane_r25 |
 | mutants, all and control | 85% of 30, 70% of 20 | top 86.7% / 85.0%, lane 90.0% / 85.0% | fn_top_r27, fn_lane_r25 |
 | four-state reset and power cycle | no unknown output; match within 2,000 cycles | pass, pass | CI of 4a731f9 (`make check-reset-x check-powercycle-x`) |
 | register port crossing with a wire delay on every bit, resets stepped through 603 transfers | host access whole, cfg_rdata whole, cfg_ack once per transfer | pass in both bit orders; fails on both held-register fault inputs (57 and 163 errors) | `make check-crossing` at 989b403 |
 | the same with the port as a netlist, each register with its own input delay (20 to 180 ps), rst_adc_n stepped in 10 ps across each of the first eight clk_cfg edges of a read and a write | the same | pass (1,296 trials); fails on the copy of ready cleared asynchronously (28 errors) and on the port of 670ab7a (711 errors: words in part, cfg_ack twice) | `make check-crossing` at 989b403 |
-| idle standard-cell power | at most 15% of full load | 10.73% on the routed netlist | top_s7, `make idle-power` |
-| scan shift through every chain | every chain whole | lane 4 chains, top 5 chains | lane_s6, top_s7 (`make check-scan-lane check-scan-top`) |
-| isolation and power domains | every VDD_EQ net into VDD through a clamp | passes through make signoff on top_s9 (24247d2); on the released top_s7 **fail**: check-domains, 1 load (core_equalized[32] reaches u_eq_clamp/wire7941 on VDD, which the ECO adopted with its chain and released again; fixed after the run in 00c8782, pass in the ECO stage on top_s6's route, top_e2); check-upf pass | top_s7 |
-| floorplan: utilization, channels, pin sides, macro orientation | as planned | pass | top_s7 (`make check-floorplan`) |
+| idle standard-cell power | at most 15% of full load | 11.66% on the routed netlist (18.06 of 154.90 mW) | checks_t14c_eco2q (`make idle-power`) |
+| scan shift through every chain | every chain whole | lane 4 chains, top 5 chains | lane_s6 (`make check-scan-lane`), checks_t14c_eco2q (`make check-scan-top`) |
+| isolation and power domains | every VDD_EQ net into VDD through a clamp | check-domains pass (0 misses); check-upf pass (21,219 cells of u_eq_core inside the region, none outside on VDD_EQ) | checks_t14c_eco2q |
+| floorplan: utilization, channels, pin sides, macro orientation | as planned | pass | checks_t14c_eco2q (`make check-floorplan`) |
 
-Pending rows (signoff/pending): accordion_cal:slack, accordion_cal:antenna, accordion_cal:electrical, timing-flat and check-domains, citing top_s7, the last top sign-off, of the RTL before f8db2f2. The 'tool:' row accordion_cal:mutants:all is removed: tried again with signoff 1.6d (run sig_mut_r28), the command sets the top's mutant 12 aside by rule, without a proof and so without a CPU limit, and reports that nothing fails under the row (26 of 30 caught).
+Pending rows (signoff/pending): accordion_cal:slack, accordion_cal:antenna and timing-flat, citing top_t14c_eco2q. The rows accordion_cal:electrical and check-domains are removed, since both pass on top_t14c_eco2q. The 'tool:' row accordion_cal:mutants:all was removed earlier: tried again with signoff 1.6d (run sig_mut_r28), the command sets the top's mutant 12 aside by rule, without a proof and so without a CPU limit, and reports that nothing fails under the row (26 of 30 caught).
 
 Open items, in order of work:
-- the top of the current RTL (989b403): top_t13's placement crowded the strip between the coefficient table and the fence (858 cells at x 720 to 818 um against 557 on top_t12), and the route stage's first global route did not converge there (top_t13, top_t13b; stopped). 3b083dd holds that strip to 45% in global placement, which brought it to 538 cells (top_t13c), but top_t13c's tree stage then stopped in its legalization: the band north of the fence between the SRAMs stood at 109.4% after the repair, and its own logic (output stage, bypass, their clock tree, clamps) fills 90.7% of its five rows. The legalization clears cells of other logic out of that band (5833af0) and, where that is not enough, runs again with the output stage not held (e99d05c). Still to do: a floorplan with more rows in that band, then route, the ECO, sign-off, the own checks and the layout picture (runs/top_route.rst);
-- the ECO's second round takes out again each load buffer that finds no site, which leaves its driver with its whole load (top_t12_e4: u_ctrl_regs/_1901_, 5.6 ns of slew, -2.271 ns at slow on the ECO's own extraction); its first-round and second-round code ran through to the end on top_t12_e4;
-- setup at slow on the equalized output into dec_data and inside u_eq_core (top_s7 -0.162 ns, released): the band north of the VDD_EQ region between the two SRAMs stands about 90% full after placement, and the ECO takes 17 to 26 of its buffers and diodes out again for want of a site, so that its result on one route moves by tenths of a nanosecond and can be worse than its input (top_s10_e5: -0.462 ns before, -0.542 ns after). The fitted capacitance and the held output stage (top_t9) are the next make signoff's to judge;
-- antennas: 17 nets on top_s7, 5 on top_s9 and 3 on top_s10_e5, at output-stage and output-buffer pins in the same band, whose diodes find no site;
-- electrical: top_s7's slew pin (a lane diode on bus_wdata[20], 2.558 ns against 2.507 ns) is buffered by the ECO's slew check on top_e3 and top_s10_e5, where electrical passes; top_s9 had one load pin over (309.7 fF against 300 fF); the row stays until a make signoff passes it;
-- check-domains: fixed in 00c8782 and passed through make signoff on top_s9; the row cites the released top_s7, which fails it;
+- setup at slow on top_t14c_eco2q (-0.144 ns, 3 endpoints): the path from capture_valid through u_eq_core's busy term, its clamp at the west end of the band (x 762 um) and u_ctrl_regs to update_pending crosses the die from the ring's end at x 2,480 um, and the capture register's clock arrives 0.65 ns before the launch's; eq_clock_en shares the path. The reset synchronizer's path to u_lane0/rst_adc_n misses by 0.027 ns through seven sg13g2_buf_16 of the reset tree to the lane at the die's west end. Sizing alone found no gain on the estimate (top_t14c_eco3). What is left: a place for the busy term's clamp nearer u_ctrl_regs, or useful skew at update_pending and eq_clock_en, each judged on a route; neither has been run;
+- antennas: 5 nets on top_t14c_eco2q whose diodes found no site in three rounds (scan_in[4] at input695/A with a ratio of 1245.1, three at u_eq_bypass and u_out_stage pins in the full band north of the fence);
+- flat timing also reads the crossing out of u_lane0 from cal_power_valid to u_gain_ref2/cal_ref at -0.097 ns, which sign-off with the lane's views passes: the view's arc and the top's chain of single-drive fanout buffers on that net (fanout7254 to fanout9171, slews up to 1.47 ns) together; the ECO's estimate of the changed nets read it met;
+- the ECO's estimate of the nets that it changes: +0.101 ns after repair on top_t14c against -0.142 ns on its own extraction of the routed result (top_t14c_eco2), and -1.121 ns where adoption had moved a chain cell (top_t14c_eco);
+- the ECO's legalization: a resized cell that takes its old master and place back can overlap a neighbour that legalization has moved there (top_t14c_eco3, DPL-0033 on wire7619 and u_rst_adc_sync/u_sync/q);
+- `make signoff` of this commit has not run; the released layout comes from the steps above at five commits;
 - an early ungated port register has no remedy in the port balance (top_t2: u_ctrl_regs/isolate 0.547 ns early); delaying it at its clock pin passed port skew on top_t2_eco2 but cost setup on isolate to dec_data (-0.982 ns);
-- removing a tree buffer inside the route stage's incremental global route crashed the router (top_t1a), so late clock branches are only advanced in the ECO;
+- removing a tree buffer inside the route stage's incremental global route crashed the router (top_t1a), so late clock branches are only advanced in the ECO or by the clock patch;
 - the pa5 placement hooks (commit fab5cce), which failed detailed placement with the new RTL;
 - the two chain walks of the port registers' balance (flow/accordion_cal/port_clock.tcl, advance_gate and advance_delayed) repeat each other and differ only in where they stop.
 
-Closed since top_s7: the route stages estimate wires with capacitance fitted to sign-off's extraction (top_s10: global route -0.415 ns, detailed route -0.462 ns); place_in_fence places its argument (top_s9: check-domains passes); the ECO buffers drivers over the slew limit and routes nets left without a wire again. Closed before, since top_s6: the ECO extracts routed nets as sign-off does; the port balance's gate loop inserts every buffer it counts; flat timing takes the port budgets' mean arrival over the top's own registers; a hold cell without a site restarts at its driver's pin.
+Closed since top_s7: the top is laid out on the current RTL (top_t14c_eco2q) with DRC, LVS, clocks, electrical, IR and domains passing; the route stages estimate wires with capacitance fitted to sign-off's extraction (top_s10: global route -0.415 ns, detailed route -0.462 ns); place_in_fence places its argument (top_s9: check-domains passes); the ECO buffers drivers over the slew limit and routes nets left without a wire again; a load buffer without a site goes up to 300 um away instead of out (b6ad377). Closed before, since top_s6: the ECO extracts routed nets as sign-off does; the port balance's gate loop inserts every buffer it counts; flat timing takes the port budgets' mean arrival over the top's own registers; a hold cell without a site restarts at its driver's pin.
 
 Mutant survivors (fn_top_r27, fn_lane_r25): the SRAM read enable during writes, flops whose reset value equals their start (in fn_top_r27's draw, u_lane1.bus_enable never reset), and the scan_mode term of the isolation enable, which no RTL simulation can see; the lane's profile load (lane_input, ctl_load), whose port traces over the bench runs matched the unmutated design cycle for cycle in a comparison that is not kept in the repository (top_s6); the lane correlator's scan compare stuck at 1, which the sign-off command proved equivalent in one run and counted as a survivor when its proof ran out of time (top_s6, fn_top_r22c); in the lane's own draw, two clock gate enables held open (u_table.load_step[2] in bus_enable, data_enable at the gate), which change power only and which no bench can see. Bit 5 of the correlator's peak magnitude inverted outside the peak scan, a survivor of fn_lane_r23 because the bench's windows had their peak far above the runner-up, is caught since fn_lane_r25 by the windows run's window of shots, whose lag magnitudes lie within 32 of one another and whose peak gaps sit at each lane's margin or one above it. The equalizer's busy term (eq_core, update_timer), a survivor up to top_s7, is caught since the frame_end run. The top's draw holds one mutant that the command sets aside rather than catches, the lost reset of u_lane1.u_input.load, whose only effect is on a RAM's pins while idle. Up to fn_top_r27 the command set it aside only when its proof ended within a CPU limit, which a busy machine could make it miss (CI of 08eca0e: 25 of 30, fail); in sig_mut_r28 it set it aside by rule, without a proof. The project's own check of that reset stays in CI: `make check-mutant-load` (scripts/fourstate/mutant_load.sh) runs the four-state reset simulation on the RTL with that reset removed and requires it to fail on the unknown load registers through the reset, which it does. In fn_top_r27's draw the command reports one mutant as proved equivalent, u_cfg_port.cross_req stuck at 0 where the port raises its request, although by the RTL that mutant stops every register transfer; it was read here, not run on the bench, and it stays out of the count as the command decides (26 of 30 caught, one equivalent, one set aside).
 
