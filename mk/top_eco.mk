@@ -43,10 +43,12 @@ eco-top:
 # (flow/accordion_cal/tm1_gaps.tcl) on a top (TOP_VARIANT) routed before the route stage and the ECO
 # closed them. It touches no cell and no signal wire.
 # clock-patch-top takes out the clock buffers named in PATCH_CLOCK_BUFFERS, each with a single input
-# and loads on its output only, hangs their loads on their input nets, routes those nets again and
-# fills the sites (flow/accordion_cal/clock_patch.tcl).
+# and loads on its output only, and hangs their loads on their input nets; puts a buffer in front of
+# the clock pin of each register in PATCH_CLOCK_DELAYS (pairs of a register and a buffer master); routes
+# the changed nets again and fills the sites (flow/accordion_cal/clock_patch.tcl).
 PATCH_VARIANT ?=
 PATCH_CLOCK_BUFFERS ?=
+PATCH_CLOCK_DELAYS ?=
 PATCH_RESULTS = build/results/ihp-sg13g2/accordion_cal/$(PATCH_VARIANT)
 PATCH_FLOW = $(TOP_ROUTE_FLOW) FLOW_VARIANT=$(PATCH_VARIANT)
 
@@ -58,7 +60,7 @@ define patch_top
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(PATCH_RESULTS)/
 	cp $(TOP_RESULTS)/6_final.sdc $(PATCH_RESULTS)/6_1_fill.sdc
 	$(PATCH_FLOW) PATCH_ODB=$(TOP_RESULTS)/6_final.odb PATCH_OUT=$(PATCH_RESULTS) \
-	    PATCH_CLOCK_BUFFERS="$(PATCH_CLOCK_BUFFERS)" RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=6_0_patch run
+	    PATCH_CLOCK_BUFFERS="$(PATCH_CLOCK_BUFFERS)" PATCH_CLOCK_DELAYS="$(PATCH_CLOCK_DELAYS)" RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=6_0_patch run
 	cp $(PATCH_RESULTS)/6_1_fill.sdc $(PATCH_RESULTS)/6_final.sdc
 	$(PATCH_FLOW) do-6_report
 	$(PATCH_FLOW) do-gds
@@ -70,5 +72,6 @@ supply-patch-top:
 	$(call patch_top,flow/accordion_cal/supply_patch.tcl)
 
 clock-patch-top:
-	@[ -n "$(PATCH_CLOCK_BUFFERS)" ] || { echo "MISS clock-patch-top: PATCH_CLOCK_BUFFERS names no buffer"; exit 1; }
+	@[ -n "$(PATCH_CLOCK_BUFFERS)$(PATCH_CLOCK_DELAYS)" ] \
+	    || { echo "MISS clock-patch-top: neither PATCH_CLOCK_BUFFERS nor PATCH_CLOCK_DELAYS names a cell"; exit 1; }
 	$(call patch_top,flow/accordion_cal/clock_patch.tcl)

@@ -210,4 +210,4 @@ top_t14c_eco2p_sig,2026-12-29,17eb91b,signoff run of top_t14c_eco2p with the lan
 lane_s17,2026-12-29,2adcaa9 (lane of lane_s10),signoff run of the lane into build/signoff/cal_lane (the folder where the top's lvs and levels look): SIGNOFF PASS (29 passed); setup +0.228 ns; hold +0.095 ns; 21.27 mW; the top's lvs and levels then pass (--only lvs,levels),0.228,0,0.095,0,0,271463,
 top_t14c_eco2q,2026-12-29,2adcaa9,make clock-patch-top on top_t14c_eco2p at five threads: u_ctrl_regs/clock_leaf_58303 taken out and its one load moved to u_ctrl_regs/net7439; detailed route 0 violations; signoff run --only parasitics,slack,clocks,electrical,antenna,routing: clocks pass (port skew 0.406 ns); slack -0.144 ns,-0.144,-0.244,0.042,0,,,
 top_t14c_eco2q_sig,2026-12-29,2d213ae,signoff run of top_t14c_eco2q (eight threads): 27 groups pass (DRC 0; LVS; clocks; electrical; IR VDD 0.483% VSS 0.432% VDD_EQ 0.360%; levels; mutants); slack open (-0.144 ns at slow in func on 3 endpoints; -0.027 ns in bypass; hold +0.042 ns at fast); antenna open (5 nets); record fails against top_s7's wire length and excepted endpoints; 142.7 mW; 23 min,-0.144,-0.244,0.042,0,0,532423,85.55
-checks_t14c_eco2q,2026-12-29,2d213ae,the project's own checks of scripts/signoff.sh one by one on top_t14c_eco2q: check-floorplan; clock-top (table lead 0.838 ns; ring 0.890 ns at slow); check-scan-top (5 chains); check-domains; check-upf; idle-power (11.66%); check-reset-x; check-powercycle-x; check-crossing; check-mutant-load pass; timing-flat fails (run flat_t14c_eco2q_6_final: -0.233 ns at slow in func; -0.097 ns in bypass; hold +0.017 ns),-0.233,-0.582,0.017,,,,
+checks_t14c_eco2q,2026-12-29,2d213ae,the project's own checks of scripts/signoff.sh one by one on top_t14c_eco2q: check-floorplan; clock-top (table lead 0.838 ns; ring 0.890 ns at slow); check-scan-top (5 chains); check-domains; check-upf; idle-power (11.66%); check-reset-x; check-powercycle-x; check-crossing; check-mutant-load; ir-maps (VDD 0.483%) pass; timing-flat fails (run flat_t14c_eco2q_6_final: -0.233 ns at slow in func; -0.097 ns in bypass; hold +0.017 ns),-0.233,-0.582,0.017,,,,

@@ -63,7 +63,7 @@ runs/signoff.csv, which the record group compares with, is recorded from top_t14
 | top antennas | no miss | **fail**: 5 nets (scan_in[4] at input695/A 1245.1, u_eq_bypass/stage[314] and [318] D 285.7 and 255.0, u_out_stage/dec_data[39] SCD 245.3, net9167; limit 200) | top_t14c_eco2q_sig |
 | top structure, equivalence, gate simulation, crossings | pass | pass | top_t14c_eco2q_sig |
 | top routing, DRC, LVS | 0, 0, pass | 0 violations, **DRC 0**, LVS pass (24 TM1.b on the first ECO's result, top_t14c_eco_sig, before the gaps were filled) | top_t14c_eco2q_sig |
-| top static IR drop, fed at the north taps only | at most 1.1% | VDD 0.483%, VSS 0.432%, VDD_EQ 0.360% | top_t14c_eco2q_sig (ir) |
+| top static IR drop, fed at the north taps only | at most 1.1% | VDD 0.483%, VSS 0.432%, VDD_EQ 0.360% (`make ir-maps` pass) | top_t14c_eco2q_sig (ir), checks_t14c_eco2q (ir-maps) |
 | top power, workload at typical | recorded | 142.7 mW | top_t14c_eco2q_sig |
 | top SRAM clock lead (R10) | about 0.85 ns at slow | table 0.838 / 0.387 ns, ring 0.890 / 0.409 ns (slow / fast); clock-top passes | checks_t14c_eco2q (`make clock-top`) |
 | flat timing across the hierarchy | met | **fail**: setup -0.233 ns at slow in func (update_pending; eq_clock_en -0.156 ns) and -0.097 ns in func and bypass on the crossing out of u_lane0 (u_update/cal_power_valid to u_gain_ref2/cal_ref[21]); hold met (+0.203 ns slow, +0.017 ns fast) | checks_t14c_eco2q (`make timing-flat`) |
