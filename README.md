@@ -8,7 +8,7 @@ The block takes and delivers four 12-bit samples per cycle (560 MS/s) with a fix
 
 The design is **not signed off**. Both levels are laid out on the current RTL (989b403), and their whole sign-offs ran on the results:
 - the lane's whole `signoff run` passes: **SIGNOFF PASS** (lane_s17; setup +0.228 ns at slow, hold +0.095 ns at fast);
-- the top's whole `signoff run` on top_t14c_eco2q (run top_t14c_eco2q_sig) passes 27 groups, DRC, LVS, clocks, electrical, IR, structure, equivalence, gate simulation, crossings, mutants and levels among them, and leaves two open: setup misses by **0.144 ns** at slow on three endpoints (capture_valid through u_eq_core's busy term and the clamps to u_ctrl_regs/update_pending and eq_clock_en, and the reset synchronizer to u_lane0/rst_adc_n, -0.027 ns, the last also in bypass), and five nets break the antenna ratio (scan_in[4] at 1245 against 200, and four at 245 to 286); hold is met at every corner (+0.042 ns at fast). Its record group failed against top_s7's wire length and excepted endpoints; runs/signoff.csv now holds top_t14c_eco2q's figures (run top_t14c_eco2q_rec), and the whole run again on them is top_t14c_eco2q_sig2 (see the table below for its verdict).
+- the top's whole `signoff run` on top_t14c_eco2q (run top_t14c_eco2q_sig) passes 27 groups, DRC, LVS, clocks, electrical, IR, structure, equivalence, gate simulation, crossings, mutants and levels among them, and leaves two open: setup misses by **0.144 ns** at slow on three endpoints (capture_valid through u_eq_core's busy term and the clamps to u_ctrl_regs/update_pending and eq_clock_en, and the reset synchronizer to u_lane0/rst_adc_n, -0.027 ns, the last also in bypass), and five nets break the antenna ratio (scan_in[4] at 1245 against 200, and four at 245 to 286); hold is met at every corner (+0.042 ns at fast). Its record group failed against top_s7's wire length and excepted endpoints; runs/signoff.csv now holds top_t14c_eco2q's figures (run top_t14c_eco2q_rec), and the whole run again on them (top_t14c_eco2q_sig2) ends **SIGNOFF OPEN**: 28 groups pass, record among them, and only slack and antenna stay open under their pending rows.
 
 The RTL changed at f8db2f2: a frame ends at a grid edge from n + 12 on and only after the updates and write-backs of a window that its samples closed (each lane reports its pending update on a new port, cal_busy), and the registers that carry a transfer across the crossing have no reset, so a reset never leaves the other side a mixed word.
 It changed again in the register port (989b403): the port learns of a clk_adc reset only through its synchronizers of the bridge's ready and acknowledge, and keeps a request up through that reset, so that the bridge carries the transfer out once the reset has ended and cfg_ack comes once, with the whole word.
@@ -55,7 +55,7 @@ runs/signoff.csv, which the record group compares with, is recorded from top_t14
 | latency, func and bypass | at most 12 cycles, equal | 12 and 12 | fn_top_r27 (bench) |
 | lane whole sign-off, func and shift, slow and fast | SIGNOFF PASS | **SIGNOFF PASS** on the current RTL; setup +0.228 ns (slow, bus_write to the table SRAM's A_REN), hold +0.095 ns (fast); IR 0.035%; 21.27 mW; routing 0, DRC 0, LVS pass | lane_s17 (lane_s10's layout) |
 | lane SRAM clock lead | about 0.85 ns at slow | ring 0.849 / 0.386 ns, table 0.863 / 0.393 ns (slow / fast) | lane_s10, `make clock-lane` |
-| top whole sign-off, func, bypass and shift, slow and fast | SIGNOFF PASS | **not passed**: 27 groups pass; slack and antenna open; record failed against top_s7's figures (wire length, excepted endpoints) and was recorded from this layout | top_t14c_eco2q_sig |
+| top whole sign-off, func, bypass and shift, slow and fast | SIGNOFF PASS | **SIGNOFF OPEN**: 28 groups pass; slack and antenna open (first run: record failed against top_s7's figures and was recorded from this layout) | top_t14c_eco2q_sig2 (top_t14c_eco2q_sig) |
 | top setup, func and bypass | met | **-0.144 ns** at slow in func (3 endpoints: u_ctrl_regs/update_pending, eq_clock_en, u_lane0/rst_adc_n; TNS -0.244 ns), -0.027 ns in bypass (u_lane0/rst_adc_n); +1.639 ns typical, +2.457 ns fast; shift +5.216 ns | top_t14c_eco2q_sig |
 | top hold, every mode | met | **met**: +0.085 ns (slow), +0.099 ns (typical), +0.042 ns (fast) | top_t14c_eco2q_sig |
 | top clock slew, port-register skew | 150 ps; 0.5 ns | 88 ps; clk_adc 0.406 ns (0.502 ns before the clock patch, top_t14c_eco2p) | top_t14c_eco2q_sig |
@@ -82,7 +82,7 @@ runs/signoff.csv, which the record group compares with, is recorded from top_t14
 Pending rows (signoff/pending): accordion_cal:slack, accordion_cal:antenna and timing-flat, citing top_t14c_eco2q. The rows accordion_cal:electrical and check-domains are removed, since both pass on top_t14c_eco2q. The 'tool:' row accordion_cal:mutants:all was removed earlier: tried again with signoff 1.6d (run sig_mut_r28), the command sets the top's mutant 12 aside by rule, without a proof and so without a CPU limit, and reports that nothing fails under the row (26 of 30 caught).
 
 Open items, in order of work:
-- setup at slow on top_t14c_eco2q (-0.144 ns, 3 endpoints): the path from capture_valid through u_eq_core's busy term, its clamp at the west end of the band (x 762 um) and u_ctrl_regs to update_pending crosses the die from the ring's end at x 2,480 um, and the capture register's clock arrives 0.65 ns before the launch's; eq_clock_en shares the path. The reset synchronizer's path to u_lane0/rst_adc_n misses by 0.027 ns through seven sg13g2_buf_16 of the reset tree to the lane at the die's west end. Sizing alone found no gain on the estimate (top_t14c_eco3). What is left: a place for the busy term's clamp nearer u_ctrl_regs, or useful skew at update_pending and eq_clock_en, each judged on a route; neither has been run;
+- setup at slow on top_t14c_eco2q (-0.144 ns, 3 endpoints): the path from capture_valid through u_eq_core's busy term, its clamp at the west end of the band (x 762 um) and u_ctrl_regs to update_pending crosses the die from the ring's end at x 2,480 um, and the capture register's clock arrives 0.65 ns before the launch's; eq_clock_en shares the path. The reset synchronizer's path to u_lane0/rst_adc_n misses by 0.027 ns through seven sg13g2_buf_16 of the reset tree to the lane at the die's west end. Sizing alone found no gain on the estimate (top_t14c_eco3). Useful skew was tried as a clock patch on top_t14c_eco2q (top_t14c_eco2r, not released): a buffer in front of the clock pins of update_pending (sg13g2_buf_1) and eq_clock_en (sg13g2_buf_2), and the leaf buffer of the reset synchronizer taken out, brought setup to -0.044 ns on update_pending alone, but the synchronizer's two registers then hung on the tree's long branch net with a clock slew of 202 ps against 150 ps at typical (clocks fail). What is left: the two clock delays without the leaf change, a larger delay at update_pending, and the reset path to u_lane0 by another means, or a place for the busy term's clamp nearer u_ctrl_regs, each judged by sign-off;
 - antennas: 5 nets on top_t14c_eco2q whose diodes found no site in three rounds (scan_in[4] at input695/A with a ratio of 1245.1, three at u_eq_bypass and u_out_stage pins in the full band north of the fence);
 - flat timing also reads the crossing out of u_lane0 from cal_power_valid to u_gain_ref2/cal_ref at -0.097 ns, which sign-off with the lane's views passes: the view's arc and the top's chain of single-drive fanout buffers on that net (fanout7254 to fanout9171, slews up to 1.47 ns) together; the ECO's estimate of the changed nets read it met;
 - the ECO's estimate of the nets that it changes: +0.101 ns after repair on top_t14c against -0.142 ns on its own extraction of the routed result (top_t14c_eco2), and -1.121 ns where adoption had moved a chain cell (top_t14c_eco);
