@@ -3,28 +3,45 @@
 # project's own checks. Takes hours, so it stays out of CI.
 .PHONY: signoff build-all
 
-# The routed top gets the whole ECO with sign-off's own parasitics (the port registers' balance, which
-# the estimates before extraction misjudge, electrical, setup and hold repair, and antenna diodes), and
-# sign-off and the own checks judge that variant. Two diode rounds: on make signoff's top at 5f517a8 one
-# round left 25 antenna nets (top_s1), two rounds 8 (top_s1_eco4), and a diode without a site no longer
-# stops the stage.
-SIGNOFF_TOP_VARIANT = $(TOP_VARIANT)_eco
+# The released layout is what build-all makes: the steps below, with the settings and thread counts of
+# the runs whose figures runs/signoff.csv records (the top's steps are listed in the README). OpenROAD's
+# placement, tree, repair and routing repeat exactly only at the same thread count, so each stage names
+# its own count rather than taking NUM_CORES.
+LANE_THREADS = 8
+TOP_PLACE_THREADS = 7
+TOP_ROUTE_THREADS = 14
+TOP_ECO_THREADS = 7
+TOP_PATCH_THREADS = 5
+
+# The routed top gets the whole ECO with sign-off's own parasitics (the port registers' balance,
+# electrical, setup and hold repair, and antenna diodes). ECO_FANOUT_TREES=0 keeps the control nets'
+# buffer chains (eco.tcl); three diode rounds.
+SIGNOFF_ECO_VARIANT = $(TOP_VARIANT)_eco
+SIGNOFF_ECO_SETTINGS = ECO_SCOPE=all ECO_FANOUT_TREES=0 ECO_ANTENNA_DIODES=1 ECO_ANTENNA_ROUNDS=3 ECO_DRT_END_ITER=64
+# The clock patch takes out the last buffer of the ECO's balance chain in front of
+# u_ctrl_regs/lane_word_q[69], the register behind scan_out[18], whose clock stands 0.502 ns after the
+# port registers' mean at slow without it (limit 0.5 ns). The buffer is named by the ECO of this route;
+# on any other route the patch stops on FLW 840 (no instance) rather than patch another cell.
+SIGNOFF_CLOCK_BUFFERS = u_ctrl_regs/clock_leaf_58303
+SIGNOFF_TOP_VARIANT = $(TOP_VARIANT)_eco_clk
 
 build-all:
-	$(MAKE) place-lane
-	$(MAKE) cts-lane
-	$(MAKE) route-lane
-	$(MAKE) final-lane
-	$(MAKE) views-lane
-	$(MAKE) abstract-lane
-	$(MAKE) place-top
-	$(MAKE) cts-top
-	$(MAKE) route-top
-	$(MAKE) final-top
+	$(MAKE) place-lane NUM_CORES=$(LANE_THREADS)
+	$(MAKE) cts-lane NUM_CORES=$(LANE_THREADS)
+	$(MAKE) route-lane NUM_CORES=$(LANE_THREADS)
+	$(MAKE) final-lane NUM_CORES=$(LANE_THREADS)
+	$(MAKE) views-lane NUM_CORES=$(LANE_THREADS)
+	$(MAKE) abstract-lane NUM_CORES=$(LANE_THREADS)
+	$(MAKE) place-top NUM_CORES=$(TOP_PLACE_THREADS)
+	$(MAKE) cts-top NUM_CORES=$(TOP_PLACE_THREADS)
+	$(MAKE) route-top NUM_CORES=$(TOP_ROUTE_THREADS)
+	$(MAKE) final-top NUM_CORES=$(TOP_ROUTE_THREADS)
 	signoff run signoff/accordion_cal.toml -D top_variant=$(TOP_VARIANT) --only parasitics -j 8 \
 	    --out build/signoff_parasitics_$(TOP_VARIANT)
-	$(MAKE) eco-top ECO_VARIANT=$(SIGNOFF_TOP_VARIANT) ECO_SCOPE=all ECO_ANTENNA_DIODES=1 ECO_ANTENNA_ROUNDS=2 ECO_DRT_END_ITER=64 \
+	$(MAKE) eco-top NUM_CORES=$(TOP_ECO_THREADS) ECO_VARIANT=$(SIGNOFF_ECO_VARIANT) $(SIGNOFF_ECO_SETTINGS) \
 	    ECO_SPEF_DIR=build/signoff_parasitics_$(TOP_VARIANT)/parasitics
+	$(MAKE) clock-patch-top NUM_CORES=$(TOP_PATCH_THREADS) TOP_VARIANT=$(SIGNOFF_ECO_VARIANT) \
+	    PATCH_VARIANT=$(SIGNOFF_TOP_VARIANT) PATCH_CLOCK_BUFFERS=$(SIGNOFF_CLOCK_BUFFERS)
 
 signoff: build-all
 	TOP_VARIANT=$(SIGNOFF_TOP_VARIANT) scripts/signoff.sh
