@@ -1312,9 +1312,11 @@ module accordion_cal_tb;
   // second_len samples, so that 16,384 of them close the entry's first window
   // (lanes and equalizer alike); with restart_lanes, commits in the first frame
   // restart the lanes' windows. PROFILE then changes to ENTRY_SNAP, and the
-  // third frame must wait one more grid period for the write-back.
+  // third frame must start third_after cycles after the second one: 512 when
+  // it waits one more grid period for the write-back, 256 when no window
+  // closed.
   task automatic window_at_frame_end(input logic [31:0] ctrl, input int first_len, input int second_len,
-                                     input bit restart_lanes, input string what);
+                                     input bit restart_lanes, input int third_after, input string what);
     int grid_edge;
     int second_edge;
     write_reg(PROFILE, ENTRY_A);
@@ -1329,7 +1331,7 @@ module accordion_cal_tb;
     if (last_frame_edge() != second_edge)
       fail($sformatf("%s: the second frame started at grid edge %0d, expected %0d", what, last_frame_edge(), second_edge));
     write_reg(PROFILE, ENTRY_SNAP);
-    expect_next_frame(second_edge, second_edge + 512, what);
+    expect_next_frame(second_edge, second_edge + third_after, what);
     wait_grid_window();
     write_reg(CTRL, 32'h0);
     adc_cycles(600);
@@ -1339,7 +1341,7 @@ module accordion_cal_tb;
     int          grid_edge;
     logic [63:0] entry;
 
-    watchdog_cycles = 120_000;
+    watchdog_cycles = 150_000;
     analog_inputs = 1;
 
     // The last sample of each 230-sample frame is captured at G + 245 and
@@ -1360,7 +1362,7 @@ module accordion_cal_tb;
       write_table(lane, ENTRY_A, FRAME_END_ENTRY_A);
       write_table(lane, ENTRY_SNAP, FRAME_END_ENTRY_B);
     end
-    window_at_frame_end(32'h1, 16170, 214, 0, "lane window closed 27 cycles before a grid edge");
+    window_at_frame_end(32'h1, 16170, 214, 0, 512, "lane window closed 27 cycles before a grid edge");
     for (int lane = 0; lane < 4; lane++) begin
       read_table(lane, ENTRY_A, entry);
       if (entry === FRAME_END_ENTRY_A)
@@ -1377,11 +1379,25 @@ module accordion_cal_tb;
     write_reg(CTRL, 32'h2);
     adc_cycles(600);
     expect_reg(STATUS, 32'h0000_000C, 32'h0000_000C, "equalizer in run before the frames");
-    window_at_frame_end(32'h3, 16155, 229, 1, "equalizer window closed by the sample 12 cycles before a grid edge");
+    window_at_frame_end(32'h3, 16155, 229, 1, 512, "equalizer window closed by the sample 12 cycles before a grid edge");
     read_table(COEF_TABLE, ENTRY_A, entry);
     if (entry === COEF_A)
       fail($sformatf("equalizer window closed by the sample 12 cycles before a grid edge: coefficient entry %0d still holds 0x%h after a fresh window with eq_adapt set", ENTRY_A, entry));
     $display("frame_end: coefficients 0x%h after the update", entry);
+
+    // Lanes: two frames stop one sample short of a new entry's first window
+    // (16,383 samples), so each lane's accumulator waits between the frames at
+    // the last sample of the window's last block. No window has closed: no
+    // update, no write-back, and the third frame starts at the next grid edge.
+    for (int lane = 0; lane < 4; lane++)
+      write_table(lane, ENTRY_A, FRAME_END_ENTRY_A);
+    window_at_frame_end(32'h1, 16170, 213, 0, 256, "lane window one sample short at a frame end");
+    for (int lane = 0; lane < 4; lane++) begin
+      read_table(lane, ENTRY_A, entry);
+      if (entry !== FRAME_END_ENTRY_A)
+        fail($sformatf("lane window one sample short at a frame end: lane %0d entry %0d holds 0x%h, written back without a fresh window (0x%h written)",
+                       lane, ENTRY_A, entry, FRAME_END_ENTRY_A));
+    end
     $display("frame_end: %0d clk_adc cycles, %0d frames", adc_edges, frames);
   endtask
 
