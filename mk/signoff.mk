@@ -6,7 +6,10 @@
 # The released layout is what build-all makes: the steps below, with the settings and thread counts of
 # the runs whose figures runs/signoff.csv records (the top's steps are listed in the README). OpenROAD's
 # placement, tree, repair and routing repeat exactly only at the same thread count, so each stage names
-# its own count rather than taking NUM_CORES.
+# its own count rather than taking NUM_CORES. The ECO does not repeat exactly even so: a legalization try
+# that fails leaves a different set of cells without a site from run to run (two ECOs on the same route
+# of make signoff: -0.754 and -0.987 ns; runs/top_route.rst), so its result, and the top's figures that
+# follow it, can differ from the recorded ones.
 LANE_THREADS = 8
 TOP_PLACE_THREADS = 7
 TOP_ROUTE_THREADS = 14
