@@ -8,7 +8,7 @@ The block takes and delivers four 12-bit samples per cycle (560 MS/s) with a fix
 
 The design is **not signed off**. Both levels are laid out on the current RTL (989b403) by `make signoff` of 4144779 from a clean checkout (runs lane_s18 and top_s18), and their whole sign-offs ran on the results:
 - the lane's whole `signoff run` passes: **SIGNOFF PASS** (lane_s18, the figures of lane_s10; setup +0.228 ns at slow, hold +0.095 ns at fast);
-- the top's whole `signoff run` on top_s18 passes 27 groups, DRC, LVS, clocks (port skew 0.399 ns), electrical, IR, structure, equivalence, gate simulation, crossings, mutants and levels among them, and leaves two open: setup misses by **0.754 ns** at slow on five endpoints in func and four in bypass (the crossing out of u_lane0 from cal_power_valid to u_gain_ref2/cal_ref[21], [0] and [33], behind the chain of single-drive fanout buffers on that net), and five nets break the antenna ratio (net7638 at 471.5 against 200, and four at 205 to 286); hold is met at every corner (+0.041 ns at fast). Its record group failed on setup against top_t14c_eco2q's -0.144 ns; runs/signoff.csv now holds top_s18's figures (run top_s18_rec), and the whole run again on them with the bench of 05a95fd (top_s18_sig2) ends as the table below says.
+- the top's whole `signoff run` on top_s18 passes 27 groups, DRC, LVS, clocks (port skew 0.399 ns), electrical, IR, structure, equivalence, gate simulation, crossings, mutants and levels among them, and leaves two open: setup misses by **0.754 ns** at slow on five endpoints in func and four in bypass (the crossing out of u_lane0 from cal_power_valid to u_gain_ref2/cal_ref[21], [0] and [33], behind the chain of single-drive fanout buffers on that net), and five nets break the antenna ratio (net7638 at 471.5 against 200, and four at 205 to 286); hold is met at every corner (+0.041 ns at fast). Its record group failed on setup against top_t14c_eco2q's -0.144 ns; runs/signoff.csv now holds top_s18's figures (run top_s18_rec), and the whole run again on them with the bench of 05a95fd (top_s18_sig2) ends **SIGNOFF OPEN**: 28 groups pass, record among them, and only slack and antenna stay open under their pending rows.
 - `make signoff` does not repeat exactly: the top's ECO gives a different result on the same route and extraction at the same thread count (-0.754 and -0.987 ns on top_s18's route; runs/top_route.rst), so a new run of it can fail the record group's setup item (tolerance 0.143 ns) and can move the other figures that follow the ECO.
 
 The RTL changed at f8db2f2: a frame ends at a grid edge from n + 12 on and only after the updates and write-backs of a window that its samples closed (each lane reports its pending update on a new port, cal_busy), and the registers that carry a transfer across the crossing have no reset, so a reset never leaves the other side a mixed word.
@@ -47,16 +47,16 @@ Every run is recorded in runs/ (runs/top_route.rst for the top's, runs/runs.csv 
 
 Figures come from the runs named in the last column (runs/runs.csv, runs/*.rst).
 lane_s10 is the lane's whole `signoff run` on the lane that `make signoff` of 4a731f9 built, with the RTL of f8db2f2; fn_top_r27 and fn_lane_r25 are `signoff run --only lock,design,bench,coverage,mutants` of the top at 989b403 (the register port change) and of the lane at f5e453f (the lane's RTL has not changed since).
-top_s18 is the top's whole `signoff run` in `make signoff` of 4144779 on the layout that it built, and checks_s18 the project's own checks of scripts/signoff.sh in the same run; lane_s18 is the lane's. Rows that cite top_t14c_eco2q or top_s7 describe earlier layouts and are kept where no newer run measured the figure.
+top_s18 is the top's whole `signoff run` in `make signoff` of 4144779 on the layout that it built, and checks_s18 the project's own checks of scripts/signoff.sh in the same run; lane_s18 is the lane's. top_s18_sig2 is the top's whole `signoff run` again on top_s18, with the bench of 05a95fd and the figures recorded from top_s18. Rows that cite top_t14c_eco2q or top_s7 describe earlier layouts and are kept where no newer run measured the figure.
 runs/signoff.csv, which the record group compares with, is recorded from top_s18 (run top_s18_rec) and lane_s10 (lane_s18 has the same figures).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, sustained workload | at least 560 MS/s | 560.22 MS/s | fn_top_r27 (bench) |
-| latency, func and bypass | at most 12 cycles, equal | 12 and 12 | fn_top_r27 (bench) |
+| throughput, sustained workload | at least 560 MS/s | 560.22 MS/s | top_s18_sig2 (bench) |
+| latency, func and bypass | at most 12 cycles, equal | 12 and 12 | top_s18_sig2 (bench) |
 | lane whole sign-off, func and shift, slow and fast | SIGNOFF PASS | **SIGNOFF PASS** on the current RTL; setup +0.228 ns (slow, bus_write to the table SRAM's A_REN), hold +0.095 ns (fast); IR 0.035%; 21.27 mW; routing 0, DRC 0, LVS pass | lane_s18 (make signoff of 4144779; lane_s10's layout again) |
 | lane SRAM clock lead | about 0.85 ns at slow | ring 0.849 / 0.386 ns, table 0.863 / 0.393 ns (slow / fast) | lane_s10, `make clock-lane` |
-| top whole sign-off, func, bypass and shift, slow and fast | SIGNOFF PASS | SIGNOFF_S18_SIG2 | top_s18_sig2 (top_s18) |
+| top whole sign-off, func, bypass and shift, slow and fast | SIGNOFF PASS | **SIGNOFF OPEN**: 28 groups pass, record among them (recorded from top_s18); slack and antenna open under their pending rows (top_s18 itself: record failed on setup against top_t14c_eco2q) | top_s18_sig2 (top_s18) |
 | top setup, func and bypass | met | **-0.754 ns** at slow in func (5 endpoints: u_lane0/cal_power_valid to u_gain_ref2/cal_ref[21], [0], [33] and two more; TNS -1.539 ns) and in bypass (4 endpoints); +1.639 ns typical, +2.457 ns fast; shift +5.207 ns; the ECO's result differs from run to run (-0.987 ns on the same route, top_s18_eco_r) | top_s18 |
 | top hold, every mode | met | **met**: +0.088 ns (slow), +0.101 ns (typical), +0.041 ns (fast) | top_s18 |
 | top clock slew, port-register skew | 150 ps; 0.5 ns | 88 ps; clk_adc 0.399 ns after the clock patch (0.50016 ns in make signoff of dbd6440, which had no patch; 0.502 ns before the patch on top_t14c_eco2p) | top_s18 |
@@ -70,8 +70,8 @@ runs/signoff.csv, which the record group compares with, is recorded from top_s18
 | flat timing across the hierarchy | met | **fail**: setup -0.926 ns at slow in func (TNS -2.110 ns) and bypass (TNS -2.024 ns) on the crossing out of u_lane0 (u_update/cal_power_valid to u_gain_ref2/cal_ref[21], [0] and [33]); hold met (+0.195 ns slow, +0.018 ns fast) | checks_s18 (`make timing-flat`) |
 | design utilization, outline | 53%, W = 2H | 52.7%; core 2789.76 x 1394.82 um, die 2808.96 x 1409.94 um (die_area_um2 = 3,960,465) | top_r1; die area top_s18; check-floorplan passes on checks_s18 |
 | cells | lane nearest 16,000 | lane 15,973, top without lanes 25,821 (synthesis; logic cells without buffers and ties: lane 15,182, top 24,347) | lane_s18, top_s18 (size) |
-| coverage, lines and branches | 90% | top 99.35% / 98.16%, lane 99.51% / 98.04% | fn_top_r27, fn_lane_r25 |
-| mutants, all and control | 85% of 30, 70% of 20 | top 86.7% / 85.0%, lane 90.0% / 85.0% | fn_top_r27, fn_lane_r25 |
+| coverage, lines and branches | 90% | top 99.35% / 98.16%, lane 99.51% / 98.04% | top_s18_sig2, fn_lane_r25 |
+| mutants, all and control | 85% of 30, 70% of 20 | top 86.7% / 85.0%, lane 90.0% / 85.0% | top_s18_sig2, fn_lane_r25 |
 | four-state reset and power cycle | no unknown output; match within 2,000 cycles | pass, pass | CI of 4a731f9 (`make check-reset-x check-powercycle-x`) |
 | register port crossing with a wire delay on every bit, resets stepped through 603 transfers | host access whole, cfg_rdata whole, cfg_ack once per transfer | pass in both bit orders; fails on both held-register fault inputs (57 and 163 errors) | `make check-crossing` at 989b403 |
 | the same with the port as a netlist, each register with its own input delay (20 to 180 ps), rst_adc_n stepped in 10 ps across each of the first eight clk_cfg edges of a read and a write | the same | pass (1,296 trials); fails on the copy of ready cleared asynchronously (28 errors) and on the port of 670ab7a (711 errors: words in part, cfg_ack twice) | `make check-crossing` at 989b403 |
