@@ -136,7 +136,8 @@ TOP_ROUTE_SCRIPTS = flow/accordion_cal/clock.tcl flow/accordion_cal/clock_lead.t
                     flow/accordion_cal/region_supply.tcl flow/accordion_cal/clock_balance.tcl \
                     flow/accordion_cal/clock_report.tcl flow/accordion_cal/pre_route.tcl flow/accordion_cal/supply_taps.tcl \
                     flow/accordion_cal/lane_edges.tcl flow/accordion_cal/supply_spines.tcl \
-                    flow/accordion_cal/supply_straps.tcl flow/accordion_cal/eco.tcl \
+                    flow/accordion_cal/supply_straps.tcl flow/accordion_cal/eco.tcl flow/accordion_cal/eco_lib.tcl \
+                    flow/accordion_cal/eco_round.tcl flow/accordion_cal/eco_finish.tcl \
                     flow/accordion_cal/clock_gates.tcl flow/accordion_cal/grt_repair.tcl flow/accordion_cal/port_clock.tcl \
                     flow/accordion_cal/port_buffers.tcl flow/accordion_cal/fanout_trees.tcl flow/accordion_cal/recentre.tcl flow/accordion_cal/spread_hotspots.tcl \
                     flow/accordion_cal/output_band.tcl flow/accordion_cal/tm1_gaps.tcl flow/accordion_cal/supply_patch.tcl \

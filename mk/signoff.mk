@@ -6,27 +6,20 @@
 # The released layout is what build-all makes: the steps below, with the settings and thread counts of
 # the runs whose figures runs/signoff.csv records (the top's steps are listed in the README). OpenROAD's
 # placement, tree, repair and routing repeat exactly only at the same thread count, so each stage names
-# its own count rather than taking NUM_CORES. The ECO does not repeat exactly even so: a legalization try
-# that fails leaves a different set of cells without a site from run to run (two ECOs on the same route
-# of make signoff: -0.754 and -0.987 ns; runs/top_route.rst), so its result, and the top's figures that
-# follow it, can differ from the recorded ones.
+# its own count rather than taking NUM_CORES. Seven threads for each top stage let two builds run side
+# by side on a machine of 15 cores. The ECO runs each of its sessions on one thread up to its last
+# legalization and routes at TOP_ECO_THREADS (mk/top_eco.mk).
 LANE_THREADS = 8
 TOP_PLACE_THREADS = 7
-TOP_ROUTE_THREADS = 14
+TOP_ROUTE_THREADS = 7
 TOP_ECO_THREADS = 7
-TOP_PATCH_THREADS = 5
 
 # The routed top gets the whole ECO with sign-off's own parasitics (the port registers' balance,
 # electrical, setup and hold repair, and antenna diodes). ECO_FANOUT_TREES=0 keeps the control nets'
-# buffer chains (eco.tcl); three diode rounds.
+# buffer chains (eco.tcl); three diode rounds. The ECO's result is the layout that sign-off judges.
 SIGNOFF_ECO_VARIANT = $(TOP_VARIANT)_eco
 SIGNOFF_ECO_SETTINGS = ECO_SCOPE=all ECO_FANOUT_TREES=0 ECO_ANTENNA_DIODES=1 ECO_ANTENNA_ROUNDS=3 ECO_DRT_END_ITER=64
-# The clock patch takes out the last buffer of the ECO's balance chain in front of
-# u_ctrl_regs/lane_word_q[69], the register behind scan_out[18], whose clock stands 0.502 ns after the
-# port registers' mean at slow without it (limit 0.5 ns). The buffer is named by the ECO of this route;
-# on any other route the patch stops on FLW 840 (no instance) rather than patch another cell.
-SIGNOFF_CLOCK_BUFFERS = u_ctrl_regs/clock_leaf_58303
-SIGNOFF_TOP_VARIANT = $(TOP_VARIANT)_eco_clk
+SIGNOFF_TOP_VARIANT = $(SIGNOFF_ECO_VARIANT)
 
 build-all:
 	$(MAKE) place-lane NUM_CORES=$(LANE_THREADS)
@@ -43,8 +36,6 @@ build-all:
 	    --out build/signoff_parasitics_$(TOP_VARIANT)
 	$(MAKE) eco-top NUM_CORES=$(TOP_ECO_THREADS) ECO_VARIANT=$(SIGNOFF_ECO_VARIANT) $(SIGNOFF_ECO_SETTINGS) \
 	    ECO_SPEF_DIR=build/signoff_parasitics_$(TOP_VARIANT)/parasitics
-	$(MAKE) clock-patch-top NUM_CORES=$(TOP_PATCH_THREADS) TOP_VARIANT=$(SIGNOFF_ECO_VARIANT) \
-	    PATCH_VARIANT=$(SIGNOFF_TOP_VARIANT) PATCH_CLOCK_BUFFERS=$(SIGNOFF_CLOCK_BUFFERS)
 
 signoff: build-all
 	TOP_VARIANT=$(SIGNOFF_TOP_VARIANT) scripts/signoff.sh

@@ -18,6 +18,17 @@ ECO_RESULTS = build/results/ihp-sg13g2/accordion_cal/$(ECO_VARIANT)
 ECO_FLOW = $(TOP_ROUTE_FLOW) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc \
              $(foreach corner,slow fast,$(ECO_SPEF_DIR)/$(CELL_CORNER_$(corner)).spef)
+# The ECO runs as a chain of sessions: eco.tcl (repair, legalization, first route), one eco_round.tcl
+# for each further antenna round, and eco_finish.tcl (fill, result, extraction), each on the database
+# that the one before it wrote. Each session starts on one thread with address randomization off
+# (setarch -R, inherited by the flow's OpenROAD), and raises its thread count to NUM_CORES only for its
+# routes, after its last legalization: the detailed placer's result on a try that fails depended on
+# the session's state after a route on several threads (top_s18_eco_d), and runs/top_route.rst gives
+# what repeated.
+ECO_ANTENNA_ROUNDS ?= 1
+ECO_ROUND_LIST = $(if $(filter 1,$(ECO_ANTENNA_DIODES)),$(wordlist 2,$(ECO_ANTENNA_ROUNDS),1 2 3 4 5 6 7 8 9))
+ECO_SESSION = setarch $$(uname -m) -R $(ECO_FLOW) NUM_CORES=1 ECO_ROUTE_THREADS=$(NUM_CORES) \
+              ECO_SDC=$(TOP_RESULTS)/6_final.sdc ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_OUT=$(ECO_RESULTS)
 
 .PHONY: eco-top
 
@@ -28,10 +39,18 @@ eco-top:
 	    [ -r $$file ] || { echo "MISS eco-top: missing file $$file"; missing=1; }; \
 	done; [ $$missing -eq 0 ]
 	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_0_eco_*.odb $(ECO_RESULTS)/6_0_eco_cells.txt $(ECO_RESULTS)/6_1_fill.odb
 	# The synthesized netlist goes along, since sign-off's equivalence and design groups read it there.
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
-	$(ECO_FLOW) ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_RESULTS)/6_final.sdc ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
-	    ECO_OUT=$(ECO_RESULTS) RUN_SCRIPT=flow/accordion_cal/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(ECO_SESSION) ECO_ODB=$(TOP_RESULTS)/6_final.odb RUN_SCRIPT=flow/accordion_cal/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	last=$(ECO_RESULTS)/6_0_eco_route1.odb; \
+	for round in $(ECO_ROUND_LIST); do \
+	    $(ECO_SESSION) ECO_ODB=$$last ECO_ROUND=$$round RUN_SCRIPT=flow/accordion_cal/eco_round.tcl \
+	        RUN_LOG_NAME_STEM=6_0_eco_round$$round run || exit 1; \
+	    [ -r $(ECO_RESULTS)/6_0_eco_round$$round.odb ] || break; \
+	    last=$(ECO_RESULTS)/6_0_eco_round$$round.odb; \
+	done; \
+	$(ECO_SESSION) ECO_ODB=$$last RUN_SCRIPT=flow/accordion_cal/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish run
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_FLOW) do-6_report
 	$(ECO_FLOW) do-gds

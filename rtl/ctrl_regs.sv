@@ -387,7 +387,8 @@ module ctrl_regs (
   // window that its samples closed are done: the lanes' (cal_busy, E + 1 to the
   // write-back at E + 32) and the equalizer's (busy, from the window's last
   // sample in its estimator to the table's write-back). Both flags are
-  // registered here, so they hold the frame one cycle past the write-back. The
+  // registered here, so they hold the frame one cycle past the write-back;
+  // the equalizer's busy leaves its region from a register, one more. The
   // clock gates stay open 20 cycles past the drain for the estimator's block
   // end and lane 0's cal_power.
   logic [4:0] drain;

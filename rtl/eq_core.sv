@@ -545,19 +545,31 @@ module eq_core (
   end
 
   // BUSY
-  // From the cycle in which the last sample of a fresh window is on lane_valid,
-  // through its block end, ring read and window step, the update timer and the
-  // write-back, so that no frame ends before the update is written back. In the
-  // last block of a window, the samples on lane_valid and in the eight stages
-  // ahead of the block sum close the window if they reach its 64th sample.
+  // From the cycle after the one in which the last sample of a fresh window is
+  // on lane_valid, through its block end, ring read and window step, the update
+  // timer and the write-back, and one cycle past it, so that no frame ends
+  // before the update is written back. In the last block of a window, the
+  // samples on lane_valid and in the eight stages ahead of the block sum close
+  // the window if they reach its 64th sample. busy is registered, so that it
+  // leaves the region from a flop: the term rises only while samples are in
+  // the pipeline, when the frame's drain holds both the frame and this clock.
   logic [3:0] in_flight;
   logic       window_closing;
+  logic       busy_next;
 
   assign in_flight = 4'(lane_valid) + 4'(valid_ahead) + 4'(valid_slope) + 4'(valid_product) + 4'(valid_pair)
                    + 4'(valid_correction) + 4'(valid_estimate) + 4'(valid_difference) + 4'(valid_level);
   assign window_closing = ((block_number == 8'd255) & ((7'(block_count) + 7'(in_flight) >= 7'd64) | block_end))
                         | ((change_pending | window_step) & window_fresh);
-  assign busy = window_closing | (update_timer != 5'd0) | writeback_req;
+  assign busy_next = window_closing | (update_timer != 5'd0) | writeback_req;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= busy_next;
+    end
+  end
 
   // SCAN
   // The region's two chains are stitched by the flow and leave through the clamps.

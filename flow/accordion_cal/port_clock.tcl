@@ -217,6 +217,17 @@ proc balance_port_clocks {{prefix port_clock} {dry 0} {advance 1}} {
             incr added [advance_delayed [lindex $registers 0] [expr {int(round(($branch_mean - $mean) / $step))}] [expr {$dry || !$advance}]]
             continue
         }
+        # Delay added ahead of an early branch stops where the branch's latest port register would stand
+        # more than the limit less a margin (0.45 ns) after the mean: the branch's own spread counts, not
+        # only its mean (on top_s18's ECO, u_ctrl_regs/lane_word_q[69] stood 0.502 ns after the mean at
+        # slow in a branch balanced on its mean).
+        set branch_last [tcl::mathfunc::max {*}$list]
+        set room [expr {int(floor(($mean + 0.45 - $branch_last) / $step))}]
+        if {$count > $room} {
+            utl::info FLW 941 [format "%s: latest port register %.3f ns after the mean, %d of %d tree buffers" \
+                $branch [expr {$branch_last - $mean}] [expr {max($room, 0)}] $count]
+            set count $room
+        }
         if {$mean - $branch_mean < 0.125 || [lindex $branch 0] ne "gate" || $count <= 0} {
             continue
         }

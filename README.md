@@ -15,13 +15,15 @@ The RTL changed at f8db2f2: a frame ends at a grid edge from n + 12 on and only 
 It changed again in the register port (989b403): the port learns of a clk_adc reset only through its synchronizers of the bridge's ready and acknowledge, and keeps a request up through that reset, so that the bridge carries the transfer out once the reset has ended and cfg_ack comes once, with the whole word.
 Both changes went into the layout by a new run of the flow (top_t13 to top_t14c), not by an ECO patch, so no ECO script or patch belongs to them.
 
-The top's layout is what `make signoff` builds (mk/signoff.mk), each stage at the thread count of the run that first made it, since OpenROAD's placement and routing repeat exactly only at one thread count:
-1. the lane at eight threads (as lane_s10), then the top's placement and tree at seven threads (as top_t14a, RING_EAST_SHIFT=0.95);
-2. the route and final stages at fourteen threads (as top_t14c, with the TopMetal1 gaps now filled in the route stage): 0 global-route overflow, 0 detailed-route violations; on sign-off's extraction before the ECO, setup -0.438 ns and hold -0.053 ns at fast, the figures of top_t14c;
-3. sign-off's extraction of that route, and the ECO on it at seven threads (`make eco-top ECO_SCOPE=all ECO_FANOUT_TREES=0 ECO_ANTENNA_DIODES=1 ECO_ANTENNA_ROUNDS=3 ECO_DRT_END_ITER=64`, as top_t14c_eco2): its repair repeated top_t14c_eco2's, and its result read -0.754 ns where top_t14c_eco2 read -0.142 ns;
-4. the clock patch at five threads (`make clock-patch-top PATCH_CLOCK_BUFFERS=u_ctrl_regs/clock_leaf_58303`): the last buffer of the ECO's balance chain in front of u_ctrl_regs/lane_word_q[69], the register behind scan_out[18], taken out (port skew 0.399 ns on top_s18; 0.502 ns without it on top_t14c_eco2p). The buffer is named by the ECO of this route; on another route the patch stops on FLW 840.
-make signoff of dbd6440 had run every stage at eight threads, the ECO with its fanout trees and two diode rounds and no clock patch, and its top read port skew 0.50016 ns and setup -0.923 ns.
-top_t14c_eco2q, the layout released before, was built by the same steps at five commits and read -0.144 ns; make signoff did not repeat it (step 3).
+The released layout, top_s18, was built by `make signoff` of 4144779: the lane at eight threads, the top's placement and tree at seven, its route and final stages at fourteen, sign-off's extraction and the ECO at seven (`make eco-top ECO_SCOPE=all ECO_FANOUT_TREES=0 ECO_ANTENNA_DIODES=1 ECO_ANTENNA_ROUNDS=3 ECO_DRT_END_ITER=64`), then the clock patch at five (`make clock-patch-top PATCH_CLOCK_BUFFERS=u_ctrl_regs/clock_leaf_58303`, which took out the last buffer of the ECO's balance chain in front of u_ctrl_regs/lane_word_q[69]; port skew 0.399 ns with it, 0.502 ns without).
+
+`make signoff` now builds by other steps (mk/signoff.mk), and no layout of them has finished yet:
+1. the lane at eight threads, then the top's placement and tree at seven;
+2. the route and final stages at seven threads, so that two builds fit side by side on 15 cores;
+3. sign-off's extraction of that route, and the ECO on it (the same settings as above), run as a chain of sessions (mk/top_eco.mk): each starts on one thread with address randomization off and routes at seven threads only after its last legalization, one session for the repair and first route and one for each further diode round; new buffers of its electrical and setup repair are sg13g2_buf_4 or stronger; the port balance stops adding delay where a branch's latest port register would stand more than 0.45 ns after the mean; a diode that finds no site within 160 um goes up to 300 um away before it is removed;
+4. no clock patch: the ECO's result is the layout that sign-off judges.
+The clock patch and the supply patch (`make clock-patch-top`, `make supply-patch-top`, flow/accordion_cal/clock_patch.tcl and supply_patch.tcl) stay in the tree and are not part of make signoff or CI; they ran at 4144779 (top_s18) and 6aaea2b (top_t14c_eco2r).
+The RTL changed in the equalizer after 1197aee: its busy flag leaves the VDD_EQ region from a register, so that the term over the samples in flight no longer reaches u_ctrl_regs's update_pending and eq_clock_en in the same cycle; the frame_end bench items pass with it (run fn_busy1).
 
 Since top_s7 the flow changed in thirteen places, each from a reading of the runs (runs/top_route.rst):
 - The route stages estimated the long nets at 60 to 75% of their extracted capacitance, because the kit's Metal5 figure (0.086 fF/um) is a third of what sign-off's extraction gives. flow/accordion_cal/parasitics.tcl takes Metal3 and Metal5 figures fitted to the extraction (scripts/parasitics/layer_fit.py). The route stage of top_s10 then read -0.415 ns and the detailed route -0.462 ns, where top_s9 had read -0.057 ns and -1.502 ns.
@@ -137,4 +139,4 @@ make ci
 
 It runs the model self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the four-state reset and power-cycle simulations, the four-state check of one mutant's lost reset (`make check-mutant-load`), the register port crossing check with its two fault inputs, the lane flow through global placement, `signoff run --early` on both levels and the floorplan check with its negative case, and ends with a line `ci: N passed, N failed`.
 Other targets: `make synth-lane place-lane cts-lane route-lane final-lane views-lane abstract-lane synth-top place-top cts-top route-top final-top`, `make model` (vectors), `make convergence`, `make early`, `make check-floorplan`, and the project's own checks outside CI: `make check-scan-lane check-scan-top check-domains check-upf timing-flat clock-lane clock-top ir-maps idle-power` (`make check-crossing` runs in CI too).
-`make signoff` rebuilds both levels to GDS by the released steps, each stage at its own thread count (mk/signoff.mk; the top's route runs fourteen threads), and runs `signoff run` on each level and the checks above (scripts/signoff.sh); from a clean checkout it took 2 h 35 min at 4144779 beside other runs (lane_s18 and top_s18), and before that about two hours at eight threads (runs lane_s4 and top_s5), 3 h 7 min beside other runs (lane_s5 and top_s6), and 3 h 21 min beside other runs (lane_s6 and top_s7).
+`make signoff` rebuilds both levels to GDS by the released steps, each stage at its own thread count (mk/signoff.mk; seven threads for each top stage), and runs `signoff run` on each level and the checks above (scripts/signoff.sh); from a clean checkout it took 2 h 35 min at 4144779 beside other runs (lane_s18 and top_s18), and before that about two hours at eight threads (runs lane_s4 and top_s5), 3 h 7 min beside other runs (lane_s5 and top_s6), and 3 h 21 min beside other runs (lane_s6 and top_s7).
