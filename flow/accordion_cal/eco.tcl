@@ -53,9 +53,13 @@ if {$::eco_scope eq "all" && $fanout_trees} {
 # new, and estimated from their placement, which reads less wire than the route then gives. On top_s18
 # the ECO's estimate read the path from u_lane0's cal_power_valid met (+0.101 ns), and sign-off read
 # -0.754 ns behind fanout9171, an sg13g2_buf_1 that electrical repair had put at the end of the
-# net's buffer chain, on 258 fF routed with a slew of 1.63 ns. Hold repair keeps every delay cell and
-# buffer.
-set weak_buffers [lmap cell {sg13g2_buf_1 sg13g2_buf_2} {expr {$cell in $::env(DONT_USE_CELLS) ? [continue] : $cell}}]
+# net's buffer chain, on 258 fF routed with a slew of 1.63 ns. The delay cells are barred there too:
+# with only the two weakest buffers barred, electrical repair took sg13g2_dlygate4sd3_1 as its buffer
+# (wire9021 and wire9022, 1.27 and 1.58 ns each on the reset's recovery path to u_chop_gen3, -1.392 ns
+# on the estimate; probe x_probe1 on the route of make signoff of d7df9df). Hold repair keeps every delay
+# cell and buffer.
+set weak_buffers [lmap cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} \
+    {expr {$cell in $::env(DONT_USE_CELLS) ? [continue] : $cell}}]
 proc repair_with_strong_buffers {command} {
     set_dont_use $::weak_buffers
     uplevel 1 $command
