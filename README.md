@@ -6,10 +6,17 @@ The block takes and delivers four 12-bit samples per cycle (560 MS/s) with a fix
 
 ![Routed top level, run top_s18 (make signoff of 4144779, RTL of 989b403): four lanes along the south edge; in the north strip the coefficient table at the west end and the VDD_EQ region with the estimate ring at its east end](doc/images/top_routed.png)
 
-The design is **not signed off**. Both levels are laid out on the current RTL (989b403) by `make signoff` of 4144779 from a clean checkout (runs lane_s18 and top_s18), and their whole sign-offs ran on the results:
+The design is **not signed off**, and the released layout is still top_s18, built by `make signoff` of 4144779 on the RTL of 989b403. The RTL and flow have changed since (d7df9df, 5b4d7b8; see below), and no layout of them has finished: make signoff of d7df9df ran twice from clean checkouts side by side (top_s19, top_s19b) and was stopped in the ECO's first detailed route, since its repair had taken delay cells as buffers (fixed in 5b4d7b8, which no make signoff has run yet). What those two runs show:
+- the lane and the placed top came out byte for byte equal in both, and the ECO's logs were equal through its repair, legalization and first route, where earlier ECOs on one route already differed at the legalization's second try;
+- before the ECO, with sign-off's extraction of the route, the top meets setup at slow (+0.081 ns; top_s18's route read -0.438 ns) and misses hold by 0.159 ns at slow and 0.066 ns at fast, which the ECO's hold repair is there to mend;
+- with 5b4d7b8's ECO, its first session on that route reads setup +0.178 ns at slow and hold +0.032 ns at fast on its estimate after repair (x_probe2, stopped before legalization); legalization, routing and sign-off of it have not run;
+- no sign-off ran on them, so the figures below are top_s18's.
+
+On top_s18:
+Both levels were laid out on the RTL of 989b403 by `make signoff` of 4144779 from a clean checkout (runs lane_s18 and top_s18), and their whole sign-offs ran on the results:
 - the lane's whole `signoff run` passes: **SIGNOFF PASS** (lane_s18, the figures of lane_s10; setup +0.228 ns at slow, hold +0.095 ns at fast);
 - the top's whole `signoff run` on top_s18 passes 27 groups, DRC, LVS, clocks (port skew 0.399 ns), electrical, IR, structure, equivalence, gate simulation, crossings, mutants and levels among them, and leaves two open: setup misses by **0.754 ns** at slow on five endpoints in func and four in bypass (the crossing out of u_lane0 from cal_power_valid to u_gain_ref2/cal_ref[21], [0] and [33], behind the chain of single-drive fanout buffers on that net), and five nets break the antenna ratio (net7638 at 471.5 against 200, and four at 205 to 286); hold is met at every corner (+0.041 ns at fast). Its record group failed on setup against top_t14c_eco2q's -0.144 ns; runs/signoff.csv now holds top_s18's figures (run top_s18_rec), and the whole run again on them with the bench of 05a95fd (top_s18_sig2) ends **SIGNOFF OPEN**: 28 groups pass, record among them, and only slack and antenna stay open under their pending rows.
-- `make signoff` does not repeat exactly: the top's ECO gives a different result on the same route and extraction at the same thread count (-0.754 and -0.987 ns on top_s18's route; runs/top_route.rst), so a new run of it can fail the record group's setup item (tolerance 0.143 ns) and can move the other figures that follow the ECO.
+- `make signoff` of 4144779 did not repeat exactly: its ECO, in one session, gave a different result on the same route and extraction at the same thread count (-0.754 and -0.987 ns on top_s18's route; runs/top_route.rst). The ECO now runs as a chain of sessions that legalize on one thread (d7df9df); its two runs agreed as far as they went (top_s19, top_s19b), which does not yet show a whole make signoff repeating.
 
 The RTL changed at f8db2f2: a frame ends at a grid edge from n + 12 on and only after the updates and write-backs of a window that its samples closed (each lane reports its pending update on a new port, cal_busy), and the registers that carry a transfer across the crossing have no reset, so a reset never leaves the other side a mixed word.
 It changed again in the register port (989b403): the port learns of a clk_adc reset only through its synchronizers of the bridge's ready and acknowledge, and keeps a request up through that reset, so that the bridge carries the transfer out once the reset has ended and cfg_ack comes once, with the whole word.
@@ -20,7 +27,7 @@ The released layout, top_s18, was built by `make signoff` of 4144779: the lane a
 `make signoff` now builds by other steps (mk/signoff.mk), and no layout of them has finished yet:
 1. the lane at eight threads, then the top's placement and tree at seven;
 2. the route and final stages at seven threads, so that two builds fit side by side on 15 cores;
-3. sign-off's extraction of that route, and the ECO on it (the same settings as above), run as a chain of sessions (mk/top_eco.mk): each starts on one thread with address randomization off and routes at seven threads only after its last legalization, one session for the repair and first route and one for each further diode round; new buffers of its electrical and setup repair are sg13g2_buf_4 or stronger; the port balance stops adding delay where a branch's latest port register would stand more than 0.45 ns after the mean; a diode that finds no site within 160 um goes up to 300 um away before it is removed;
+3. sign-off's extraction of that route, and the ECO on it (the same settings as above), run as a chain of sessions (mk/top_eco.mk): each starts on one thread with address randomization off and routes at seven threads only after its last legalization, one session for the repair and first route and one for each further diode round; new buffers of its electrical and setup repair are sg13g2_buf_4 or stronger, with the delay cells left to hold repair (5b4d7b8: with only buf_1 and buf_2 barred, repair took sg13g2_dlygate4sd3_1 as its buffer, x_probe1); the port balance stops adding delay where a branch's latest port register would stand more than 0.45 ns after the mean; a diode that finds no site within 160 um goes up to 300 um away before it is removed;
 4. no clock patch: the ECO's result is the layout that sign-off judges.
 The clock patch and the supply patch (`make clock-patch-top`, `make supply-patch-top`, flow/accordion_cal/clock_patch.tcl and supply_patch.tcl) stay in the tree and are not part of make signoff or CI; they ran at 4144779 (top_s18) and 6aaea2b (top_t14c_eco2r).
 The RTL changed in the equalizer after 1197aee: its busy flag leaves the VDD_EQ region from a register, so that the term over the samples in flight no longer reaches u_ctrl_regs's update_pending and eq_clock_en in the same cycle; the frame_end bench items pass with it (run fn_busy1).
@@ -82,7 +89,7 @@ runs/signoff.csv, which the record group compares with, is recorded from top_s18
 | isolation and power domains | every VDD_EQ net into VDD through a clamp | check-domains pass (0 misses); check-upf pass (21,219 cells of u_eq_core inside the region, none outside on VDD_EQ) | checks_s18 |
 | floorplan: utilization, channels, pin sides, macro orientation | as planned | pass | checks_s18 (`make check-floorplan`) |
 
-Pending rows (signoff/pending): accordion_cal:slack, accordion_cal:antenna and timing-flat, citing top_s18. The 'tool:' row accordion_cal:mutants:all was removed earlier: tried again with signoff 1.6d (run sig_mut_r28), the command sets the top's mutant 12 aside by rule, without a proof and so without a CPU limit, and reports that nothing fails under the row (26 of 30 caught).
+Pending rows (signoff/pending): accordion_cal:slack, accordion_cal:antenna and timing-flat, citing top_s18, and the 'tool:' row accordion_cal:mutants:all again: on the RTL with the equalizer's busy registered, the command's proof that mutant 12 (u_lane1.u_input.load never reset) changes only a RAM's idle pins does not end within its CPU limit (fn_busy2, fn_busy3, fn_busy_p10), where on 1197aee's RTL it proved in 16.8 s (fn_old_mut), so 25 of 30 are caught instead of 26; `make check-mutant-load` stands in, and a trace comparison of u_lane1 over all bench runs with that reset removed found no difference (mut12_trace). Earlier: The 'tool:' row accordion_cal:mutants:all was removed earlier: tried again with signoff 1.6d (run sig_mut_r28), the command sets the top's mutant 12 aside by rule, without a proof and so without a CPU limit, and reports that nothing fails under the row (26 of 30 caught).
 
 Open items, in order of work:
 - the top's ECO does not repeat exactly: on the same route and extraction at seven threads it read -0.754 ns (top_s18) and -0.987 ns (top_s18_eco_r), after top_t14c_eco2's -0.142 ns on a route with the same figures. The logs part at a legalization try that fails, where the detailed placer leaves a different set of cells without a site; address randomization off, the placer on one thread, and the session on one thread up to the first legalization each left a later try varying (runs/top_route.rst). Until that is solved, a new `make signoff` can fail the record group's setup item and move the figures that follow the ECO;
